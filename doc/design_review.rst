@@ -1,0 +1,226 @@
+Crailsheim-RFC design review
+============================
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the budgets. Every fault below was shown with a failing case, and
+the plan was changed for each one marked fixed. Bench runs are named by their
+``+test`` argument. "Early check" is ``signoff run --early`` on the placed
+design.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R1
+     - A result misses and takes the dirty entry holding (w0, r5). Its data is
+       written at the end of R1 and the victim is read a cycle later, so the
+       buffer drains the result instead of the old value, which is lost.
+     - serious
+     - The tag is written in R1 and the data in R2. A victim is always read in
+       the cycle after its choice, before anything overwrites it.
+     - ``test=bypass``: a dirty eviction, the evicted register read at every
+       offset from it, from the buffer and after its drain. Pipeline model.
+   * - R2
+     - A result hits a clean LRU entry in R1 while TG takes the same entry as
+       a fill victim. Nothing is written back, the fill overwrites the entry
+       and the result is lost. Two results can collide the same way.
+     - serious
+     - Results choose first, then the fill. A victim is never an entry hit in
+       that cycle by TG or by either result, nor the other result's victim.
+     - ``test=bypass``: a result against a fill on the least recently used
+       clean entry at five relative offsets, then a read of the register.
+       Pipeline model with two entries.
+   * - R3
+     - With every entry dirty, a lane result, a load return and a fill each
+       take a dirty victim in one cycle. There is one victim read port, so two
+       dirty registers are overwritten.
+     - serious
+     - At most one dirty victim per cycle. The fill yields the port and is
+       dropped. A result port is ready only when a clean entry, or the port
+       and a free buffer entry, are certain.
+     - ``test=stalls``: both result ports valid every cycle into an all-dirty
+       cache, then a flush and a compare of every register. Assertion of at
+       most one victim read per cycle.
+   * - R4
+     - Hits pinned their entries from TG to XB. Three instructions with eight
+       hits pin every entry, the result ports are held off and issue falls to
+       0.45 to 0.67 on a stream without misses.
+     - serious
+     - Hit data is read in BA into staging registers, so an entry is held only
+       in the cycle it is hit. A fill bypass serves sources that hit a pending
+       entry, and a result may take such an entry, dropping the fill.
+     - ``test=workload``: hits and one result miss per instruction, issue rate
+       measured. Assertion that every accepted result is written in R2.
+   * - R5
+     - With a registered ``iss_ready`` and one issue register, B is accepted in
+       the cycle in which TG finds a two-read bank conflict in A, so A's
+       second read or B is lost.
+     - serious
+     - A one-entry skid register, and ``iss_ready`` set only when it is empty.
+       Every stall other than an instruction's own conflict acts at the port.
+     - ``test=stalls``: back-to-back issue behind conflicts of two and three
+       reads, one ``opnd_valid`` per accepted instruction.
+   * - R6
+     - A dirty eviction into an empty buffer with idle banks drains in the
+       cycle its data arrives, so the bank is written with the slot's old
+       contents.
+     - serious
+     - A data-valid bit on each buffer entry, and only valid entries drain.
+     - ``test=bypass``: one dirty eviction into an empty buffer with idle
+       banks, then a read of the register from its bank.
+   * - R7
+     - The buffer is full and every entry is held by a forward. A result miss
+       needs a dirty victim and finds no buffer entry.
+     - serious
+     - A result port is ready only when a buffer entry free of forwards is
+       certain. A forward holds an entry for at most three cycles.
+     - ``test=stalls``: both result ports held off while the buffer is full.
+       Assertion that every accepted result is written in R2.
+   * - R8
+     - ``rst_n`` falls during an APB counter read, between acknowledge and
+       data capture. The snapshot resets, and the access ends with torn or
+       zero data and no error.
+     - serious
+     - The snapshot register has no reset and is held until the request falls.
+       The core's reset state crosses into ``pclk``. An access started in
+       core reset ends with ``apb_pslverr``, and one already acknowledged
+       returns its snapshot. Four-phase handshake, resets held for four
+       cycles.
+     - ``test=resets``: ``rst_n`` asserted at each point of a counter read,
+       an APB access in the first cycle after each reset, ``presetn`` alone in
+       mid-traffic.
+   * - R9
+     - Channels of 10 um leave rows of 6 um that were expected to get no taps,
+       and the hold buffers on 276 macro inputs per bank crowd them.
+     - minor
+     - Not a fault as stated, since the platform's tap script puts a tap at
+       each end of every row piece. The read data register moves to the
+       channel mouth and the channel is 10 to 14 um.
+     - Early check on the placed design, and the floorplan check script.
+   * - R10
+     - Half the macros were planned in MY and R180, which the macro's LEF was
+       taken to forbid.
+     - none
+     - Rejected. The LEF declares ``SYMMETRY X Y R90``, so every orientation
+       is legal. The orientations changed anyway with R14.
+     - The floorplan check script compares each macro's orientation with the
+       specification.
+   * - R11
+     - The estimate of 37,000 placed instances at eight entries left out 5,500
+       to 11,000 hold buffers at the SRAM inputs and about 2,000 for scan, so
+       ``ENTRIES`` chosen from synthesis alone could be several entries off.
+     - serious
+     - The estimate is 41,000 to 46,000 placed instances at eight entries.
+       ``ENTRIES`` is set from the growth that the first placement shows and
+       confirmed at the first full pass before RTL freeze.
+     - First synthesis and first placement counts in the run table, with the
+       ``ENTRIES`` decision.
+   * - R12
+     - The size limit of 100,000 cells allows 150,000, and no limit holds the
+       350 ps insertion or the 80 ps skew cap.
+     - minor
+     - No change to the limits. The size limit is a ceiling at twice the
+       estimate, and the size is held by the placed-instance count against
+       50,000. Insertion and skew are measured by our own clock script over
+       every sink, SRAM clock pins included.
+     - The clock script after every tree, and the placed-instance count in
+       the run table.
+   * - R13
+     - Every instruction writes a register and loads return as well, so 1.25
+       dirty victims per cycle meet one victim port, the buffer fills and
+       issue stalls at 0.75.
+     - serious
+     - Each instruction writes at most one result, on either port, so
+       sustained traffic needs at most one dirty victim per cycle. Fills yield
+       the port, and the buffer absorbs bursts. The workload returns one
+       result per instruction, mixing lane and load results.
+     - ``test=workload``: sustained traffic with a load mix, issue rate
+       measured. Pipeline model for the buffer-full stall.
+   * - R14
+     - The clock pin at the middle of the south edge sat over bank 6 and the
+       SRAM clock pins were at the die edge, so the farthest sink was about
+       355 um away and insertion was estimated at 350 to 375 ps at SS.
+     - serious
+     - A gap of about 6 um between banks 5 and 6 takes the clock pin and the
+       first buffer. The macros are turned so that their clock and address
+       pins face the band, which brings the farthest sink to about 270 um.
+     - The clock script (insertion and skew over every sink) after the first
+       tree.
+
+Cases raised without a worked failure were left to the specification and its
+tests:
+
+- A forced drain could delay an accepted instruction. Issue gives up a cycle at
+  the port instead, and the drain uses that bubble.
+- A drain could free an entry in the cycle an in-place overwrite targets it.
+  There is no in-place overwrite: a result to a register with a live buffer
+  entry retires that entry, so a second eviction always takes a new one.
+- A dropped fill could still write its entry later. A fill is written only if
+  its entry is still pending, and no fill takes an entry whose earlier fill is
+  still in flight.
+- Reset pulses shorter than the synchronizer. Each reset must be held for four
+  cycles of its own clock, and shorter pulses are outside the specification.
+- A flush finishing with lane results outstanding. This is the intended
+  behaviour, and those results are cached after the flush.
+
+Pipeline model findings
+-----------------------
+
+These faults in the reviewed plan came to light while the pipeline was modelled
+in Murphi. Each changed the
+interface or the specification, and each counterexample is a bench test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - A is accepted with two misses in bank 0 and B one edge later. The
+       plan's latency of five cycles plus an instruction's own conflict puts
+       both on the operand port at one edge.
+     - serious
+     - Operands leave at ``max(e(n) + 5, o(n-1) + 1) + k(n)``. An instruction
+       waits for the extra cycles of the one ahead of it.
+     - ``test=model``: the same two instructions, latency checked by the
+       rule.
+   * - M2
+     - An instruction held behind a conflict looks up late. A result to one
+       of its sources, from an instruction accepted after it, arrives first,
+       and the older reader gets the newer value.
+     - serious
+     - The scheduler contract returns a result only after the operands of the
+       instruction that writes it have been sampled.
+     - Kept by the bench's own issue generator, and checked by every run.
+   * - M3
+     - A result takes or hits an entry whose fill is still in flight. The fill
+       lands after R2 and overwrites the newer data.
+     - serious
+     - The result cancels the fill. Earlier readers take the fill data through
+       the bypass. No fill takes an entry whose earlier fill is still in
+       flight, so the bypass cannot match the wrong fill.
+     - ``test=bypass``: a fill behind a conflict, then a result to the filled
+       register as soon as the contract allows, then reads of it.
+   * - M4
+     - A register is evicted again while the drain of its older copy is being
+       chosen. An in-place overwrite then frees the entry and loses the newer
+       value.
+     - serious
+     - A result to a register with a live buffer entry retires that entry,
+       which no lookup sees again and which never drains. The buffer never
+       holds two live copies of one register.
+     - ``test=model``: a second eviction of a register whose first copy cannot
+       drain, then reads of it.

@@ -1,0 +1,193 @@
+Crailsheim-RFC integration notes
+================================
+
+Crailsheim-RFC (level ``rfc``) is delivered as one hardened flat block on ASAP7,
+closed at 800 MHz. The application processor's GPU uses it twenty times, two
+blocks in each of ten shader cores, all from one layout. These notes give what
+chip integration needs to place, connect, clock, power and test it. The
+behaviour at the ports is fixed in the interface document (Crailsheim-RFC
+interface).
+
+Views
+-----
+
+Every view is built by the Makefile from a clean checkout and the installed
+tools. None of them is kept in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - view
+     - content
+   * - GDS
+     - The final layout, standard cells and the 16 SRAM macros merged.
+   * - LEF
+     - Abstract with the outline, pins, supply pins on M8 and M9, and routing
+       blockages on M1 to M9 over the core.
+   * - Liberty
+     - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
+       corner, each written in a session of its own so that neither carries
+       the other's clock-to-output.
+   * - netlist
+     - Routed Verilog netlist with scan stitched.
+   * - SPEF
+     - Extracted parasitics of the routed block, for flat timing at the top.
+   * - SDC
+     - The block's constraints, one file per mode (``func`` and ``shift``).
+   * - pin order
+     - One line per signal pin with its name, edge, index along the edge,
+       layer and position in um, for the chip's pin planning.
+   * - technology set-up
+     - The generated layer tracks, cell lists, pre-route RC and stage margins,
+       with their correlation and margin records. The next blocks inherit it
+       unchanged.
+
+Figures that rest on the SRAM view are estimates, because the macro has a
+typical-only timing view and no power model. Its delays are derated by 10 % in
+every corner.
+
+Placement and pins
+------------------
+
+The block is a rectangle, taller than wide at about 1.2 to 1. The die is
+currently 229.77 um by 275.40 um, with the core 1.08 um inside it on every side.
+The figure is provisional until the RTL is frozen. The views are for orientation
+R0. The block's edges face fixed neighbours, so a mirrored copy must be checked
+against the pin order of its neighbours.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - interface
+     - edge
+     - neighbour and order
+   * - issue
+     - west
+     - warp scheduler, within the logic band
+   * - operands, lane results
+     - east
+     - execution lanes, in lane order with lane 0 at the north. Each lane's
+       32 bits of ``opnd_data0``, ``opnd_data1``, ``opnd_data2`` and
+       ``lres_data`` stand together.
+   * - load returns
+     - north
+     - load unit (far neighbour), over the east strip
+   * - APB, resets, test
+     - south
+     - 
+   * - ``clk``, ``pclk``
+     - south
+     - near the middle of the edge, in the 6 um gap between the south banks 5
+       and 6
+
+Signals route on M1 to M7, and M8 and M9 carry the block's supply mesh. The
+chip routes no signals over the block.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - notes
+   * - ``clk``
+     - 1.25 ns
+     - Core clock. The block's own tree has an insertion delay of at most
+       350 ps and a skew of at most 80 ps, SRAM clock pins included. The
+       scheduler and the lanes balance their trees to the same insertion, so
+       no skew can be borrowed across either boundary. In ``shift`` mode it
+       runs at 10 ns.
+   * - ``pclk``
+     - 10 ns
+     - APB clock, asynchronous to ``clk``. Every crossing is handled inside
+       the block.
+
+The port budgets count from the mean clock arrival at the block's registers.
+The chip must meet them at the pins:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - ports
+     - input delay (max)
+     - output delay (max)
+   * - ``iss_*``
+     - 563 ps
+     - 500 ps (``iss_ready``)
+   * - ``lres_*``
+     - 625 ps
+     - 500 ps (``lres_ready``)
+   * - ``ldr_*``
+     - 688 ps
+     - 500 ps (``ldr_ready``)
+   * - ``opnd_*``
+     - 
+     - 500 ps
+   * - ``apb_*``
+     - 5 ns
+     - 5 ns
+
+Minimum delays are 0 on every port. Each input is driven by the equivalent of
+a ``BUFx2`` cell and each output sees 10 fF. Every input is registered at its
+pin and every output comes from a flop, so the block's own share of each port
+path is short and the rest belongs to the chip.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low, pass a two-flop synchronizer inside the block, and may be driven
+asynchronously. Each must be held low for at least four cycles of its own clock
+with that clock running, and both must be applied at power-up. Either may be
+applied alone, with the results given in the interface document. The banks keep
+their contents through a core reset, but dirty registers held in the cache are
+lost, so software flushes through ``CTRL.FLUSH`` before a core reset that must
+keep register contents.
+
+Power
+-----
+
+The block has one supply, ``VDD`` and ``VSS`` (0.70 V typical, 0.63 V at the
+slow corner). Its supply pins are the M8 and M9 mesh at a pitch of 21.6 um,
+which the chip grid must join from above over the whole block. The estimated
+load is 4 mW for each of the 16 SRAM macros and about 20 mW for the standard
+cells, about 120 mA in all, most of it under the two macro rows.
+
+The limit is a static drop of 3 % per rail, and the drops of the block and of
+the chip grid above it add. The block's grid is designed for 1.5 % (10.5 mV at
+0.70 V), counted from its M9 pins, and is estimated at 1.3 %. The chip grid must
+keep its own drop to the block's pins within the other 1.5 %.
+
+Scan
+----
+
+Scan replaces every flop of the block. There are 17 chains:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - chains
+     - clock
+     - notes
+   * - 0 to 15
+     - ``clk``
+     - core domain, balanced in length
+   * - 16
+     - ``pclk``
+     - APB domain
+
+Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 10 ns on
+both clock pins with ``scan_en`` and ``test_mode`` at 1. The kit's scan flop has
+only an inverted output, so a chain may invert, and the chip's test set must be
+generated from the delivered netlist. ``test_mode`` replaces the synchronized
+resets by the raw reset pins, so that scan controls them. While ``scan_en`` is
+1 the SRAMs are neither enabled nor written, and the clock gates pass the clock.
+The SRAM macros themselves are not tested by scan. In functional use
+``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0.

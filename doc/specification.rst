@@ -1,0 +1,850 @@
+Crailsheim-RFC specification
+============================
+
+Crailsheim-RFC is the operand register cache and banked vector register file
+of a mobile GPU shader core. It sits between the warp scheduler and the
+execution lanes, takes one instruction per cycle, and delivers its three
+256-bit source operands (768 bits) five cycles later, hit or miss, unless two of
+the instruction's own reads fall in one bank. The backing file holds 2,048
+registers (32 warps by 64) in eight single-ported banks, each made of two
+256x128 SRAM macros side by side. A fully associative cache of flops in front of
+the banks takes every result, so the banks see only reads and the write-back of
+dirty victims.
+
+The block is built flat as level ``rfc`` on ASAP7 and closed at 800 MHz at SS,
+0.63 V, 100 C. The GPU has ten shader cores with two blocks each, so twenty
+instances share one hardened layout. The behaviour at the ports and registers
+is fixed in the interface document (Crailsheim-RFC interface). This document
+gives the structure behind it and derives the main sizes and margins.
+
+The organisation follows the register cache of Shioya et al. (Register Cache
+System not for Latency Reduction Purpose), in which every instruction passes
+through the backing file's read stages whether it hits or not. A miss then costs
+nothing unless the banks run short of ports in that cycle.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - unit
+     - instance
+     - content
+   * - tag lookup and replacement
+     - ``u_tag``
+     - ``ENTRIES`` tags with valid, dirty and fill-pending bits, an age matrix
+       for LRU, five compare ports (three sources, two results) and a compare
+       against the write-back buffer's tags, victim choice, fill grant and the
+       result ready flops
+   * - bank arbiter
+     - ``u_arb``
+     - per-bank read and drain grant, the conflict stall, bank address and
+       enable registers
+   * - banks
+     - ``u_bank[0..7]``
+     - two ``rfc_sram`` wrappers (bits 127:0 and 255:128), address registers
+       and the 256-bit bank read register
+   * - cache data array
+     - ``u_data``
+     - ``ENTRIES`` x 256 flops with three operand read ports, a victim read
+       port, two result write ports and the fill write port
+   * - crossbar with bypass
+     - ``u_xbar``
+     - two stages of three 256-bit staging registers, the operand select over
+       the eight bank read registers, the staging register and four buffer
+       entries, the fill bypass and the operand registers
+   * - write-back buffer
+     - ``u_wbb``
+     - four entries of 256 data bits and an 11-bit register tag, with
+       data-valid and forward-hold bits, the drain select and the bank write
+       data register
+   * - APB register set
+     - ``u_apb``
+     - control, status, scratch and ID in the ``pclk`` domain
+   * - crossing and counters
+     - ``u_cdc``
+     - the request and acknowledge handshake, the eight 32-bit counters, the
+       snapshot register and the flush request, in the ``clk`` domain
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``rfc_sram``,
+``rfc_clock_gate`` and ``rfc_sync``. The SRAM is simulated with our own model,
+in which a write replaces the word, read data is registered, a read in the cycle
+of a write to the same word returns the old word, and a cycle without chip
+enable leaves the read data unchanged. The kit's behavioural model ORs each
+write into the old word, so it is not used.
+
+Pipeline
+--------
+
+An instruction moves through six stages. Edge ``e`` is its acceptance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - cycle
+     - stage
+     - work
+   * - 0
+     - IS
+     - Issue handshake. The instruction enters the issue register at the pin,
+       with a one-entry skid register behind it.
+   * - 1
+     - TG
+     - Tag compare of the three sources against the cache and the write-back
+       buffer, victim choice, fill grant, bank conflict check and LRU update.
+   * - 2
+     - BA
+     - Bank address, enable and write registers drive the macros. Hit data is
+       read from the array into the three staging registers, and a victim
+       chosen in the cycle before is read out.
+   * - 3
+     - BR
+     - Macro read. The read data is registered at once in the bank read
+       register, and the staging registers advance.
+   * - 4
+     - XB
+     - The crossbar selects each operand from a bank read register, its
+       staging register or a buffer entry. A fill writes its entry.
+   * - 5
+     - OUT
+     - The operand registers at the east edge drive ``opnd_*``.
+
+Results have a pipeline of their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - stage
+     - work
+   * - R0
+     - Result handshake, data and tag into the pin register.
+   * - R1
+     - Lookup in the cache, victim choice and tag write. The entry becomes
+       dirty.
+   * - R2
+     - A dirty victim is read out through the victim read port, and the result
+       data is written into the entry.
+
+The tag is written in R1 and the data in R2 so that a victim is always read in
+the cycle after it is chosen, before anything overwrites it (R1 of the plan
+review).
+
+Latency
+~~~~~~~
+
+The five cycles follow from the macros and the floor plan:
+
+- The bank grant is only known at the end of TG, and the macro pins are up to
+  about 130 um from the tag unit. The bank address and enable registers are
+  therefore loaded at the end of TG and drive the macros through BA.
+- The macro's read data arrives about 240 ps after its clock (218 ps typical,
+  derated by 10 %) and is registered at once in the bank read register at the
+  channel mouth (BR).
+- The crossbar selects among 13 sources over up to about 360 um of wire. It
+  takes about 500 ps and gets a cycle of its own (XB).
+- Every output comes from a flop, which adds OUT.
+
+TG, BA, BR, XB and OUT take one cycle each, which gives five cycles from the
+acceptance edge to the edge at which the operands are sampled. The requirement's limit of eight cycles
+without bank conflicts leaves three stages spare. They may be added at XB or at
+the result side if placed timing asks for them, and the interface then changes
+by the same number.
+
+Bank mapping and conflicts
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Register ``r`` of warp ``w`` lies in bank ``(r + w) mod 8``, row ``{w, r[5:3]}``
+(eight bits, 256 rows). The mapping is one to one: the row gives ``w`` and
+``r[5:3]``, and the bank then gives ``r[2:0] = (bank - w) mod 8``. Consecutive
+registers of one warp lie in different banks, and so does one register of
+neighbouring warps, so the common access patterns spread over the banks.
+
+Each bank has one port. An instruction with ``m`` distinct sources that must be
+read from one bank needs ``m - 1`` extra read cycles. It stays in the issue
+register for ``k + 1`` cycles and issues one round of bank reads per cycle,
+the lower slot first within a bank. A read from an earlier round is parked in
+the slot's second staging register in that round's XB cycle, before the next
+round overwrites the bank read register. The next instruction waits in the skid
+register, and ``iss_ready`` is low until the skid is empty. Operands therefore
+leave at ``o(n) = max(e(n) + 5, o(n-1) + 1) + k(n)``, where ``k(n)`` is the
+instruction's own number of extra rounds.
+
+The lookup (TG) is made in the first cycle that an instruction sits in the
+issue register, which is the cycle right before its first BA cycle. It is not
+made while the instruction waits in the skid. The entries that it hits are kept
+out of every victim choice for as long as it sits in the issue register, and
+their data is read from the array in the BA cycle of the last round. A result
+that takes an entry writes its data two edges after choosing it, so a lookup
+made any earlier than this, or hit data read any later, could see overwritten
+data.
+
+For three misses in random banks, the chance that all fall in distinct banks is
+``7/8 x 6/8 = 0.66``, and the mean cost is 0.36 cycles. The scheduler is
+expected to avoid this by register allocation, and the target rate of one
+instruction per cycle is stated for misses in distinct banks. At most three
+banks are read in any cycle, so at least five are free for a drain.
+
+Cache rules
+-----------
+
+Lookup and fill
+~~~~~~~~~~~~~~~
+
+- A hit makes its entry most recently used. Its data is read into the slot's
+  staging register as given above.
+- A missing source is looked up in the write-back buffer. If it is found there
+  it is forwarded from the buffer entry in XB and is not cached.
+- A missing source that is not in the buffer is read from its bank. It becomes a
+  fill candidate only if the reuse hint of a slot that names it is set, and the
+  fill port goes to the lowest-numbered candidate slot. Other misses are
+  delivered without being cached.
+- A register named in two or three slots is looked up and read once and
+  delivered to each slot.
+- A fill writes its tag and marks its entry fill-pending at the end of TG. A
+  dirty victim of the fill is read out through the victim port in the next
+  cycle. The fill data is taken from the bank read register in the XB cycle of
+  the round that read the register, and written at the end of that cycle if the
+  entry is still pending.
+- A source that hits a pending entry is a fill waiter. It takes the fill data
+  into its first staging register if the fill lands in its BA cycle, or into its
+  second if it lands in its BR cycle. If the fill lands while the waiter is
+  still in the issue register, the waiter reads the array as for a hit.
+
+Victim choice
+~~~~~~~~~~~~~
+
+Each cycle the results choose first, then the fill. A result that hits needs no
+victim. The candidates are the entries not hit in this cycle by either result,
+and not hit by the instruction in the issue register in any of its cycles there.
+Of these we take
+
+- ``O1``, the least recently used candidate,
+- ``K1``, the least recently used clean candidate,
+- ``K2``, the least recently used clean candidate other than ``K1``.
+
+Invalid entries are always the oldest, because the age matrix is set to index
+order at reset and after a flush, so an invalid entry is taken before any valid
+one and the lowest-numbered first. The result that holds the victim read port
+for this cycle, or else the lane result, takes ``O1`` if it holds the port and
+``K1`` if not. The other result takes ``K1`` if the first took a dirty entry,
+and ``K2`` if it took a clean one.
+
+The fill then chooses among the remaining candidates, leaving out entries whose
+own earlier fill is still in flight, whether cancelled or not. It takes the
+least recently used one if no result holds the victim port in this cycle and a
+buffer entry stays free for the next cycle's holder, and otherwise the least
+recently used clean one. With none it is dropped, and the source is delivered
+without being cached. Since a fill never takes an entry with a fill in flight,
+the entry number identifies a fill, and waiters match on it.
+
+A result that takes or hits an entry whose fill has not landed cancels that
+fill. The fill is then not written, and the waiters that looked up before still
+get the fill data through the bypass. Without the cancel the fill would land
+after R2 and overwrite the newer result.
+
+A hit, in TG or by a result, and an allocation make the entry most recently
+used. Within one cycle the updates are applied in the order TG hits by slot,
+lane result, load return, fill.
+
+Three sources and two results pin at most five entries in one cycle, so with at
+least six entries a result always has a candidate. This is the reason for the
+lower limit of six on ``ENTRIES``.
+
+Result ports
+~~~~~~~~~~~~
+
+At most one dirty victim is chosen per cycle, over both results and the fill,
+and the victim read port reads it in the next cycle. A result may take a dirty
+victim only if it holds the victim port token for that cycle, and the fill
+yields the port to a result.
+
+The ready flops for a handshake at edge ``c + 2`` are computed in cycle ``c``
+from registered state only, so that the result's R1 cycle ``c + 2`` is certain
+to find an entry. We count ``clean_floor`` as the clean or invalid entries in
+cycle ``c``, less the results in R1 in that cycle, less the ready flops already
+set. Both ports are made ready if ``clean_floor`` is at least 5, and one port if
+it is at least 4. Otherwise one port is made ready with the victim port token
+for cycle ``c + 2``, given only when the free buffer entries and those released
+in the next cycle cover the tokens and dirty victims already promised. The port
+whose turn it is goes first. A starved port has the turn, else the only active
+port, else the ports alternate. A flush and a reset hold both readies low.
+
+Each result port counts the consecutive edges at which its valid is 1 and its
+ready is 0. The count clears on a handshake or when valid is 0. At three, issue
+is held off until that port has its handshake or drops valid. Stopping issue
+frees the pinned entries and the fill, and lets the buffer drain into idle banks,
+so the port is served in a bounded time.
+
+Write-back buffer
+~~~~~~~~~~~~~~~~~
+
+- The victim's tag moves from the cache to the buffer at the end of its choice
+  cycle, and its data follows through the victim read port in the next cycle.
+  Only an entry whose data has arrived, or arrives in that cycle straight from
+  the victim port, can drain (R6 of the plan review).
+- A lookup searches the cache, then the buffer, then the bank, and the first
+  copy found is the newest.
+- A drain takes the oldest entry whose bank no round of the instruction in the
+  issue register reads in that cycle, one per cycle. The write data register is
+  loaded at the end of that cycle and the macro is written at the next edge.
+- A source found in the buffer takes a forward hold at TG, released when its XB
+  cycle has read the entry. A forward holds an entry for at most three cycles.
+- A result that misses the cache while its register has a live entry in the
+  buffer retires that entry. The entry is no longer seen by lookups, never
+  drains, and still serves the forwards taken before. The register then lives
+  dirty in the cache. The buffer therefore never holds two live copies of one
+  register, and a second eviction always takes a new entry.
+- An entry is freed when its data has arrived, it has drained or been retired,
+  and no forward still needs it.
+- When the buffer is full at two consecutive edges, ``iss_ready`` is held low
+  for one cycle, and again for as long as it stays full. The bubble leaves a
+  cycle with no bank reads, so an entry can drain, and no accepted instruction
+  is delayed.
+
+Write-back buffer depth
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each instruction writes at most one result, on either port, so the result rate
+is at most one per cycle. Only results make entries dirty, and fills make clean
+ones, so in the long run the dirty victims, whether a result or a fill chose
+them, cannot outnumber the results. Sustained traffic therefore needs at most
+one dirty victim per cycle on average (R13 of the plan review), which the victim
+read port and a drain of one entry per cycle carry.
+
+Each dirty victim holds a buffer entry from the end of its choice cycle at
+least until its data comes through the victim read port in the next cycle, when
+it can drain straight into the write data register. The token rule also keeps
+an entry free for each victim already promised to a result port. At one victim
+per cycle and no waits, two entries are therefore in use. A drain waits when a
+read takes its bank, which has a chance of at most 3/8 with three reads in the
+cycle, and a forward can hold an entry for up to three cycles. The other two
+entries absorb such waits and the bursts in which both result ports evict in
+consecutive cycles. Issue gives up a cycle only when the buffer is full at two
+consecutive edges. A fifth entry would add 267 flops and a fifth buffer term to
+every operand select.
+
+Note that the token is only given when a free entry is certain two cycles
+ahead. In traffic where every result evicts a dirty entry and both result ports
+are busy, a blocked drain or a forward hold withholds the token, the waiting
+port starves and issue stalls, so the issue rate falls below one. The sustained
+workload of the testbench, with one result per instruction and a realistic
+share of misses, measures the rate that matters.
+
+Flush
+~~~~~
+
+A flush (``CTRL.FLUSH``) holds off issue and both result ports and waits until
+the issue and skid registers, BA to XB, R1, R2, the victim read port and the
+result readies and tokens are all idle. It then writes back the lowest-numbered
+dirty entry in each cycle in which a buffer entry is free, so that each passes
+through the victim read port and the buffer like any eviction. When the buffer
+is empty it invalidates every entry, sets the age matrix to index order and
+reports the flush done to the crossing for one cycle. Issue and the result
+ports are ready again in the next cycle. Results still outstanding at the lanes
+arrive after the flush and are cached as usual.
+
+The event flags that the core sends to the counters are registered, so every
+counter lags its event by one cycle.
+
+Data array ports
+~~~~~~~~~~~~~~~~
+
+The array has four read ports and three write ports:
+
+- Three operand read ports, because all three sources of one instruction can hit
+  and are read in the same BA cycle.
+- One victim read port, because at most one dirty victim is chosen per cycle.
+- Two result write ports, because both result ports can deliver in one cycle
+  and their R2 writes go to different entries.
+- One fill write port, because at most one fill is granted per instruction. It
+  lands in XB, which can coincide with both result writes, and the victim rules
+  keep the three on different entries.
+
+Each write port is a one-hot enable and a three-way select per entry, behind the
+entry's clock gate, and each read port is a one-hot AND-OR over ``ENTRIES`` rows.
+With eight entries this is 2,048 flops, about 2,048 three-way selects and about
+8,192 AND-OR terms, close to the 6,500 cells estimated for ``u_data``.
+
+Clocks, resets and test
+-----------------------
+
+``clk`` (1.25 ns) clocks everything but the APB register set, which runs on
+``pclk`` (10 ns). The two are asynchronous. The APB side reads counters and
+sends the clear and flush commands through one four-phase request and
+acknowledge handshake:
+
+- The APB side sets a four-bit command with the request and holds it until the
+  next request. Commands ``0iii`` read counter ``iii`` (offset 0x010 + 4 x
+  ``iii``), and ``10cf`` carries ``CLEAR`` (c) and ``FLUSH`` (f).
+- The request passes a synchronizer in the core, whose output enables the
+  capture of the command. In the next cycle a read loads the snapshot register
+  and raises the acknowledge, a clear zeroes the counters, and a flush raises
+  a flush request to the core. The acknowledge of a flush rises in the cycle
+  after the core reports the flush done.
+- The snapshot register has no reset and is loaded only for a read, so it is
+  stable from the acknowledge until the next request.
+- The acknowledge falls one cycle after the core sees the request low. The APB
+  side captures the snapshot in the cycle it sees the synchronized acknowledge,
+  and starts no request until the last acknowledge has fallen.
+
+The core's reset state crosses into ``pclk`` through its own synchronizer. The
+core holds that state for 24 cycles after its reset ends, so that the APB side
+sees even a reset of four core cycles. Without that, a request swallowed by a
+short reset would wait for an acknowledge that never comes. After a core reset
+the core side serves no request until it has released its reset state and seen
+the request low, so a request from before the reset is never served. The hold
+assumes a ``pclk`` period of at most 15 ns. The request, acknowledge and reset
+state use synchronizers, and the command and the snapshot are captured under
+their enables. Every crossing is bounded by one core period in the constraints.
+
+Each reset passes a two-flop synchronizer in its own domain, and every flop
+resets synchronously from the synchronized reset. In test mode the raw pins
+replace the synchronized resets, so that scan controls them. Each reset must be
+held low for at least four cycles of its own clock, which covers the
+synchronizer and the four-phase handshake. What a reset of one domain alone does
+at the ports is stated in the interface document.
+
+Scan replaces every flop. There are sixteen chains in the ``clk`` domain and one
+in the ``pclk`` domain, so no chain mixes clocks, and no chain ends on a
+synchronizer's first stage. Shift runs at 10 ns on both clock pins. The SRAM
+chip and write enables are held off while ``scan_en`` is 1. Clock gates with
+their test enable on ``scan_en`` sit on every cache entry, bank read register,
+staging register, buffer entry, the bank write data register, the two result
+data registers of R2 and the operand registers.
+
+Cells and area
+--------------
+
+The plan's estimate is for eight entries. The first synthesis at eight entries
+(flat, with the hierarchy kept for the unit counts) is set beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - item
+     - estimate
+     - first synthesis
+     - note
+   * - ``u_tag``
+     - 4,000
+     - 1,824
+     - 
+   * - ``u_arb`` and the top level
+     - 1,000
+     - 3,836
+     - pin registers included
+   * - ``u_bank[0..7]``
+     - 2,400
+     - 2,439
+     - 
+   * - ``u_data``
+     - 6,500
+     - 6,466
+     - 
+   * - ``u_xbar``
+     - 12,000
+     - 13,283
+     - 
+   * - ``u_wbb``
+     - 2,500
+     - 3,722
+     - 
+   * - ``u_apb``, ``u_cdc``
+     - 1,500
+     - 1,761
+     - 
+   * - synthesized total
+     - about 30,000
+     - 33,417
+     - 10,001 registers
+   * - hold buffers at SRAM inputs
+     - 4,400 to 11,000
+     - 
+     - 2,208 inputs, 2 to 5 each, after the tree
+   * - scan hold buffers, clock tree, repair
+     - 4,000 to 8,000
+     - 
+     - 
+   * - placed instances
+     - 41,000 to 46,000
+     - 
+     - taps and fill not counted
+
+Placement with repair, before the clock tree, grew the cell count by 19 %. Each
+further entry adds about 1,600 cells in synthesis and 1,830 after placement
+(256 flops, their write selects, a row of four read terms, a tag and an age
+row). ``ENTRIES`` is chosen within 6 to 12 to come nearest 50,000 placed
+instances, counting the hold buffers and the tree that come after placement,
+and confirmed at the first full pass before the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 20 20
+
+   * - run
+     - ``ENTRIES``
+     - synthesized cells
+     - placed, before the tree
+     - placed setup WNS at SS
+   * - first synthesis and placement
+     - 8
+     - 33,417
+     - 39,731
+     - +240 ps
+   * - trial
+     - 12
+     - 39,771
+     - 47,050
+     - +235 ps
+   * - chosen
+     - set after first synthesis
+     - 
+     - 
+     - 
+
+Timing does not limit the choice, since the worst placed path (``u_tag`` to
+``u_wbb``) keeps about 235 ps at twelve entries.
+
+The flops are mostly data: the array (2,048), the staging registers (1,536),
+the bank read registers (2,048), the buffer with its write data register
+(1,324), the operand registers (780), the result pin registers (534) and the
+issue and skid registers (66), about 8,400 with the control state. Synthesis
+gave 10,001 at eight entries. We estimated the standard-cell area from the flops
+at 0.29 um2 (``DFFHQNx1``) and the rest at an average of 0.13 um2, about
+7,400 um2 before scan, and synthesis gave about 5,600 um2. Taps, at a 25 um
+pitch and at both ends of every row piece, add about 600 um2. The sixteen macros
+take 16 x 16.72 um x 84 um = 22,470 um2.
+
+Floorplan
+---------
+
+The figures in this section are provisional until the RTL is frozen, when the
+outline is fixed from the synthesized netlist. The floorplan is generated by
+script from the netlist and the macro's LEF, and the generated figures below are
+those of the current netlist.
+
+Outline
+~~~~~~~
+
+The core is sized for a starting utilization of 48 %, counting standard cells,
+taps and macros over the core area. With the estimated 7,400 um2 of cells and
+about 600 um2 of taps:
+
+``(7,400 + 600 + 22,470) um2 / 0.48 = 63,500 um2``
+
+At an aspect of 1.2 (taller than wide) that is about 230 um wide and 276 um
+tall, snapped to the placement grid (0.054 um sites, 0.270 um rows). The
+generated outline is currently 227.61 um by 273.24 um of core inside a die of
+229.77 um by 275.40 um.
+
+The macros stand flush with the core's north and south edges, so the height
+leaves a logic band of ``273.24 - 2 x 84 = 105.2 um``. A bank with its channel
+is ``2 x 16.72 + 12 = 45.44 um`` wide. The four banks of a row abut, and the
+south row also leaves the 6 um clock gap, so the east strip is
+``227.61 - 4 x 45.44 - 6 = 39.8 um`` wide.
+
+Macros
+~~~~~~
+
+Banks 0 to 3 stand along the north edge and banks 4 to 7 along the south edge,
+from the west. In each bank the low macro (bits 127:0) stands on the west and
+the high macro on the east. The macro's pins all lie on its left edge on M4, with
+the read data at the bottom, the write data in the middle and the address,
+enables and clock at the top. We turn each macro so that its pin edge faces the
+bank's channel and its clock and address pins face the logic band:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - row
+     - macro
+     - orientation
+     - pin edge, control pins
+   * - north
+     - low (west)
+     - R180
+     - east, at the south end
+   * - north
+     - high (east)
+     - MX
+     - west, at the south end
+   * - south
+     - low (west)
+     - MY
+     - east, at the north end
+   * - south
+     - high (east)
+     - R0
+     - west, at the north end
+
+The macro's LEF declares ``SYMMETRY X Y R90``, so every orientation is legal
+(R10 of the plan review). The read data pins then lie at the die edge and the
+16 SRAM clock pins lie at the band, close to the clock spine.
+
+Channels
+~~~~~~~~
+
+The channel between a bank's two macros holds the bank's address and enable
+registers and the hold buffers on the macro inputs, and its read data register
+sits at the channel's mouth on the band. Each bank has 276 data, address and
+enable inputs (2 x (128 + 8 + 2)) that need two to five hold buffers each at
+every corner, about 550 to 1,400 buffers or 40 to 100 um2, and 256 read data
+flops of about 75 um2. The macros block M1 to M4, so their 512 data pins escape
+on M4 into the channel and rise to M5 there. A channel of 12 um gives 250 M5
+tracks and 187 M7 tracks, and the rest of the data wires run north or south over
+the macros on M5 to M7. Below about 10 um the pin escapes and the taps at both
+ends of the channel's rows no longer fit, and above 14 um the width costs core
+area in every bank. We use a channel of 10 to 14 um, and every row piece in it
+must end in tap cells, which the early sign-off check confirms (R9 of the plan
+review).
+
+Logic band and pins
+~~~~~~~~~~~~~~~~~~~
+
+The band of about 105 um between the macro rows holds the logic. The issue
+registers lie at the west edge, the tag unit, the arbiter and the write-back
+buffer in the middle, and the cache data array, the staging registers and the
+operand registers at the east. The crossbar's terms run east along the band. A
+strip about 40 um wide at the east edge (at least 30 um) is kept free of macros
+for the port registers. The result pin registers sit near the tag unit, because R1 shares its
+state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - interface
+     - edge
+     - order
+   * - issue
+     - west
+     - within the band
+   * - operands, lane results
+     - east
+     - in lane order, lane 0 at the north, each lane's 32 bits of every
+       operand and of the lane result together
+   * - load returns
+     - north
+     - over the east strip
+   * - APB, resets, test
+     - south
+     - 
+   * - ``clk``, ``pclk``
+     - south
+     - in the 6 um gap between banks 5 and 6 (x from 92.0 to 98.0 um)
+
+Power grid
+----------
+
+The standard-cell rails run on M1 and M2. Straps on M5 and M6 cover the core and
+the macros, straps on M7 join them to a mesh on M8 and M9, and that mesh forms
+the block's supply pins. Signals use M1 to M7 only. The macros' own supply
+stripes are horizontal on M4 and are picked up by the M5 straps that cross
+them.
+
+The limit is a static drop of 3 % per rail, judged at the typical supply of
+0.70 V, which is 21 mV. The block's drop adds to that of the chip grid above its
+pins, so we design the block's grid for half the limit, 1.5 % or 10.5 mV, and
+leave the other half to the chip.
+
+The load is 4 mW for each of the 16 macros, which is 4.07 uA/um2 over a macro's
+16.72 um by 84 um. We use this density, the worst in the block, for every strap
+level. The standard cells are taken at 3 mW per 1,000 um2 of cell area (about
+20 mW), spread over the core outside the macros (0.73 uA/um2), for the rails.
+
+Each level is treated as a strap loaded evenly by the current density below it
+and fed at both ends by the level above. Its worst drop is then
+
+``J x (own pitch) x (resistance per um) x (feed pitch)^2 / 8``
+
+and each via array adds ``J x (area served) x R_cut / cuts``. The levels add in
+series, and the M9 pins are taken as ideal. Sheet resistances come from the
+kit's extraction rules (M5 0.456, M6 0.380, M7 0.400, M8 0.338, M9 0.356
+ohm/sq) and the via resistances from its RC settings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - width (um)
+     - pitch (um)
+     - drop (mV)
+     - note
+   * - M1, M2 rails
+     - 
+     - rows
+     - 0.05
+     - 0.15 in their vias
+   * - M5
+     - 0.12
+     - 8.1
+     - 1.03
+     - 
+   * - M6
+     - 0.288
+     - 8.1
+     - 2.54
+     - 
+   * - M7
+     - 0.544
+     - 21.6
+     - 3.77
+     - 
+   * - M8
+     - 1.6
+     - 21.6
+     - 1.08
+     - 
+   * - M9
+     - 1.6
+     - 21.6
+     - 
+     - block pins
+   * - vias V5 to V8
+     - 
+     - 
+     - 0.56
+     - 
+   * - total
+     - 
+     - 
+     - 9.2
+     - 1.3 % of 0.70 V
+
+The pitches are the widest of the tried steps that stay within 10.5 mV. A pitch
+of 27 um on M7 to M9 would give about 12.5 mV. VDD and VSS straps on M8 and M9
+lie half a pitch apart, because wide-metal spacing on those layers is 1.0 um.
+The vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um,
+and those between M8 and M9 a cut pitch of 0.114 um, to meet the kit's via
+spacing rules. The drop is an estimate, since the macros carry no power model.
+
+Clock structure
+---------------
+
+The clock enters at the middle of the south edge, in the gap between banks 5
+and 6, so that the first buffer sits at the pin. A trunk runs north through the
+gap to the middle of the band, a spine runs east and west along the band, and a
+branch enters each bank channel to the SRAM clock pins and the bank registers.
+The SRAM clock pins hang on the register tree, not on a separate macro tree,
+because a separate tree clocked the macros far from their flops and cost many
+hold buffers.
+
+The farthest sinks are the SRAM clock pins of bank 0, about 71 um west and
+190 um north of the clock pin, so about 260 um of wire away, against 355 um
+before the clock gap and the macro turns (R14 of the plan review). The
+insertion budget:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - segment
+     - length
+     - buffers
+     - delay (ps)
+   * - pin buffer
+     - 
+     - 1
+     - 30
+   * - trunk to the middle of the band
+     - 137 um
+     - 2
+     - 80
+   * - spine west to bank 0
+     - 71 um
+     - 1
+     - 40
+   * - branch to the SRAM clock pins
+     - 53 um
+     - 1
+     - 35
+   * - local tree and clock gate
+     - 
+     - 2 to 3
+     - 100
+   * - total
+     - 261 um
+     - 
+     - 285
+
+Segments are estimated for buffered M5 and M6 clock wire at 19 ohm/um and
+0.17 fF/um at SS. The total leaves about 65 ps below the cap of 350 ps, which
+also holds the skew of at most 80 ps over the whole core domain, SRAM clock pins
+included. The scheduler and the lanes balance their own trees to the same cap,
+so no skew can be borrowed across either boundary.
+
+Timing budgets
+--------------
+
+Timing is closed at SS, 0.63 V, 100 C, with 5 % OCV and 38 ps of setup
+uncertainty (10 ps for hold), and hold is also met at FF. Port delays count from
+the mean clock arrival at the registers, and the port registers must lie within
+30 ps of that mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - path
+     - external delay
+     - internal budget (1,250 ps period)
+   * - issue to its pin register
+     - 563 ps
+     - 1,250 - 563 - 38 - 15 (setup) = 634 ps, so a few gates and the wire
+       from the west pin
+   * - lane results to their pin register
+     - 625 ps
+     - 572 ps
+   * - load returns to their pin register
+     - 688 ps
+     - 509 ps, over the north pins above the east strip
+   * - operand and ready outputs
+     - 500 ps
+     - 1,250 - 500 - 38 = 712 ps from the output flop's clock to the pin
+   * - APB in and out
+     - 5 ns
+     - about 4.9 ns against ``pclk``
+
+Inside the core:
+
+- TG is the critical stage. The compare, victim choice, fill grant and
+  allocation must finish in one cycle so that back-to-back instructions see each
+  other's allocations. They are built as flat one-hot AND-OR terms and an age
+  matrix, about 25 gate levels, and every stage output is registered.
+- BR has the macro's 240 ps, the wire to the channel mouth and the register
+  setup, with about 800 ps to spare. Figures that rest on the SRAM model are
+  estimates, because its view is typical only.
+- XB selects among 13 sources over up to 360 um of wire and is expected to fit
+  in about 500 ps.
+- Crossings are bounded to one core period by ``set_max_delay``.
+
+SLVT cells are held to at most 25 % of the cell count, and LVT is otherwise used
+throughout.
+
+Technology set-up
+-----------------
+
+A script generates the technology set-up from the installed kit at build time:
+layer tracks, the dont-use, clock, hold and filler cell lists, the per-layer RC
+used before routing, and the stage margins. It only tightens or removes, so the
+kit's decks still apply. Its records must show that the pre-route RC is within
+5 % of the extracted per-unit-length values on M2 to M7, that setup WNS after
+global routing is within 30 ps of the extracted figure, and that each stage's
+worst setup slack less its margin (after placement, clock tree and global
+routing) is within 25 ps of the routed, extracted result. The next blocks
+inherit the set-up unchanged.
+
+Model checking
+--------------
+
+The cache protocol (cache, write-back buffer and banks) is checked in Murphi
+before the tag unit and the buffer are written, once at message level and once
+as this pipeline, cycle by cycle, with its stalls and bypasses. ``make model``
+runs both outside CI.

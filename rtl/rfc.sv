@@ -1,0 +1,365 @@
+// Operand register cache and banked vector register file of a shader core.
+module rfc #(
+  parameter int ENTRIES = 12
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         pclk,
+  input  logic         presetn,
+
+  input  logic         iss_valid,
+  output logic         iss_ready,
+  input  logic [4:0]   iss_warp,
+  input  logic [5:0]   iss_src0,
+  input  logic [5:0]   iss_src1,
+  input  logic [5:0]   iss_src2,
+  input  logic [2:0]   iss_src_en,
+  input  logic [5:0]   iss_dst,
+  input  logic [2:0]   iss_reuse,
+
+  output logic         opnd_valid,
+  output logic [4:0]   opnd_warp,
+  output logic [5:0]   opnd_dst,
+  output logic [255:0] opnd_data0,
+  output logic [255:0] opnd_data1,
+  output logic [255:0] opnd_data2,
+
+  input  logic         lres_valid,
+  output logic         lres_ready,
+  input  logic [4:0]   lres_warp,
+  input  logic [5:0]   lres_reg,
+  input  logic [255:0] lres_data,
+
+  input  logic         ldr_valid,
+  output logic         ldr_ready,
+  input  logic [4:0]   ldr_warp,
+  input  logic [5:0]   ldr_reg,
+  input  logic [255:0] ldr_data,
+
+  input  logic         apb_psel,
+  input  logic         apb_penable,
+  input  logic         apb_pwrite,
+  input  logic [11:0]  apb_paddr,
+  input  logic [31:0]  apb_pwdata,
+  output logic [31:0]  apb_prdata,
+  output logic         apb_pready,
+  output logic         apb_pslverr,
+
+  input  logic         scan_en,
+  input  logic         test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [16:0]  scan_in,       // chains are stitched after placement
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [16:0]  scan_out
+);
+
+  // RESET SYNCHRONIZERS
+  logic rst_core_sync;
+  logic rst_apb_sync;
+  logic rst_core_n;
+  logic rst_apb_n;
+
+  rfc_sync #(.WIDTH(1)) u_rst_core_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (rst_core_sync)
+  );
+
+  rfc_sync #(.WIDTH(1)) u_rst_apb_sync (
+    .clk   (pclk),
+    .rst_n (1'b1),
+    .d     (presetn),
+    .q     (rst_apb_sync)
+  );
+
+  // Scan controls reset directly from the pins in test mode
+  assign rst_core_n = test_mode ? rst_n : rst_core_sync;
+  assign rst_apb_n = test_mode ? presetn : rst_apb_sync;
+
+  assign scan_out = '0;
+
+  // BANKS
+  logic [7:0]         bank_read;
+  logic [7:0]         bank_write;
+  logic [7:0][7:0]    bank_row;
+  logic [7:0][255:0]  bank_wdata;
+  logic [7:0][255:0]  bank_rdata;
+
+  rfc_bank u_bank [7:0] (
+    .clk        (clk),
+    .rst_n      (rst_core_n),
+    .scan_en    (scan_en),
+    .read_next  (bank_read),
+    .write_next (bank_write),
+    .row_next   (bank_row),
+    .wdata      (bank_wdata),
+    .rdata      (bank_rdata)
+  );
+
+  // APB REGISTERS AND CROSSING
+  logic        cdc_req;
+  logic [3:0]  cdc_cmd;
+  logic        cdc_ack;
+  logic [31:0] cdc_rdata;
+  logic        cdc_core_reset;
+  logic        flush_req;
+  logic        flush_done;
+  logic        ev_issue;
+  logic [1:0]  ev_hits;
+  logic [1:0]  ev_misses;
+  logic [1:0]  ev_results;
+  logic        ev_evict;
+  logic        ev_stall;
+  logic        ev_conflict;
+
+  rfc_apb #(.ENTRIES(ENTRIES)) u_apb (
+    .pclk           (pclk),
+    .rst_apb_n      (rst_apb_n),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_paddr      (apb_paddr),
+    .apb_pwdata     (apb_pwdata),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .cdc_req        (cdc_req),
+    .cdc_cmd        (cdc_cmd),
+    .cdc_ack        (cdc_ack),
+    .cdc_rdata      (cdc_rdata),
+    .cdc_core_reset (cdc_core_reset)
+  );
+
+  rfc_cdc u_cdc (
+    .clk            (clk),
+    .rst_core_n     (rst_core_n),
+    .cdc_req        (cdc_req),
+    .cdc_cmd        (cdc_cmd),
+    .cdc_ack        (cdc_ack),
+    .cdc_rdata      (cdc_rdata),
+    .cdc_core_reset (cdc_core_reset),
+    .flush_req      (flush_req),
+    .flush_done     (flush_done),
+    .ev_issue       (ev_issue),
+    .ev_hits        (ev_hits),
+    .ev_misses      (ev_misses),
+    .ev_results     (ev_results),
+    .ev_evict       (ev_evict),
+    .ev_stall       (ev_stall),
+    .ev_conflict    (ev_conflict)
+  );
+
+  // TAG LOOKUP AND CONTROL
+  logic [2:0][7:0]         slot_bank;
+  logic [2:0][7:0]         slot_row;
+  logic [2:0]              slot_read;
+  logic [2:0][1:0]         slot_round;
+  logic [1:0]              rounds;
+  logic [2:0]              round_read;
+  logic [7:0]              tg_banks;
+  logic [3:0][10:0]        buf_tag;
+  logic [3:0]              buf_live;
+  logic [3:0]              buf_free;
+  logic [3:0]              buf_release;
+  logic                    buf_full;
+  logic                    buf_alloc;
+  logic [10:0]             buf_alloc_tag;
+  logic [3:0]              buf_kill;
+  logic [3:0]              buf_hold;
+  logic                    victim_valid;
+  logic [ENTRIES-1:0]      victim_read;
+  logic [2:0][ENTRIES-1:0] hit_read;
+  logic                    lres_take;
+  logic                    ldr_take;
+  logic [ENTRIES-1:0]      lres_write;
+  logic [ENTRIES-1:0]      ldr_write;
+  logic [ENTRIES-1:0]      fill_write;
+  logic [2:0]              stage1_load;
+  logic [2:0]              stage1_fill;
+  logic [2:0]              stage2_load;
+  logic [2:0]              stage2_fill;
+  logic [2:0]              stage2_save;
+  logic [2:0][7:0]         xb_bank_sel;
+  logic [2:0]              xb_stage_sel;
+  logic [2:0][3:0]         xb_buf_sel;
+  logic [7:0]              xb_fill_bank;
+  logic                    xb_out;
+  logic [4:0]              xb_warp;
+  logic [5:0]              xb_dst;
+
+  rfc_tag #(.ENTRIES(ENTRIES)) u_tag (
+    .clk           (clk),
+    .rst_n         (rst_core_n),
+    .iss_valid     (iss_valid),
+    .iss_ready     (iss_ready),
+    .iss_warp      (iss_warp),
+    .iss_src0      (iss_src0),
+    .iss_src1      (iss_src1),
+    .iss_src2      (iss_src2),
+    .iss_src_en    (iss_src_en),
+    .iss_dst       (iss_dst),
+    .iss_reuse     (iss_reuse),
+    .lres_valid    (lres_valid),
+    .lres_ready    (lres_ready),
+    .lres_warp     (lres_warp),
+    .lres_reg      (lres_reg),
+    .ldr_valid     (ldr_valid),
+    .ldr_ready     (ldr_ready),
+    .ldr_warp      (ldr_warp),
+    .ldr_reg       (ldr_reg),
+    .slot_bank     (slot_bank),
+    .slot_row      (slot_row),
+    .slot_read     (slot_read),
+    .slot_round    (slot_round),
+    .rounds        (rounds),
+    .round_read    (round_read),
+    .tg_banks      (tg_banks),
+    .buf_tag       (buf_tag),
+    .buf_live      (buf_live),
+    .buf_free      (buf_free),
+    .buf_release   (buf_release),
+    .buf_full      (buf_full),
+    .buf_alloc     (buf_alloc),
+    .buf_alloc_tag (buf_alloc_tag),
+    .buf_kill      (buf_kill),
+    .buf_hold      (buf_hold),
+    .victim_valid  (victim_valid),
+    .victim_read   (victim_read),
+    .hit_read      (hit_read),
+    .lres_take     (lres_take),
+    .ldr_take      (ldr_take),
+    .lres_write    (lres_write),
+    .ldr_write     (ldr_write),
+    .fill_write    (fill_write),
+    .stage1_load   (stage1_load),
+    .stage1_fill   (stage1_fill),
+    .stage2_load   (stage2_load),
+    .stage2_fill   (stage2_fill),
+    .stage2_save   (stage2_save),
+    .xb_bank_sel   (xb_bank_sel),
+    .xb_stage_sel  (xb_stage_sel),
+    .xb_buf_sel    (xb_buf_sel),
+    .xb_fill_bank  (xb_fill_bank),
+    .xb_out        (xb_out),
+    .xb_warp       (xb_warp),
+    .xb_dst        (xb_dst),
+    .flush_req     (flush_req),
+    .flush_done    (flush_done),
+    .ev_issue      (ev_issue),
+    .ev_hits       (ev_hits),
+    .ev_misses     (ev_misses),
+    .ev_results    (ev_results),
+    .ev_evict      (ev_evict),
+    .ev_stall      (ev_stall),
+    .ev_conflict   (ev_conflict)
+  );
+
+  // BANK ARBITER
+  logic [1:0]        drain;
+  logic [1:0][7:0]   drain_bank;
+  logic [1:0][7:0]   drain_row;
+  logic [1:0][255:0] row_wdata;
+
+  rfc_arb u_arb (
+    .slot_read  (slot_read),
+    .slot_bank  (slot_bank),
+    .slot_row   (slot_row),
+    .slot_round (slot_round),
+    .rounds     (rounds),
+    .round_read (round_read),
+    .drain      (drain),
+    .drain_bank (drain_bank),
+    .drain_row  (drain_row),
+    .bank_read  (bank_read),
+    .bank_write (bank_write),
+    .bank_row   (bank_row)
+  );
+
+  // WRITE-BACK BUFFER
+  logic [255:0]      victim_data;
+  logic [3:0][255:0] buf_data;
+
+  rfc_wbb u_wbb (
+    .clk          (clk),
+    .rst_n        (rst_core_n),
+    .scan_en      (scan_en),
+    .alloc        (buf_alloc),
+    .alloc_tag    (buf_alloc_tag),
+    .victim_valid (victim_valid),
+    .victim_data  (victim_data),
+    .kill         (buf_kill),
+    .hold         (buf_hold),
+    .closed_banks (tg_banks),
+    .buf_tag      (buf_tag),
+    .buf_live     (buf_live),
+    .buf_free     (buf_free),
+    .buf_release  (buf_release),
+    .buf_full     (buf_full),
+    .buf_data     (buf_data),
+    .drain        (drain),
+    .drain_bank   (drain_bank),
+    .drain_row    (drain_row),
+    .wdata        (row_wdata)
+  );
+
+  // Each bank row has its own write data register
+  for (genvar b = 0; b < 8; b++) begin : g_wdata
+    assign bank_wdata[b] = row_wdata[b / 4];
+  end
+
+  // CACHE DATA ARRAY
+  logic [255:0]      fill_data;
+  logic [2:0][255:0] hit_data;
+
+  rfc_data #(.ENTRIES(ENTRIES)) u_data (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .lres_data   (lres_data),
+    .ldr_data    (ldr_data),
+    .lres_take   (lres_take),
+    .ldr_take    (ldr_take),
+    .lres_write  (lres_write),
+    .ldr_write   (ldr_write),
+    .fill_write  (fill_write),
+    .fill_data   (fill_data),
+    .hit_read    (hit_read),
+    .hit_data    (hit_data),
+    .victim_read (victim_read),
+    .victim_data (victim_data)
+  );
+
+  // CROSSBAR AND OPERAND REGISTERS
+  logic [2:0][255:0] opnd_data;
+
+  rfc_xbar u_xbar (
+    .clk         (clk),
+    .rst_n       (rst_core_n),
+    .scan_en     (scan_en),
+    .bank_data   (bank_rdata),
+    .buf_data    (buf_data),
+    .hit_data    (hit_data),
+    .stage1_load (stage1_load),
+    .stage1_fill (stage1_fill),
+    .stage2_load (stage2_load),
+    .stage2_fill (stage2_fill),
+    .stage2_save (stage2_save),
+    .bank_sel    (xb_bank_sel),
+    .stage_sel   (xb_stage_sel),
+    .buf_sel     (xb_buf_sel),
+    .fill_bank   (xb_fill_bank),
+    .fill_data   (fill_data),
+    .out_load    (xb_out),
+    .out_warp    (xb_warp),
+    .out_dst     (xb_dst),
+    .opnd_valid  (opnd_valid),
+    .opnd_warp   (opnd_warp),
+    .opnd_dst    (opnd_dst),
+    .opnd_data   (opnd_data)
+  );
+
+  assign opnd_data0 = opnd_data[0];
+  assign opnd_data1 = opnd_data[1];
+  assign opnd_data2 = opnd_data[2];
+
+endmodule

@@ -1,0 +1,210 @@
+// Write-back buffer between the cache and the banks.
+module rfc_wbb (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+
+  // Victim tag in the choice cycle, its data one cycle later
+  input  logic                alloc,
+  input  logic [10:0]         alloc_tag,
+  input  logic                victim_valid,
+  input  logic [255:0]        victim_data,
+
+  input  logic [3:0]          kill,         // register written again in the cache
+  input  logic [3:0]          hold,         // forwards taken before this cycle that read after this edge
+  input  logic [7:0]          closed_banks,
+
+  output logic [3:0][10:0]    buf_tag,
+  output logic [3:0]          buf_live,     // entries that lookups see
+  output logic [3:0]          buf_free,
+  output logic [3:0]          buf_release,  // leaving at this edge
+  output logic                buf_full,
+  output logic [3:0][255:0]   buf_data,
+
+  // One drain per bank row: banks 0 to 3 (north) and 4 to 7 (south)
+  output logic [1:0]          drain,
+  output logic [1:0][7:0]     drain_bank,
+  output logic [1:0][7:0]     drain_row,
+  output logic [1:0][255:0]   wdata         // write data register of each bank row
+);
+
+  // ENTRY STATE
+  logic [3:0]       valid_q;
+  logic [3:0]       dead_q;         // superseded, serves earlier forwards only
+  logic [3:0]       data_valid_q;
+  logic [3:0]       drained_q;
+  logic [3:0]       due_q;          // victim data arrives in this cycle
+  logic [3:0][10:0] tag_q;
+  logic [3:0][3:0]  older_q;        // older_q[i][j]: entry i allocated before j
+
+  assign buf_tag = tag_q;
+
+  // A drained entry is no longer looked up, since its bank write happens before
+  // any read that a later lookup sends to the bank. So only the forwards taken
+  // before the drain can hold it.
+  assign buf_live = valid_q & ~dead_q & ~drained_q;
+  assign buf_free = ~valid_q;
+  assign buf_full = &valid_q;
+
+  // ALLOCATION
+  logic [3:0] alloc_entry;
+
+  always_comb begin
+    alloc_entry = '0;
+    for (int b = 3; b >= 0; b--) begin
+      if (!valid_q[b]) begin
+        alloc_entry = '0;
+        alloc_entry[b] = alloc;
+      end
+    end
+  end
+
+  // DRAIN CHOICE
+  // The victim data can drain in the cycle it arrives, straight from the
+  // victim read port, so an entry is often free one cycle after allocation.
+  logic [3:0]      arriving;
+  logic [1:0][3:0] drain_cand;
+  logic [1:0][3:0] row_grant;
+  logic [3:0]      drain_grant;
+  logic [3:0][7:0] entry_bank;
+  logic [3:0]      entry_south;
+
+  assign arriving = due_q & {4{victim_valid}};
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      entry_bank[b] = 8'(1) << 3'(tag_q[b][2:0] + tag_q[b][8:6]);
+      entry_south[b] = |entry_bank[b][7:4];
+      for (int h = 0; h < 2; h++) begin
+        drain_cand[h][b] = valid_q[b] & (data_valid_q[b] | arriving[b]) & !drained_q[b] & !dead_q[b] &
+                           !(|(entry_bank[b] & closed_banks)) & (entry_south[b] == (h == 1));
+      end
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int b = 0; b < 4; b++) begin
+        row_grant[h][b] = drain_cand[h][b];
+        for (int o = 0; o < 4; o++) begin
+          if (o != b) begin
+            row_grant[h][b] = row_grant[h][b] & !(drain_cand[h][o] & older_q[o][b]);
+          end
+        end
+      end
+    end
+    drain_grant = row_grant[0] | row_grant[1];
+  end
+
+  always_comb begin
+    drain_bank = '0;
+    drain_row = '0;
+    for (int h = 0; h < 2; h++) begin
+      drain[h] = |row_grant[h];
+      for (int b = 0; b < 4; b++) begin
+        drain_bank[h] = drain_bank[h] | (entry_bank[b] & {8{row_grant[h][b]}});
+        drain_row[h] = drain_row[h] | ({tag_q[b][10:6], tag_q[b][5:3]} & {8{row_grant[h][b]}});
+      end
+    end
+  end
+
+  // RELEASE
+  // An entry leaves once its data is in and it is drained or superseded, and
+  // no forward still has to read it. This cycle's lookup cannot hold a leaving
+  // entry: it does not see drained or retired entries, and a drain is never
+  // granted into a bank that the lookup names. So the release is known without
+  // the lookup, which keeps the compare out of the result ready.
+  assign buf_release = valid_q & (data_valid_q | arriving) & (drained_q | drain_grant | dead_q) & ~hold;
+
+  a_one_drain_per_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    $onehot0(row_grant[0]) & $onehot0(row_grant[1]))
+    else $error("two drains into one bank row");
+
+  // A new entry is always an empty one, and only live entries are retired, so
+  // only the valid bit has to see the allocation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid_q <= '0;
+      dead_q <= '0;
+      data_valid_q <= '0;
+      drained_q <= '0;
+      due_q <= '0;
+    end else begin
+      due_q <= alloc_entry;
+      valid_q <= alloc_entry | (valid_q & ~buf_release);
+      dead_q <= (dead_q | kill) & ~buf_release;
+      data_valid_q <= (data_valid_q | arriving) & ~buf_release;
+      drained_q <= (drained_q | drain_grant) & ~buf_release;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (alloc_entry[b]) begin
+        tag_q[b] <= alloc_tag;
+      end
+    end
+  end
+
+  // Allocation order is recorded one cycle late to keep it off the victim
+  // choice path. Only the drain order in the data cycle of a new entry can suffer.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_q <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (due_q[b]) begin
+          for (int o = 0; o < 4; o++) begin
+            older_q[o][b] <= o != b;
+            older_q[b][o] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ENTRY DATA
+  for (genvar b = 0; b < 4; b++) begin : g_entry
+    logic entry_clk;
+
+    rfc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (arriving[b]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    logic [255:0] data_q;
+
+    always_ff @(posedge entry_clk) begin
+      data_q <= victim_data;
+    end
+
+    assign buf_data[b] = data_q;
+  end
+
+  // WRITE DATA REGISTERS
+  for (genvar h = 0; h < 2; h++) begin : g_row
+    logic         wdata_clk;
+    logic [255:0] drain_data;
+    logic [255:0] wdata_q;
+
+    always_comb begin
+      drain_data = victim_data & {256{|(row_grant[h] & arriving)}};
+      for (int b = 0; b < 4; b++) begin
+        drain_data = drain_data | (buf_data[b] & {256{row_grant[h][b] & !arriving[b]}});
+      end
+    end
+
+    rfc_clock_gate u_wdata_gate (
+      .clk       (clk),
+      .enable    (drain[h]),
+      .scan_en   (scan_en),
+      .gated_clk (wdata_clk)
+    );
+
+    always_ff @(posedge wdata_clk) begin
+      wdata_q <= drain_data;
+    end
+
+    assign wdata[h] = wdata_q;
+  end
+
+endmodule

@@ -1,0 +1,203 @@
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := help
+
+DESIGN_NAME := rfc
+THREADS     ?= 8
+ENTRIES     ?=
+
+BUILD         := build
+SYNTH_DIR     ?= $(BUILD)/synth
+TECH_DIR      ?= $(BUILD)/tech
+FLOORPLAN_DIR ?= $(BUILD)/floorplan
+FLOW_DIR      ?= $(BUILD)/flow
+
+RTL_FILES      := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC       := constraints/rfc_func.sdc
+SHIFT_SDC      := constraints/rfc_shift.sdc
+SDC_HELPER_DIR := /opt/signoff
+DONT_USE_FILE  := $(TECH_DIR)/dont_use.txt
+SYNTH_DONT_USE := $(TECH_DIR)/dont_use_synthesis.txt
+
+# KIT
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SRAM_LEF     := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB     := $(LIB_DIR)/fakeram_256x128.lib
+
+slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a.lef
+
+include tools/tools.mk
+
+.PHONY: help ci tech synth floorplan place ci-flow check check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present
+
+help:
+	@echo "make ci          the continuous-integration checks (the test command)"
+	@echo "make tech        technology set-up in $(TECH_DIR)"
+	@echo "make synth       synthesize rfc to $(SYNTH_DIR)/$(DESIGN_NAME).v"
+	@echo "make floorplan   floorplan, scan swap, taps and power grid"
+	@echo "make place       through global placement, scan stitching, repair and detailed placement"
+	@echo "make ci-flow     synthesis through detailed placement with the flow checks, as CI runs it"
+	@echo "make check       flow checks on a database (CHECK_STAGE=$(CHECK_STAGE))"
+	@echo "make check-floorplan  floorplan and scan targets on the DEF of CHECK_STAGE"
+	@echo "make picture     PNG of the DEF of CHECK_STAGE in $(BUILD)"
+	@echo "make eq          equivalence of the synthesized netlist (or EQ_NETLIST) with the RTL"
+	@echo "make eq-placed   equivalence of the placed, scan-stitched netlist with the RTL"
+	@echo "make model       Murphi models (outside CI)"
+	@echo "make bench-sim   every testbench run of design.json in the simulator"
+	@echo "make bench       the same runs in the simulator and in Verilator"
+	@echo "make clean-flow  remove the layout databases, keeping synthesis"
+	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
+
+# INPUT STAMPS
+# A stamp holds the hash of a step's input files and settings, and is
+# rewritten only when that hash changes. Steps depend on stamps rather than
+# on their sources, so a fresh checkout beside an old build redoes nothing.
+.PHONY: FORCE
+FORCE:
+
+stamp = @mkdir -p $(@D); { printf '%s\n' $(2); cat $(1); } | sha256sum > $@.new; \
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+
+# TECHNOLOGY SET-UP
+tech: $(DONT_USE_FILE)
+
+$(TECH_DIR)/.inputs: FORCE
+	$(call stamp,scripts/techsetup.py $(wildcard scripts/techsetup/*),$(TECH_DIR))
+
+$(DONT_USE_FILE) $(SYNTH_DONT_USE) &: $(TECH_DIR)/.inputs
+	python3 scripts/techsetup.py --out $(TECH_DIR)
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+$(SYNTH_DIR)/.inputs: FORCE | $(SYNTH_DONT_USE)
+	$(call stamp,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_DONT_USE) tools/synth.tcl tools/tools.mk,$(ENTRIES) $(SYNTH_VT))
+
+# FLOORPLAN SCRIPTS
+# The outline follows the synthesized cell area until it is frozen.
+$(FLOORPLAN_DIR)/.inputs: FORCE | $(SYNTH_DIR)/$(DESIGN_NAME).v $(DONT_USE_FILE)
+	$(call stamp,floorplan/floorplan.py floorplan/*.tcl $(SYNTH_DIR)/$(DESIGN_NAME).v $(TECH_DIR)/tracks.tcl,)
+
+$(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_DIR)/.inputs
+	python3 floorplan/floorplan.py --netlist $(SYNTH_DIR)/$(DESIGN_NAME).v --tracks $(TECH_DIR)/tracks.tcl \
+		--out $(FLOORPLAN_DIR)
+
+# LAYOUT
+# When the inputs of a stage change, its database is removed, and the flow
+# then redoes that stage and all after it.
+RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
+REPORTS := $(CURDIR)/$(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base
+
+DONT_USE_CELLS = $(shell grep -v '^\#' $(DONT_USE_FILE))
+
+FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
+	PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/$(DESIGN_NAME).v) \
+	TECH_DIR=$(abspath $(TECH_DIR)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" MAKE_TRACKS=$(abspath $(TECH_DIR))/tracks.tcl \
+	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/.synth.inputs: FORCE | $(SYNTH_DIR)/$(DESIGN_NAME).v
+	$(call stamp,$(SYNTH_DIR)/$(DESIGN_NAME).v $(FUNC_SDC) flow/config.mk,)
+
+$(RESULTS)/.synth: $(RESULTS)/.synth.inputs
+	cp $(SYNTH_DIR)/$(DESIGN_NAME).v $(RESULTS)/1_2_yosys.v
+	cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc
+	rm -f $(RESULTS)/1_synth.odb
+	touch $@
+
+$(RESULTS)/.floorplan.inputs: FORCE | $(FLOORPLAN_DIR)/floorplan.mk $(DONT_USE_FILE)
+	$(call stamp,flow/floorplan_post.tcl flow/scan_swap.tcl flow/report_units.tcl \
+		$(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt $(TECH_DIR)/techsetup.mk $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/*.tcl,)
+
+$(RESULTS)/.floorplan: $(RESULTS)/.synth $(RESULTS)/.floorplan.inputs
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(RESULTS)/.place.inputs: FORCE
+	$(call stamp,flow/scan_stitch.tcl flow/global_place_post.tcl,)
+
+$(RESULTS)/.place: $(RESULTS)/.floorplan $(RESULTS)/.place.inputs
+	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(RESULTS)/.repair.inputs: FORCE
+	$(call stamp,flow/resize_post.tcl flow/detail_place_post.tcl,)
+
+$(RESULTS)/.repair: $(RESULTS)/.place $(RESULTS)/.repair.inputs
+	rm -f $(RESULTS)/3_4_place_resized.odb
+	touch $@
+
+floorplan: $(RESULTS)/.floorplan
+	$(FLOW) $(RESULTS)/2_floorplan.odb
+	$(MAKE) --no-print-directory check CHECK_STAGE=2_floorplan
+
+place: $(RESULTS)/.repair
+	$(FLOW) $(RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory check CHECK_STAGE=3_place
+
+ci-flow: place
+
+# FLOW CHECKS
+# The functional constraints must leave no endpoint untimed once the chains
+# are stitched, since the scan inputs of the flops float before that. The
+# shift constraints are only checked for objects that they fail to find.
+CHECK_STAGE ?= 3_place
+SLVT_LIMIT  ?= 25
+CHECK_RUN = CHECK_SLVT_PERCENT=$(SLVT_LIMIT) CHECK_LIBS="$(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIB)" \
+	CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_LEGAL=$(if $(filter 3_5% 3_place,$(CHECK_STAGE)),1,0) \
+	$(PNR_RUN) flow/check_flow.tcl
+
+check:
+	CHECK_SDC=$(FUNC_SDC) CHECK_UNCONSTRAINED=$(if $(filter 2_%,$(CHECK_STAGE)),0,1) CHECK_REPORT=$(REPORTS)/check_$(CHECK_STAGE)_func.rpt \
+	$(CHECK_RUN) 2>&1 | tee $(REPORTS)/check_$(CHECK_STAGE)_func.log
+	CHECK_SDC=$(SHIFT_SDC) CHECK_UNCONSTRAINED=0 CHECK_REPORT=$(REPORTS)/check_$(CHECK_STAGE)_shift.rpt \
+	$(CHECK_RUN) 2>&1 | tee $(REPORTS)/check_$(CHECK_STAGE)_shift.log
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
+		--flow-config flow/config.mk
+
+# PICTURE
+picture:
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$(CHECK_STAGE).def PICTURE_PNG=$(BUILD)/$(DESIGN_NAME)_$(CHECK_STAGE).png \
+	PICTURE_LEFS="$(TECH_LEF) $(call cell_lef,LVT) $(call cell_lef,SLVT) $(SRAM_LEF)" \
+	openroad -no_init -exit flow/picture.tcl
+
+clean-flow:
+	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+
+# VERIFICATION
+ci:
+	THREADS=$(THREADS) bash scripts/ci.sh
+
+eq: $(EQ_NETLIST)
+	$(EQ_RUN)
+
+eq-placed:
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(RESULTS)/3_place.v
+
+bench-sim:
+	$(BENCH_PREPARE)
+	$(BENCH_SIMULATOR)
+
+bench:
+	$(BENCH_PREPARE)
+	$(BENCH_SIMULATOR)
+	$(BENCH_VERILATOR)
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model/model.mk is missing"
+	@exit 1
+endif

@@ -1,0 +1,35 @@
+#!/usr/bin/env bash
+# Continuous-integration checks of level rfc, each step counted.
+set -uo pipefail
+THREADS=${THREADS:-8}
+RESULTS=build/flow/results/asap7/rfc/base
+
+passed=0
+failed=0
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAILED"
+    fi
+}
+
+# FUNCTION
+step "sign-off lock, design, bench and mutants" \
+    signoff run signoff/rfc.toml -j "$THREADS" --only lock,design,bench,mutants --out build/ci/function
+step "testbench in the simulator" make --no-print-directory bench-sim
+
+# LAYOUT THROUGH PLACEMENT
+step "flow through detailed placement with the flow checks" make --no-print-directory ci-flow THREADS="$THREADS"
+step "equivalence of the placed netlist with the RTL" make --no-print-directory eq-placed THREADS="$THREADS"
+step "early sign-off on the placed design" \
+    signoff run signoff/rfc.toml -j "$THREADS" --early "$RESULTS/3_place.def" --out build/ci/early
+step "floorplan and scan targets" make --no-print-directory check-floorplan CHECK_STAGE=3_place
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -35,7 +35,7 @@ cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a
 
 include tools/tools.mk
 
-.PHONY: help ci tech synth floorplan place ci-flow check check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present
+.PHONY: help ci tech synth floorplan place ci-flow check check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts
 
 help:
 	@echo "make ci          the continuous-integration checks (the test command)"
@@ -52,6 +52,9 @@ help:
 	@echo "make model       Murphi models (outside CI)"
 	@echo "make bench-sim   every testbench run of design.json in the simulator"
 	@echo "make bench       the same runs in the simulator and in Verilator"
+	@echo "make scan-sim    scan shift simulation through every chain of the placed netlist"
+	@echo "make xprop       four-state reset simulation of the RTL and the placed netlist"
+	@echo "make check-counts  placed cells, utilization, aspect and SLVT share of CHECK_STAGE"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
 
@@ -174,6 +177,22 @@ picture:
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects
+
+# OWN CHECKS
+# Scan shift through every chain, four-state reset simulation, and the
+# placed counts that the sign-off command does not judge.
+include tools/checks/checks.mk
+
+scan-sim:
+	$(SCAN_RUN)
+
+xprop:
+	$(XPROP_RTL_RUN)
+	$(XPROP_NETLIST_RUN)
+
+check-counts:
+	python3 scripts/check_counts.py --def $(RESULTS)/$(CHECK_STAGE).def --lef $(TECH_LEF) \
+		--lef $(call cell_lef,LVT) --lef $(call cell_lef,SLVT) --lef $(SRAM_LEF)
 
 # VERIFICATION
 ci:

@@ -30,6 +30,11 @@ step "equivalence of the placed netlist with the RTL" make --no-print-directory 
 step "early sign-off on the placed design" \
     signoff run signoff/rfc.toml -j "$THREADS" --early "$RESULTS/3_place.def" --out build/ci/early
 step "floorplan and scan targets" make --no-print-directory check-floorplan CHECK_STAGE=3_place
+step "placed counts, utilization and SLVT share" make --no-print-directory check-counts CHECK_STAGE=3_place
+
+# OWN SIMULATIONS
+step "scan shift through every chain" make --no-print-directory scan-sim
+step "four-state reset of the RTL and the placed netlist" make --no-print-directory xprop
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -26,7 +26,7 @@ def main():
     parser.add_argument("--timeout", type=int, default=600, help="seconds")
     args = parser.parse_args()
 
-    work = Path(args.work)
+    work = Path(args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     # FILE LIST

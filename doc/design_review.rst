@@ -58,8 +58,9 @@ Plan review
      - Hit data is read in BA into staging registers, so an entry is held only
        in the cycle it is hit. A fill bypass serves sources that hit a pending
        entry, and a result may take such an entry, dropping the fill.
-     - ``test=workload``: hits and one result miss per instruction, issue rate
-       measured. Assertion that every accepted result is written in R2.
+     - ``test=stalls``: a stream of hits with one result miss per
+       instruction must run without a stall. Assertion that every accepted
+       result is written in R2.
    * - R5
      - With a registered ``iss_ready`` and one issue register, B is accepted in
        the cycle in which TG finds a two-read bank conflict in A, so A's
@@ -144,7 +145,7 @@ Plan review
        the port, and the buffer absorbs bursts. The workload returns one
        result per instruction, mixing lane and load results.
      - ``test=workload``: sustained traffic with a load mix, issue rate
-       measured. Pipeline model for the buffer-full stall.
+       measured (1.000000). Pipeline model for the buffer-full stall.
    * - R14
      - The clock pin at the middle of the south edge sat over bank 6 and the
        SRAM clock pins were at the die edge, so the farthest sink was about
@@ -176,8 +177,8 @@ Pipeline model findings
 -----------------------
 
 These faults in the reviewed plan came to light while the pipeline was modelled
-in Murphi. Each changed the
-interface or the specification, and each counterexample is a bench test.
+in Murphi. Each changed the interface or the specification, and each case is a
+bench test.
 
 .. list-table::
    :header-rows: 1

@@ -2,7 +2,7 @@ Crailsheim-RFC integration notes
 ================================
 
 Crailsheim-RFC (level ``rfc``) is delivered as one hardened flat block on ASAP7,
-closed at 800 MHz. The application processor's GPU uses it twenty times, two
+timed for 800 MHz. The application processor's GPU uses it twenty times, two
 blocks in each of ten shader cores, all from one layout. These notes give what
 chip integration needs to place, connect, clock, power and test it. The
 behaviour at the ports is fixed in the interface document (Crailsheim-RFC
@@ -12,7 +12,8 @@ Views
 -----
 
 Every view is built by the Makefile from a clean checkout and the installed
-tools. None of them is kept in the repository.
+tools. The target that writes them comes with the first full pass to GDS and
+has not been run yet. None of the views is kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -35,6 +36,9 @@ tools. None of them is kept in the repository.
      - Extracted parasitics of the routed block, for flat timing at the top.
    * - SDC
      - The block's constraints, one file per mode (``func`` and ``shift``).
+   * - scan chains
+     - The flops of each chain in shift order, with its clock, ports and
+       length, for the chip's test generation.
    * - pin order
      - One line per signal pin with its name, edge, index along the edge,
        layer and position in um, for the chip's pin planning.
@@ -138,6 +142,15 @@ a ``BUFx2`` cell and each output sees 10 fF. Every input is registered at its
 pin and every output comes from a flop, so the block's own share of each port
 path is short and the rest belongs to the chip.
 
+The block's constraints have two modes. ``func`` runs ``clk`` at 1.25 ns and
+``pclk`` at 10 ns with ``scan_en`` and ``test_mode`` at 0, and ``scan_in`` held
+at 0. ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at
+1, and gives the scan ports 5 ns each way. The only exceptions are the crossings
+between ``clk`` and ``pclk`` and the two reset pins, each bounded by a maximum
+delay of 1.25 ns without clock latency and with no hold check. No clock groups
+or full false paths are used, so the chip's own constraints can keep these
+bounds when the block is timed flat.
+
 Resets
 ------
 
@@ -154,15 +167,15 @@ Power
 -----
 
 The block has one supply, ``VDD`` and ``VSS`` (0.70 V typical, 0.63 V at the
-slow corner). Its supply pins are the M8 and M9 mesh at a pitch of 21.6 um,
+slow corner). Its supply pins are the M8 and M9 mesh at a pitch of 16.2 um,
 which the chip grid must join from above over the whole block. The estimated
 load is 4 mW for each of the 16 SRAM macros and about 20 mW for the standard
 cells, about 120 mA in all, most of it under the two macro rows.
 
 The limit is a static drop of 3 % per rail, and the drops of the block and of
-the chip grid above it add. The block's grid is designed for 1.5 % (10.5 mV at
-0.70 V), counted from its M9 pins, and is estimated at 1.3 %. The chip grid must
-keep its own drop to the block's pins within the other 1.5 %.
+the chip grid above it add. The block takes 1.5 % (10.5 mV at 0.70 V), counted
+from its M9 pins, and its grid is estimated at 0.6 %. The chip grid must keep
+its own drop to the block's pins within the other 1.5 %.
 
 Scan
 ----

@@ -23,7 +23,7 @@ Parameters
      - legal
      - meaning
    * - ``ENTRIES``
-     - 8
+     - 12
      - 6 to 12
      - Number of cache entries. It is visible only in the ``ID`` register,
        in the counters and in when ready signals fall.
@@ -342,7 +342,8 @@ Issue is held off (``iss_ready`` = 0) only for these reasons:
 - a write-back buffer that has been full at two consecutive edges (one cycle of
   issue is given up so that an entry can drain),
 - a result port that has had valid at 1 and ready at 0 at three consecutive
-  edges (issue stays held until that port has its handshake or drops valid),
+  edges (issue is then held in every cycle in which that port's ready is low,
+  until its handshake or an edge with its valid at 0),
 - a flush,
 - a core reset.
 
@@ -381,10 +382,11 @@ Results
 A result writes only the cache, and the backing file is updated later when the
 entry is evicted or flushed. ``lres_ready`` and ``ldr_ready`` are raised for
 the next cycle only when a result arriving there can certainly be served. When
-only one of the two can be served, the ports take turns. When a result port has
-been held off at three consecutive edges with its valid at 1, issue is held off
-until that port is served, so a result waiting at a port is always taken in the
-end. A flush and a core reset hold both ports off.
+only one of the two can be served, the ports take turns, and while one port is
+held off with its valid at 1 the other takes at most three results. When a
+result port has been held off at three consecutive edges with its valid at 1,
+issue is held off as given above, so a result waiting at a port is always taken
+in the end. A flush and a core reset hold both ports off.
 
 Collision outcomes
 ------------------
@@ -404,9 +406,9 @@ ports show no difference.
        always name different registers. The lane result chooses its entry
        first, and at most one of the two evicts a dirty entry.
    * - A result and a fill on one entry
-     - Results choose their entries first. A fill never takes an entry that a
-       result hits or chooses in that cycle, so the result is kept and the
-       fill goes elsewhere or is dropped.
+     - Results choose first, and a fill never takes an entry that a result
+       hits or may take in that cycle, so the result is kept and the fill goes
+       elsewhere or is dropped.
    * - A result takes an entry whose fill has not landed
      - The result is written and the fill is dropped. Instructions that hit
        the pending entry still receive the fill data through the fill bypass.
@@ -418,10 +420,9 @@ ports show no difference.
        operands of the reader that asked for the fill, but the block keeps
        this outcome.
    * - A fill dropped for lack of an entry
-     - A fill is dropped when every candidate entry is pinned or dirty and
-       the victim read port or the buffer cannot take a dirty victim in that
-       cycle. The operand is still delivered from its bank, and the register
-       stays uncached.
+     - A fill is dropped when every entry it may take is pinned, has a fill
+       in flight or is dirty while no dirty victim can be taken. The operand
+       is still delivered from its bank, and the register stays uncached.
    * - A source that hits a pending fill
      - The source takes the fill data in the cycle it lands. Its latency is
        unchanged.
@@ -441,10 +442,10 @@ ports show no difference.
        before the newer one, or not at all, so the bank always ends with the
        newer value.
    * - A drain and a read on one bank
-     - A drain takes only a bank that no read uses in that cycle, oldest
-       entry first, one per cycle. When the buffer has been full at two
-       consecutive edges issue gives up one cycle, and the bubble lets an
-       entry drain, so no accepted instruction is delayed.
+     - A drain takes only a bank that no read uses in that cycle, so no
+       accepted instruction is delayed. When the buffer has been full at two
+       consecutive edges issue gives up a cycle, and the bubble lets entries
+       drain.
    * - The same register in two or three slots
      - Looked up and read once, delivered to each slot, and counted once.
    * - A flush with results outstanding
@@ -472,17 +473,23 @@ Resets
 Each reset must be held low for at least four cycles of its own clock, with
 that clock running. Both must be applied at power-up. Each reset pin passes a
 two-flop synchronizer, so the flops behind it are reset at the third edge of
-their clock after the pin falls, and run again from the third edge after the pin
-rises. No port accepts a transfer while the logic behind it is in reset:
+their clock that samples the pin low, and run again from the third edge that
+samples it high. No port accepts a transfer while the logic behind it is in
+reset:
 
-- ``iss_ready``, ``lres_ready`` and ``ldr_ready`` are 0 from the third ``clk``
-  edge after ``rst_n`` falls, and rise again at the third ``clk`` edge after it
-  rises, so the first transfer after a core reset is at the fourth edge.
-- ``apb_pready`` is 0 from the third ``pclk`` edge after ``presetn`` falls until
-  the APB side decodes again, two cycles after it has left reset.
-- A transfer can still take place at the first three edges after a reset pin
-  falls. On the core ports it is then dropped by the reset like any other
+- ``iss_ready``, ``lres_ready`` and ``ldr_ready`` fall at the third ``clk``
+  edge that samples ``rst_n`` low, so no transfer takes place from the
+  fourth edge on. They rise at the third edge that samples ``rst_n`` high, so
+  the first transfer after a core reset is at the fourth edge.
+- ``apb_pready`` falls at the third ``pclk`` edge that samples ``presetn`` low
+  and stays 0 until the APB side decodes again, two cycles after it has left
+  reset.
+- A transfer can still take place at the first three edges that sample a reset
+  pin low. On the core ports it is then dropped by the reset like any other
   accepted instruction or result.
+- In test mode (``test_mode`` = 1) the pins reset the flops directly, without
+  the synchronizers, at the first edge that samples them low, so the ready
+  outputs are 0 from the second edge on.
 
 A core reset alone (``rst_n`` low, ``presetn`` high):
 
@@ -520,8 +527,8 @@ An APB reset alone (``presetn`` low, ``rst_n`` high):
 After a reset ends:
 
 - An instruction offered with ``iss_valid`` held at 1 from the first cycle after
-  ``rst_n`` rises is accepted at the fourth ``clk`` edge after the rise and is
-  delivered normally. The same holds for both result ports.
+  ``rst_n`` rises is accepted at the fourth ``clk`` edge that samples it high
+  and is delivered normally. The same holds for both result ports.
 - An APB access started in the first ``pclk`` cycle after ``presetn`` rises
   waits, because the APB side decodes nothing in its first two cycles out of
   reset, and then completes normally.
@@ -571,7 +578,7 @@ Offsets are byte offsets on ``apb_paddr``. Every register is 32 bits wide.
      - R
      - 
      - Bits 31:16 read 0x5246, bits 15:8 read ``ENTRIES`` and bits 7:0 read
-       0x01 (0x52460801 at eight entries).
+       0x01 (0x52460C01 at twelve entries).
    * - 0x010
      - ``ISSUED``
      - R

@@ -11,7 +11,7 @@ registers (32 warps by 64) in eight single-ported banks, each made of two
 the banks takes every result, so the banks see only reads and the write-back of
 dirty victims.
 
-The block is built flat as level ``rfc`` on ASAP7 and closed at 800 MHz at SS,
+The block is built flat as level ``rfc`` on ASAP7 and timed for 800 MHz at SS,
 0.63 V, 100 C. The GPU has ten shader cores with two blocks each, so twenty
 instances share one hardened layout. The behaviour at the ports and registers
 is fixed in the interface document (Crailsheim-RFC interface). This document
@@ -58,8 +58,8 @@ Structure
    * - write-back buffer
      - ``u_wbb``
      - four entries of 256 data bits and an 11-bit register tag, with
-       data-valid and forward-hold bits, the drain select and the bank write
-       data register
+       data-valid and forward-hold bits, the drain selects and two bank write
+       data registers, one for each macro row
    * - APB register set
      - ``u_apb``
      - control, status, scratch and ID in the ``pclk`` domain
@@ -89,11 +89,13 @@ An instruction moves through six stages. Edge ``e`` is its acceptance.
      - work
    * - 0
      - IS
-     - Issue handshake. The instruction enters the issue register at the pin,
-       with a one-entry skid register behind it.
+     - Issue handshake at the end of the cycle. The instruction enters the
+       issue register at the pin, or the one-entry skid register behind it
+       while the issue register is held.
    * - 1
      - TG
-     - Tag compare of the three sources against the cache and the write-back
+     - The instruction sits in the issue register. Tag compare of the three
+       sources against the cache and the write-back
        buffer, victim choice, fill grant, bank conflict check and LRU update.
    * - 2
      - BA
@@ -136,7 +138,7 @@ review).
 Latency
 ~~~~~~~
 
-The five cycles follow from the macros and the floor plan:
+The five cycles follow from the macros and the floorplan:
 
 - The bank grant is only known at the end of TG, and the macro pins are up to
   about 130 um from the tag unit. The bank address and enable registers are
@@ -149,8 +151,9 @@ The five cycles follow from the macros and the floor plan:
 - Every output comes from a flop, which adds OUT.
 
 TG, BA, BR, XB and OUT take one cycle each, which gives five cycles from the
-acceptance edge to the edge at which the operands are sampled. The requirement's limit of eight cycles
-without bank conflicts leaves three stages spare. They may be added at XB or at
+acceptance edge to the edge at which the operands are sampled. The
+requirement's limit of eight cycles without bank conflicts leaves three stages
+spare. They may be added at XB or at
 the result side if placed timing asks for them, and the interface then changes
 by the same number.
 
@@ -174,13 +177,12 @@ leave at ``o(n) = max(e(n) + 5, o(n-1) + 1) + k(n)``, where ``k(n)`` is the
 instruction's own number of extra rounds.
 
 The lookup (TG) is made in the first cycle that an instruction sits in the
-issue register, which is the cycle right before its first BA cycle. It is not
-made while the instruction waits in the skid. The entries that it hits are kept
-out of every victim choice for as long as it sits in the issue register, and
-their data is read from the array in the BA cycle of the last round. A result
-that takes an entry writes its data two edges after choosing it, so a lookup
-made any earlier than this, or hit data read any later, could see overwritten
-data.
+issue register, the cycle right before its first BA cycle, and not while it
+waits in the skid. The entries that it hits are kept out of every victim choice
+for as long as it sits in the issue register, and their data is read from the
+array in the BA cycle of the last round. A result that takes such an entry in
+the next cycle writes its data two edges later, after that read. A lookup made
+from the skid would not be covered by this protection.
 
 For three misses in random banks, the chance that all fall in distinct banks is
 ``7/8 x 6/8 = 0.66``, and the mean cost is 0.36 cycles. The scheduler is
@@ -233,18 +235,22 @@ for this cycle, or else the lane result, takes ``O1`` if it holds the port and
 ``K1`` if not. The other result takes ``K1`` if the first took a dirty entry,
 and ``K2`` if it took a clean one.
 
-The fill then chooses among the remaining candidates, leaving out entries whose
-own earlier fill is still in flight, whether cancelled or not. It takes the
-least recently used one if no result holds the victim port in this cycle and a
-buffer entry stays free for the next cycle's holder, and otherwise the least
-recently used clean one. With none it is dropped, and the source is delivered
-without being cached. Since a fill never takes an entry with a fill in flight,
-the entry number identifies a fill, and waiters match on it.
+The fill chooses among the candidates, leaving out entries whose own earlier
+fill is still in flight, whether cancelled or not, and, when a result is in R1,
+leaving out ``O1``, ``K1`` and ``K2``, which a result may take. It takes the
+least recently used one if it may take a dirty victim (no result that holds the
+victim port misses in this cycle, and a buffer entry stays free for the next
+cycle's token holder), and otherwise the least recently used clean one. With
+none it is dropped, and its source is delivered without being cached. Since a
+fill never takes an entry with a fill in flight, the entry number identifies a
+fill, and waiters match on it.
 
-A result that takes or hits an entry whose fill has not landed cancels that
-fill. The fill is then not written, and the waiters that looked up before still
-get the fill data through the bypass. Without the cancel the fill would land
-after R2 and overwrite the newer result.
+A result that takes an entry whose fill has not landed cancels that fill. The
+fill is then not written, and the waiters that looked up before still get the
+fill data through the bypass. Without the cancel the fill would land after R2
+and overwrite the newer result. Under the scheduler contract a result can never
+hit a pending entry, because the fill's reader is still in flight, but the RTL
+cancels the fill on a hit as well.
 
 A hit, in TG or by a result, and an allocation make the entry most recently
 used. Within one cycle the updates are applied in the order TG hits by slot,
@@ -268,14 +274,20 @@ to find an entry. We count ``clean_floor`` as the clean or invalid entries in
 cycle ``c``, less the results in R1 in that cycle, less the ready flops already
 set. Both ports are made ready if ``clean_floor`` is at least 5, and one port if
 it is at least 4. Otherwise one port is made ready with the victim port token
-for cycle ``c + 2``, given only when the free buffer entries and those released
-in the next cycle cover the tokens and dirty victims already promised. The port
-whose turn it is goes first. A starved port has the turn, else the only active
-port, else the ports alternate. A flush and a reset hold both readies low.
+for cycle ``c + 2``. The token is given only when at least ``1 + use(c) +
+token(c + 1)`` buffer entries are free or certain to leave at edge ``c + 1``,
+where ``use(c)`` is 1 if a result, a fill or the flush may take a dirty victim
+in cycle ``c``. The token port may take a dirty victim, and any other result
+takes a clean one. The turn goes to the port that has waited longer, a port
+made ready counting as served, then to the only active port, and otherwise the
+ports alternate. A flush and a reset hold both readies low.
 
 Each result port counts the consecutive edges at which its valid is 1 and its
-ready is 0. The count clears on a handshake or when valid is 0. At three, issue
-is held off until that port has its handshake or drops valid. Stopping issue
+ready is 0. The count clears on a handshake or at an edge with valid at 0. Once
+it has reached three, ``iss_ready`` is low in every following cycle in which
+that port's ready is low, until the port's handshake or an edge with its valid
+low. A starved port that is ready in the current cycle does not hold issue,
+since its handshake is at this edge. Stopping issue
 frees the pinned entries and the fill, and lets the buffer drain into idle banks,
 so the port is served in a bounded time.
 
@@ -287,10 +299,17 @@ Write-back buffer
   Only an entry whose data has arrived, or arrives in that cycle straight from
   the victim port, can drain (R6 of the plan review).
 - A lookup searches the cache, then the buffer, then the bank, and the first
-  copy found is the newest.
-- A drain takes the oldest entry whose bank no round of the instruction in the
-  issue register reads in that cycle, one per cycle. The write data register is
-  loaded at the end of that cycle and the macro is written at the next edge.
+  copy found is the newest. An entry that has drained, or drains in that cycle,
+  is no longer found, and the source goes to its bank, whose write is issued
+  before any read that a later lookup can send there.
+- Each macro row (banks 0 to 3 north, 4 to 7 south) has its own write data
+  register, and each row drains its oldest candidate, so up to two entries
+  drain per cycle. A write data register is loaded at the end of the drain
+  cycle and the macro is written at the next edge.
+- In an instruction's lookup cycle the bank of every enabled source that misses
+  the cache is closed to drains, which is a superset of its reads and shortens
+  the timing path. In its later rounds exactly the banks of that round are
+  closed.
 - A source found in the buffer takes a forward hold at TG, released when its XB
   cycle has read the entry. A forward holds an entry for at most three cycles.
 - A result that misses the cache while its register has a live entry in the
@@ -298,8 +317,8 @@ Write-back buffer
   drains, and still serves the forwards taken before. The register then lives
   dirty in the cache. The buffer therefore never holds two live copies of one
   register, and a second eviction always takes a new entry.
-- An entry is freed when its data has arrived, it has drained or been retired,
-  and no forward still needs it.
+- An entry is freed when its data has arrived or is arriving, it has drained,
+  is draining or has been retired, and no forward still needs it.
 - When the buffer is full at two consecutive edges, ``iss_ready`` is held low
   for one cycle, and again for as long as it stays full. The bubble leaves a
   cycle with no bank reads, so an entry can drain, and no accepted instruction
@@ -312,27 +331,38 @@ Each instruction writes at most one result, on either port, so the result rate
 is at most one per cycle. Only results make entries dirty, and fills make clean
 ones, so in the long run the dirty victims, whether a result or a fill chose
 them, cannot outnumber the results. Sustained traffic therefore needs at most
-one dirty victim per cycle on average (R13 of the plan review), which the victim
-read port and a drain of one entry per cycle carry.
+one dirty victim per cycle on average (R13 of the plan review), which one victim
+read port carries.
 
 Each dirty victim holds a buffer entry from the end of its choice cycle at
 least until its data comes through the victim read port in the next cycle, when
-it can drain straight into the write data register. The token rule also keeps
-an entry free for each victim already promised to a result port. At one victim
-per cycle and no waits, two entries are therefore in use. A drain waits when a
-read takes its bank, which has a chance of at most 3/8 with three reads in the
-cycle, and a forward can hold an entry for up to three cycles. The other two
-entries absorb such waits and the bursts in which both result ports evict in
-consecutive cycles. Issue gives up a cycle only when the buffer is full at two
-consecutive edges. A fifth entry would add 267 flops and a fifth buffer term to
-every operand select.
+it can drain straight into its row's write data register. The token rule also
+keeps an entry free for each victim promised to a result port in the next two
+cycles. At one victim per cycle and no waits, two entries are therefore in use.
+A drain waits when a read takes its bank, which has a chance of at most 3/8 with
+three reads in the cycle, and a forward can hold an entry for up to three
+cycles. The other two entries absorb such waits and the bursts in which both
+result ports evict in consecutive cycles. With a single drain per cycle the
+buffer could only keep pace, and each blocked drain left a backlog, so each
+macro row drains on its own and up to two entries leave per cycle. Issue gives
+up a cycle only when the buffer is full at two consecutive edges. A fifth entry
+would add 267 flops and a fifth buffer term to every operand select.
 
-Note that the token is only given when a free entry is certain two cycles
-ahead. In traffic where every result evicts a dirty entry and both result ports
-are busy, a blocked drain or a forward hold withholds the token, the waiting
-port starves and issue stalls, so the issue rate falls below one. The sustained
-workload of the testbench, with one result per instruction and a realistic
-share of misses, measures the rate that matters.
+The sustained workload of the testbench is the inner loop of a matrix multiply
+on eight warps: four loads on the load port, then four multiply-adds into four
+accumulators on the lane port, one result per instruction, all sources in
+distinct banks and ``iss_valid`` held every cycle. It runs at an issue rate of
+1.000000 over 6,000 offered cycles, with a latency of 5 cycles. In that workload
+practically every result evicts a dirty entry, fills are nearly always dropped
+for lack of a clean candidate, and hits are rare, because an entry lives about
+twelve cycles while the accumulators return later than that.
+
+Note that the margin is small under heavy eviction. The token is only given
+when a free entry is certain two cycles ahead, so two entries whose banks are
+being read can withhold it for a cycle, and a result port that then waits three
+edges holds issue. R13 holds on average but not in every cycle. Random traffic
+at twelve entries in which nearly every result evicts dirty data ran at 0.9988
+to 0.9998.
 
 Flush
 ~~~~~
@@ -367,7 +397,8 @@ The array has four read ports and three write ports:
 Each write port is a one-hot enable and a three-way select per entry, behind the
 entry's clock gate, and each read port is a one-hot AND-OR over ``ENTRIES`` rows.
 With eight entries this is 2,048 flops, about 2,048 three-way selects and about
-8,192 AND-OR terms, close to the 6,500 cells estimated for ``u_data``.
+8,192 AND-OR terms, close to the 6,466 cells that synthesis gave for ``u_data``.
+Twelve entries take half as much again.
 
 Clocks, resets and test
 -----------------------
@@ -413,8 +444,8 @@ in the ``pclk`` domain, so no chain mixes clocks, and no chain ends on a
 synchronizer's first stage. Shift runs at 10 ns on both clock pins. The SRAM
 chip and write enables are held off while ``scan_en`` is 1. Clock gates with
 their test enable on ``scan_en`` sit on every cache entry, bank read register,
-staging register, buffer entry, the bank write data register, the two result
-data registers of R2 and the operand registers.
+staging register and buffer entry, on both bank write data registers, on the
+two result data registers of R2 and on the operand registers.
 
 Cells and area
 --------------
@@ -496,25 +527,24 @@ and confirmed at the first full pass before the RTL is frozen.
      - 33,417
      - 39,731
      - +240 ps
-   * - trial
+   * - chosen
      - 12
      - 39,771
      - 47,050
      - +235 ps
-   * - chosen
-     - set after first synthesis
-     - 
-     - 
-     - 
 
-Timing does not limit the choice, since the worst placed path (``u_tag`` to
-``u_wbb``) keeps about 235 ps at twelve entries.
+We take ``ENTRIES`` = 12, which comes nearest 50,000 placed instances. The run
+record (Cache entries from the first synthesis and placement) holds the figures.
+Timing
+does not limit the choice, since the worst placed paths at twelve entries keep
+more than 150 ps. The count after the clock tree and the
+hold buffers at the SRAM inputs confirms the choice at the first full pass.
 
 The flops are mostly data: the array (2,048), the staging registers (1,536),
-the bank read registers (2,048), the buffer with its write data register
-(1,324), the operand registers (780), the result pin registers (534) and the
-issue and skid registers (66), about 8,400 with the control state. Synthesis
-gave 10,001 at eight entries. We estimated the standard-cell area from the flops
+the bank read registers (2,048), the buffer with its two write data registers
+(1,580), the operand registers (780), the result pin registers (534) and the
+issue and skid registers (66), about 8,700 at eight entries with the control
+state. Synthesis gave 10,001 at eight entries and 11,467 at twelve. We estimated the standard-cell area from the flops
 at 0.29 um2 (``DFFHQNx1``) and the rest at an average of 0.13 um2, about
 7,400 um2 before scan, and synthesis gave about 5,600 um2. Taps, at a 25 um
 pitch and at both ends of every row piece, add about 600 um2. The sixteen macros
@@ -532,12 +562,12 @@ Outline
 ~~~~~~~
 
 The core is sized for a starting utilization of 48 %, counting standard cells,
-taps and macros over the core area. With the estimated 7,400 um2 of cells and
-about 600 um2 of taps:
+taps and macros over the core area. With the 6,700 um2 of cells that synthesis
+gives at twelve entries and about 600 um2 of taps:
 
-``(7,400 + 600 + 22,470) um2 / 0.48 = 63,500 um2``
+``(6,700 + 600 + 22,470) um2 / 0.48 = 62,000 um2``
 
-At an aspect of 1.2 (taller than wide) that is about 230 um wide and 276 um
+At an aspect of 1.2 (taller than wide) that is about 227 um wide and 273 um
 tall, snapped to the placement grid (0.054 um sites, 0.270 um rows). The
 generated outline is currently 227.61 um by 273.24 um of core inside a die of
 229.77 um by 275.40 um.
@@ -642,16 +672,29 @@ state.
 Power grid
 ----------
 
-The standard-cell rails run on M1 and M2. Straps on M5 and M6 cover the core and
-the macros, straps on M7 join them to a mesh on M8 and M9, and that mesh forms
-the block's supply pins. Signals use M1 to M7 only. The macros' own supply
+The standard-cell rails run on M1 and M2. Pairs of VDD and VSS straps on M5
+(0.12 um) and M6 (0.288 um), 5.4 um apart, cover the core and the macros. A mesh
+of 1.6 um straps at a 16.2 um pitch on M8 and M9 forms the block's supply pins.
+Signals use M1 to M7 only, and there are no M7 straps. The macros' own supply
 stripes are horizontal on M4 and are picked up by the M5 straps that cross
 them.
 
+The M8 straps lie exactly over M6 straps of the same net, since both layers are
+horizontal and can only be joined where they overlap. They are joined by single
+stacks (a V6 bar, an M7 pad on an M7 track and a V7 cut) every 1.28 um, which is
+every 20th M7 track. A solid join would lay an M7 bar under the whole strap and
+cut every vertical M7 route at each M8 line. The stacks take the same M7 columns
+at every line, so M7 loses about 5 % of its tracks for long vertical runs. The
+vias between M8 and M9 use a cut pitch of 0.114 um to meet the kit's rules. One
+VSS and VDD pair of M5 straps is centred in the clock gap, and every channel row
+piece holds at least one whole pair.
+
 The limit is a static drop of 3 % per rail, judged at the typical supply of
 0.70 V, which is 21 mV. The block's drop adds to that of the chip grid above its
-pins, so we design the block's grid for half the limit, 1.5 % or 10.5 mV, and
-leave the other half to the chip.
+pins, so the block takes half the limit, 1.5 % or 10.5 mV, and leaves the other
+half to the chip. We design to half of the block's share (5.25 mV), to cover the
+current crowding at feed points and the macros' own stripes, which the model
+below leaves out.
 
 The load is 4 mW for each of the 16 macros, which is 4.07 uA/um2 over a macro's
 16.72 um by 84 um. We use this density, the worst in the block, for every strap
@@ -665,65 +708,38 @@ and fed at both ends by the level above. Its worst drop is then
 
 and each via array adds ``J x (area served) x R_cut / cuts``. The levels add in
 series, and the M9 pins are taken as ideal. Sheet resistances come from the
-kit's extraction rules (M5 0.456, M6 0.380, M7 0.400, M8 0.338, M9 0.356
-ohm/sq) and the via resistances from its RC settings.
+kit's extraction rules (M1 0.563, M2 0.535, M5 0.456, M6 0.380, M8 0.338 and M9
+0.356 ohm/sq) and the via resistances from its RC settings (V2 and V3 17.2, V4
+and V5 11.8, V6 and V7 8.2, V8 6.3 ohm a cut). M5 collects current between the
+M6 lines that carry M8, so the M8 pitch sets the M5 term.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 50 25
 
    * - level
-     - width (um)
-     - pitch (um)
      - drop (mV)
-     - note
-   * - M1, M2 rails
-     - 
-     - rows
-     - 0.05
-     - 0.15 in their vias
+   * - M1 and M2 rails
+     - 0.02
+   * - rail vias
+     - 0.10
    * - M5
-     - 0.12
-     - 8.1
-     - 1.03
-     - 
-   * - M6
-     - 0.288
-     - 8.1
-     - 2.54
-     - 
-   * - M7
-     - 0.544
-     - 21.6
-     - 3.77
-     - 
+     - 2.74
+   * - V5
+     - 0.18
+   * - M6 to M8 stacks
+     - 0.77
    * - M8
-     - 1.6
-     - 21.6
-     - 1.08
-     - 
-   * - M9
-     - 1.6
-     - 21.6
-     - 
-     - block pins
-   * - vias V5 to V8
-     - 
-     - 
-     - 0.56
-     - 
+     - 0.46
+   * - V8
+     - 0.004
    * - total
-     - 
-     - 
-     - 9.2
-     - 1.3 % of 0.70 V
+     - 4.26 (0.61 % of 0.70 V)
 
-The pitches are the widest of the tried steps that stay within 10.5 mV. A pitch
-of 27 um on M7 to M9 would give about 12.5 mV. VDD and VSS straps on M8 and M9
-lie half a pitch apart, because wide-metal spacing on those layers is 1.0 um.
-The vias between M6 and M7 and between M7 and M8 use a cut pitch of 0.078 um,
-and those between M8 and M9 a cut pitch of 0.114 um, to meet the kit's via
-spacing rules. The drop is an estimate, since the macros carry no power model.
+Mesh pitches from 43.2 um down to 16.2 um were computed, in steps of 5.4 um so
+that M8 lands on M6. 16.2 um is the widest within 5.25 mV, and 21.6 um would
+give 7.3 mV. The drop is an estimate, since the macros carry no power model, and
+it stands until the sign-off drop analysis runs on a routed block.
 
 Clock structure
 ---------------
@@ -825,8 +841,14 @@ Inside the core:
   in about 500 ps.
 - Crossings are bounded to one core period by ``set_max_delay``.
 
-SLVT cells are held to at most 25 % of the cell count, and LVT is otherwise used
-throughout.
+In the placements at twelve entries so far, with ideal clocks, the worst setup
+slack at SS stayed between +160 ps and +240 ps, with the worst paths inside
+``u_tag`` (the result ready flops) and from ``u_tag`` to ``u_wbb``, so the stages
+have room for the clock tree and routing.
+
+LVT is used throughout. SLVT cells are barred in synthesis and allowed only in
+timing repair, which keeps them far below the limit of 25 % of the cell count
+(under 3 % after placement).
 
 Technology set-up
 -----------------
@@ -841,10 +863,99 @@ worst setup slack less its margin (after placement, clock tree and global
 routing) is within 25 ps of the routed, extracted result. The next blocks
 inherit the set-up unchanged.
 
+- Tracks on M1 to M7 follow the kit's grid as the technology LEF gives it.
+- The pre-route RC per layer is fitted to the kit's extraction rules for M2 to
+  M7, and M8 and M9 get the resistance of those rules, so that the power
+  analysis runs.
+- The dont-use list adds to the kit's own: ``DFFHQx4`` and ``DFFLQx4``, which
+  have no scan twin, ``DFFASRHQNx1`` and the latches.
+- Clock buffers are the LVT ``BUFx4`` to ``BUFx12``, the hold buffer is the LVT
+  ``BUFx2``, and the fillers are a subset of the kit's LVT fill and decap cells.
+
+The stage margins are the setup slack we expect to lose from the end of each
+stage to the routed, extracted result, and are used as that stage's repair
+margin. They are provisional until the correlation runs on a routed block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30
+
+   * - stage
+     - setup margin (ps)
+   * - placement
+     - 60
+   * - clock tree
+     - 30
+   * - global routing
+     - 10
+
+The hold margin is 10 ps at every stage.
+
 Model checking
 --------------
 
-The cache protocol (cache, write-back buffer and banks) is checked in Murphi
-before the tag unit and the buffer are written, once at message level and once
-as this pipeline, cycle by cycle, with its stalls and bypasses. ``make model``
-runs both outside CI.
+The cache protocol (cache, write-back buffer and banks) is checked in Murphi,
+once at message level and once as this pipeline, cycle by cycle, with its
+stalls and bypasses. ``make model`` runs the models outside CI. The cycle-level
+rules in this document (lookup timing, conflict rounds, fill, fill bypass and
+cancel, victim choice, result ready, buffer and flush) were fixed while the
+models were written, and the latency rule and the rule on a result's earliest
+return came from working cases through the pipeline model.
+
+The message-level model keeps three registers, two cache entries, two buffer
+entries, two operand reads and two fills in flight, one result in flight and
+one bit of data. A bank request takes effect in the step that issues it and
+only the reply is delayed, which is exact for a single-ported bank that serves
+requests in order. Bank conflicts and timing are therefore left to the pipeline
+model. A message that a state does not expect is an error. The model checks
+these properties:
+
+- at most one cache line and at most one live buffer entry per register,
+- the first copy that a lookup finds holds the newest value,
+- a clean or filling line has no newer copy elsewhere,
+- a live fill matches its line, and a forward reads the entry it was given,
+- the protocol can always return to idle (no deadlock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - model
+     - states
+     - result
+   * - message level
+     - 1,270,800
+     - no error, 68 s on four threads, liveness included
+
+Each property was seen to fail on an injected fault, switched by a constant
+that is false in the real model:
+
+- without the fill cancel, "a live fill matches its line" fails after 60 states,
+- a drain before its data has arrived (R6 of the plan review) breaks "the first
+  copy found holds the newest value",
+- a drain that frees an entry still held by a forward breaks the forward
+  check.
+
+The model also showed that under the scheduler contract a result never hits an
+entry whose fill is pending, since the fill's reader is still in flight. The
+cancel is needed only for a result that takes a pending entry as its victim.
+
+The pipeline model follows the rules of this document cycle by cycle. Its data
+is one bit per stored copy that says whether the copy holds the newest value of
+its register. A result marks every stored copy of its register old, and every
+operand must read a new copy. This is exact under the scheduler contract,
+because no read or fill of a register is in flight when a result to it is
+accepted. It also asserts that a waiter never reaches XB before its fill lands,
+that a lookup in the cycle before a fill lands needs no bypass, and that at
+most one dirty victim is read per cycle. At four registers, three entries, two
+buffer entries, two source slots and both result ports free, it had not
+finished after 25 minutes (over 60 million states, no error), which is past the
+five-minute limit, so it is cut down.
+
+The models and the RTL differ in one rule. The models keep the in-place
+overwrite of the plan, in which a second eviction of a register overwrites its
+buffer entry. The RTL instead retires the buffer entry when a result to the
+register misses the cache, so that a second eviction always takes a new entry,
+as given under the write-back buffer above. Both keep at most one live copy of
+a register in the buffer, and the outcome at the ports is the same, but the
+models do not check the retiring itself.

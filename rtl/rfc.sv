@@ -162,6 +162,8 @@ module rfc #(
   logic [3:0]              buf_live;
   logic [3:0]              buf_free;
   logic [3:0]              buf_release;
+  logic [3:0]              buf_release_next;
+  logic [3:0]              buf_hold_later;
   logic                    buf_full;
   logic                    buf_alloc;
   logic [10:0]             buf_alloc_tag;
@@ -219,11 +221,13 @@ module rfc #(
     .buf_live      (buf_live),
     .buf_free      (buf_free),
     .buf_release   (buf_release),
+    .buf_release_next (buf_release_next),
     .buf_full      (buf_full),
     .buf_alloc     (buf_alloc),
     .buf_alloc_tag (buf_alloc_tag),
     .buf_kill      (buf_kill),
     .buf_hold      (buf_hold),
+    .buf_hold_later (buf_hold_later),
     .victim_valid  (victim_valid),
     .victim_read   (victim_read),
     .hit_read      (hit_read),
@@ -256,12 +260,16 @@ module rfc #(
   );
 
   // BANK ARBITER
-  logic [1:0]        drain;
-  logic [1:0][7:0]   drain_bank;
-  logic [1:0][7:0]   drain_row;
-  logic [1:0][255:0] row_wdata;
+  // Each bank row (banks 0 to 3 north, 4 to 7 south) has its own drain and
+  // write data register
+  localparam int GROUPS = 2;
 
-  rfc_arb u_arb (
+  logic [GROUPS-1:0]         drain;
+  logic [GROUPS-1:0][7:0]    drain_bank;
+  logic [GROUPS-1:0][7:0]    drain_row;
+  logic [GROUPS-1:0][255:0]  group_wdata;
+
+  rfc_arb #(.GROUPS(GROUPS)) u_arb (
     .slot_read  (slot_read),
     .slot_bank  (slot_bank),
     .slot_row   (slot_row),
@@ -280,7 +288,7 @@ module rfc #(
   logic [255:0]      victim_data;
   logic [3:0][255:0] buf_data;
 
-  rfc_wbb u_wbb (
+  rfc_wbb #(.GROUPS(GROUPS)) u_wbb (
     .clk          (clk),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
@@ -290,22 +298,23 @@ module rfc #(
     .victim_data  (victim_data),
     .kill         (buf_kill),
     .hold         (buf_hold),
+    .hold_later   (buf_hold_later),
     .closed_banks (tg_banks),
     .buf_tag      (buf_tag),
     .buf_live     (buf_live),
     .buf_free     (buf_free),
     .buf_release  (buf_release),
+    .buf_release_next (buf_release_next),
     .buf_full     (buf_full),
     .buf_data     (buf_data),
     .drain        (drain),
     .drain_bank   (drain_bank),
     .drain_row    (drain_row),
-    .wdata        (row_wdata)
+    .wdata        (group_wdata)
   );
 
-  // Each bank row has its own write data register
   for (genvar b = 0; b < 8; b++) begin : g_wdata
-    assign bank_wdata[b] = row_wdata[b / 4];
+    assign bank_wdata[b] = group_wdata[b / (8 / GROUPS)];
   end
 
   // CACHE DATA ARRAY
@@ -361,5 +370,59 @@ module rfc #(
   assign opnd_data0 = opnd_data[0];
   assign opnd_data1 = opnd_data[1];
   assign opnd_data2 = opnd_data[2];
+
+  // ASSERTIONS
+  // The checks are off until the reset pin and the synchronized reset are both
+  // high, so that a random start state before the first reset cannot trip them.
+  logic checks_off;
+
+  assign checks_off = !rst_n | !rst_core_n;
+
+  a_one_victim_read: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    $onehot0({u_tag.result_dirty, u_tag.fill_dirty, |u_tag.flush_victim}))
+    else $error("more than one dirty victim in one cycle");
+
+  a_buffer_entry: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    buf_alloc |-> |buf_free)
+    else $error("dirty victim without a free buffer entry");
+
+  a_lres_served: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    u_tag.lres_miss |-> $onehot(u_tag.lres_victim))
+    else $error("accepted lane result has no entry in R1");
+
+  a_ldr_served: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    u_tag.ldr_miss |-> $onehot(u_tag.ldr_victim))
+    else $error("accepted load return has no entry in R1");
+
+  a_victims_apart: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    !(|(u_tag.lres_entry & u_tag.ldr_entry)) &
+    !(|(u_tag.fill_victim & (u_tag.lres_entry | u_tag.ldr_entry))))
+    else $error("two requesters on one entry");
+
+  a_fill_caught: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    (u_tag.br_valid_q & u_tag.br_q.last) |-> !(|(u_tag.br_q.wait_fill & ~u_tag.br_catch)))
+    else $error("fill waiter reached the crossbar stage without its data");
+
+  a_one_writer: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    !(|((lres_write & ldr_write) | (lres_write & fill_write) | (ldr_write & fill_write))))
+    else $error("two writes to one cache entry");
+
+  a_no_lost_forward: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    !(u_tag.lookup & |(buf_release & (u_tag.src_match[0] | u_tag.src_match[1] | u_tag.src_match[2]))))
+    else $error("lookup matches a buffer entry that leaves at this edge");
+
+  a_tag_once: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    !u_tag.tag_twice)
+    else $error("register cached in two entries");
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_drain_check
+    a_one_drain_per_group: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+      $onehot0(u_wbb.group_grant[g]))
+      else $error("two drains into one bank group");
+  end
+
+  a_read_or_write: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
+    !(|(bank_read & bank_write)))
+    else $error("bank read and drain in one bank");
 
 endmodule

@@ -1,5 +1,7 @@
 // Bank read rounds and per-bank read and drain requests.
-module rfc_arb (
+module rfc_arb #(
+  parameter int GROUPS = 2
+) (
   // Rounds of the instruction in the tag stage
   input  logic [2:0]      slot_read,      // distinct sources read from a bank
   input  logic [2:0][7:0] slot_bank,
@@ -9,13 +11,15 @@ module rfc_arb (
 
   // Requests of this cycle, registered in the banks
   input  logic [2:0]      round_read,
-  input  logic [1:0]      drain,          // north and south bank rows
-  input  logic [1:0][7:0] drain_bank,
-  input  logic [1:0][7:0] drain_row,
+  input  logic [GROUPS-1:0]      drain,   // one drain per bank group
+  input  logic [GROUPS-1:0][7:0] drain_bank,
+  input  logic [GROUPS-1:0][7:0] drain_row,
   output logic [7:0]      bank_read,
   output logic [7:0]      bank_write,
   output logic [7:0][7:0] bank_row
 );
+
+  localparam int GROUP_BANKS = 8 / GROUPS;
 
   // ROUNDS
   // Within one bank the lower slot is read first.
@@ -39,8 +43,8 @@ module rfc_arb (
   end
 
   // BANK REQUESTS
-  // Reads and the drain never meet in one bank, since drains avoid every bank
-  // that the instruction in the tag stage names.
+  // Reads and drains never meet in one bank, since a drain avoids every bank
+  // that is read in the same cycle.
   always_comb begin
     bank_read = '0;
     bank_write = '0;
@@ -52,14 +56,11 @@ module rfc_arb (
           bank_row[b] = bank_row[b] | slot_row[s];
         end
       end
-      bank_write[b] = drain[b / 4] & drain_bank[b / 4][b];
+      bank_write[b] = drain[b / GROUP_BANKS] & drain_bank[b / GROUP_BANKS][b];
       if (bank_write[b]) begin
-        bank_row[b] = bank_row[b] | drain_row[b / 4];
+        bank_row[b] = bank_row[b] | drain_row[b / GROUP_BANKS];
       end
     end
   end
-
-  a_read_or_write: assert final (!(|(bank_read & bank_write)))
-    else $error("bank read and drain in one bank");
 
 endmodule

@@ -80,10 +80,6 @@ module rfc_data #(
     end
 
     assign entry_q[e] = data_q;
-
-    a_one_writer: assert property (@(posedge clk)
-      $onehot0({lres_write[e], ldr_write[e], fill_write[e]}))
-      else $error("two writes to one cache entry");
   end
 
   // READ PORTS

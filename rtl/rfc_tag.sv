@@ -38,11 +38,13 @@ module rfc_tag #(
   input  logic [3:0]                  buf_live,       // entries that lookups see
   input  logic [3:0]                  buf_free,
   input  logic [3:0]                  buf_release,    // leaving at this edge
+  input  logic [3:0]                  buf_release_next,
   input  logic                        buf_full,
   output logic                        buf_alloc,
   output logic [10:0]                 buf_alloc_tag,
   output logic [3:0]                  buf_kill,
   output logic [3:0]                  buf_hold,       // forwards from earlier lookups still to read
+  output logic [3:0]                  buf_hold_later, // the part still to read after the next edge
 
   // Data array
   output logic                        victim_valid,   // victim read in this cycle
@@ -858,10 +860,13 @@ module rfc_tag #(
   // This cycle's lookup needs no hold of its own: it never matches an entry
   // that leaves at this edge (see the write-back buffer and a_no_lost_forward).
   always_comb begin
-    buf_hold = '0;
+    buf_hold_later = '0;
     for (int s = 0; s < 3; s++) begin
-      buf_hold = buf_hold | (plan_q.fwd[s] & {4{is_valid_q & !lookup}});
-      buf_hold = buf_hold | (ba_q.fwd[s] & {4{ba_valid_q & ba_q.last}});
+      buf_hold_later = buf_hold_later | (plan_q.fwd[s] & {4{is_valid_q & !lookup}});
+      buf_hold_later = buf_hold_later | (ba_q.fwd[s] & {4{ba_valid_q & ba_q.last}});
+    end
+    buf_hold = buf_hold_later;
+    for (int s = 0; s < 3; s++) begin
       buf_hold = buf_hold | (br_q.fwd[s] & {4{br_valid_q & br_q.last}});
     end
   end
@@ -919,14 +924,15 @@ module rfc_tag #(
   assign one_clean = clean_floor >= 6'sd4;
 
   assign port_use = owner_active | (fill_dirty_ok & fill_want) | flush_dirty_ok;
-  // Entries that are free or leave at this edge are counted by threshold, not
-  // by an adder, since the releases arrive late in the cycle.
+  // Entries that are free or leave at this edge or the next are counted by
+  // threshold, not by an adder, since the releases arrive late in the cycle.
+  // One leaving at the next edge still serves the token of cycle c+2.
   logic [3:0] avail;
   logic       avail_one;
   logic       avail_two;
   logic       avail_three;
 
-  assign avail = buf_free | buf_release;
+  assign avail = buf_free | buf_release | buf_release_next;
   assign avail_one = |avail;
   assign avail_two = (avail[0] & (avail[1] | avail[2] | avail[3])) | (avail[1] & (avail[2] | avail[3])) |
                      (avail[2] & avail[3]);
@@ -1005,8 +1011,10 @@ module rfc_tag #(
   logic buf_full_q;
   logic issue_hold;
 
+  // A starved port that is ready in this cycle has its handshake at this edge,
+  // which ends the hold, so it does not stall issue.
   assign issue_hold = (flush_state != FLUSH_IDLE) | (buf_full & buf_full_q) |
-                      lres_starved | ldr_starved;
+                      (lres_starved & !lres_ready) | (ldr_starved & !ldr_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -1051,31 +1059,7 @@ module rfc_tag #(
     end
   end
 
-  // ASSERTIONS
-  a_one_victim_read: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0({result_dirty, fill_dirty, |flush_victim}))
-    else $error("more than one dirty victim in one cycle");
-
-  a_buffer_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    buf_alloc |-> |buf_free)
-    else $error("dirty victim without a free buffer entry");
-
-  a_lres_served: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    lres_miss |-> $onehot(lres_victim))
-    else $error("accepted lane result has no entry in R1");
-
-  a_ldr_served: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    ldr_miss |-> $onehot(ldr_victim))
-    else $error("accepted load return has no entry in R1");
-
-  a_victims_apart: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(|(lres_entry & ldr_entry)) & !(|(fill_victim & (lres_entry | ldr_entry))))
-    else $error("two requesters on one entry");
-
-  a_fill_caught: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    (br_valid_q & br_q.last) |-> !(|(br_q.wait_fill & ~br_catch)))
-    else $error("fill waiter reached the crossbar stage without its data");
-
+  // Same register in two entries, for the checks at the top
   logic tag_twice;
 
   always_comb begin
@@ -1086,13 +1070,5 @@ module rfc_tag #(
       end
     end
   end
-
-  a_no_lost_forward: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(lookup & |(buf_release & (src_match[0] | src_match[1] | src_match[2]))))
-    else $error("lookup matches a buffer entry that leaves at this edge");
-
-  a_tag_once: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !tag_twice)
-    else $error("register cached in two entries");
 
 endmodule

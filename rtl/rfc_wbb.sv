@@ -1,5 +1,7 @@
 // Write-back buffer between the cache and the banks.
-module rfc_wbb (
+module rfc_wbb #(
+  parameter int GROUPS = 2            // bank groups, each with its own drain
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
@@ -12,21 +14,25 @@ module rfc_wbb (
 
   input  logic [3:0]          kill,         // register written again in the cache
   input  logic [3:0]          hold,         // forwards taken before this cycle that read after this edge
+  input  logic [3:0]          hold_later,   // those that also read after the next edge
   input  logic [7:0]          closed_banks,
 
   output logic [3:0][10:0]    buf_tag,
   output logic [3:0]          buf_live,     // entries that lookups see
   output logic [3:0]          buf_free,
   output logic [3:0]          buf_release,  // leaving at this edge
+  output logic [3:0]          buf_release_next,  // certain to leave at the next edge
   output logic                buf_full,
   output logic [3:0][255:0]   buf_data,
 
-  // One drain per bank row: banks 0 to 3 (north) and 4 to 7 (south)
-  output logic [1:0]          drain,
-  output logic [1:0][7:0]     drain_bank,
-  output logic [1:0][7:0]     drain_row,
-  output logic [1:0][255:0]   wdata         // write data register of each bank row
+  // One drain per group of neighbouring banks
+  output logic [GROUPS-1:0]         drain,
+  output logic [GROUPS-1:0][7:0]    drain_bank,
+  output logic [GROUPS-1:0][7:0]    drain_row,
+  output logic [GROUPS-1:0][255:0]  wdata   // write data register of each group
 );
+
+  localparam int GROUP_BANKS = 8 / GROUPS;
 
   // ENTRY STATE
   logic [3:0]       valid_q;
@@ -63,44 +69,45 @@ module rfc_wbb (
   // The victim data can drain in the cycle it arrives, straight from the
   // victim read port, so an entry is often free one cycle after allocation.
   logic [3:0]      arriving;
-  logic [1:0][3:0] drain_cand;
-  logic [1:0][3:0] row_grant;
-  logic [3:0]      drain_grant;
-  logic [3:0][7:0] entry_bank;
-  logic [3:0]      entry_south;
+  logic [GROUPS-1:0][3:0] drain_cand;
+  logic [GROUPS-1:0][3:0] group_grant;
+  logic [3:0]             drain_grant;
+  logic [3:0][7:0]        entry_bank;
+  logic [3:0][GROUPS-1:0] entry_group;
 
   assign arriving = due_q & {4{victim_valid}};
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       entry_bank[b] = 8'(1) << 3'(tag_q[b][2:0] + tag_q[b][8:6]);
-      entry_south[b] = |entry_bank[b][7:4];
-      for (int h = 0; h < 2; h++) begin
-        drain_cand[h][b] = valid_q[b] & (data_valid_q[b] | arriving[b]) & !drained_q[b] & !dead_q[b] &
-                           !(|(entry_bank[b] & closed_banks)) & (entry_south[b] == (h == 1));
+      for (int g = 0; g < GROUPS; g++) begin
+        entry_group[b][g] = |entry_bank[b][g * GROUP_BANKS +: GROUP_BANKS];
+        drain_cand[g][b] = valid_q[b] & (data_valid_q[b] | arriving[b]) & !drained_q[b] & !dead_q[b] &
+                           !(|(entry_bank[b] & closed_banks)) & entry_group[b][g];
       end
     end
-    for (int h = 0; h < 2; h++) begin
+    drain_grant = '0;
+    for (int g = 0; g < GROUPS; g++) begin
       for (int b = 0; b < 4; b++) begin
-        row_grant[h][b] = drain_cand[h][b];
+        group_grant[g][b] = drain_cand[g][b];
         for (int o = 0; o < 4; o++) begin
           if (o != b) begin
-            row_grant[h][b] = row_grant[h][b] & !(drain_cand[h][o] & older_q[o][b]);
+            group_grant[g][b] = group_grant[g][b] & !(drain_cand[g][o] & older_q[o][b]);
           end
         end
       end
+      drain_grant = drain_grant | group_grant[g];
     end
-    drain_grant = row_grant[0] | row_grant[1];
   end
 
   always_comb begin
     drain_bank = '0;
     drain_row = '0;
-    for (int h = 0; h < 2; h++) begin
-      drain[h] = |row_grant[h];
+    for (int g = 0; g < GROUPS; g++) begin
+      drain[g] = |group_grant[g];
       for (int b = 0; b < 4; b++) begin
-        drain_bank[h] = drain_bank[h] | (entry_bank[b] & {8{row_grant[h][b]}});
-        drain_row[h] = drain_row[h] | ({tag_q[b][10:6], tag_q[b][5:3]} & {8{row_grant[h][b]}});
+        drain_bank[g] = drain_bank[g] | (entry_bank[b] & {8{group_grant[g][b]}});
+        drain_row[g] = drain_row[g] | ({tag_q[b][10:6], tag_q[b][5:3]} & {8{group_grant[g][b]}});
       end
     end
   end
@@ -113,9 +120,10 @@ module rfc_wbb (
   // the lookup, which keeps the compare out of the result ready.
   assign buf_release = valid_q & (data_valid_q | arriving) & (drained_q | drain_grant | dead_q) & ~hold;
 
-  a_one_drain_per_row: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    $onehot0(row_grant[0]) & $onehot0(row_grant[1]))
-    else $error("two drains into one bank row");
+  // An entry held only by a forward that reads in the next cycle leaves one
+  // edge later, since no new lookup can hold a drained or retired entry.
+  assign buf_release_next = valid_q & (data_valid_q | arriving) & (drained_q | drain_grant | dead_q) &
+                            hold & ~hold_later;
 
   // A new entry is always an empty one, and only live entries are retired, so
   // only the valid bit has to see the allocation.
@@ -181,21 +189,21 @@ module rfc_wbb (
   end
 
   // WRITE DATA REGISTERS
-  for (genvar h = 0; h < 2; h++) begin : g_row
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic         wdata_clk;
     logic [255:0] drain_data;
     logic [255:0] wdata_q;
 
     always_comb begin
-      drain_data = victim_data & {256{|(row_grant[h] & arriving)}};
+      drain_data = victim_data & {256{|(group_grant[g] & arriving)}};
       for (int b = 0; b < 4; b++) begin
-        drain_data = drain_data | (buf_data[b] & {256{row_grant[h][b] & !arriving[b]}});
+        drain_data = drain_data | (buf_data[b] & {256{group_grant[g][b] & !arriving[b]}});
       end
     end
 
     rfc_clock_gate u_wdata_gate (
       .clk       (clk),
-      .enable    (drain[h]),
+      .enable    (drain[g]),
       .scan_en   (scan_en),
       .gated_clk (wdata_clk)
     );
@@ -204,7 +212,7 @@ module rfc_wbb (
       wdata_q <= drain_data;
     end
 
-    assign wdata[h] = wdata_q;
+    assign wdata[g] = wdata_q;
   end
 
 endmodule

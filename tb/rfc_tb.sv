@@ -149,6 +149,7 @@ module rfc_tb;
     logic [1:0]      port;
     logic [31:0]     delay;  // result offered this many edges after the operands, HOLD until released
     logic [31:0]     at;     // first edge at which the instruction may be offered
+    logic [2:0]      k_fixed;  // bit 2 set: k must equal bits 1:0
   } instr_t;
 
   typedef struct packed {
@@ -213,6 +214,7 @@ module rfc_tb;
   int rst_low = 0;
   int rst_high = 0;
   int prst_low = 0;
+  int prst_high = 0;
   bit reset_seen = 0;
   bit reset_open = 0;
 
@@ -321,10 +323,13 @@ module rfc_tb;
   end
 
   always @(posedge pclk) begin
-    if (!presetn)
-      prst_low <= prst_low + 1;
-    else
-      prst_low <= 0;
+    if (!presetn) begin
+      prst_low  <= prst_low + 1;
+      prst_high <= 0;
+    end else begin
+      prst_low  <= 0;
+      prst_high <= prst_high + 1;
+    end
   end
 
   // GOLDEN MODEL UPDATES
@@ -504,6 +509,10 @@ module rfc_tb;
     end
     x.k_high = high;
     x.k_low = low;
+    if (ins.k_fixed[2]) begin
+      x.k_high = ins.k_fixed[1:0];
+      x.k_low = ins.k_fixed[1:0];
+    end
 
     // Deliberate corruption for showing that the checker fails, never used by a committed run.
     if (inject > 0 && tot_issued + 1 == inject) begin
@@ -871,6 +880,7 @@ module rfc_tb;
   int  apb_issued_start;
   int  apb_results_start;
   bit  apb_busy = 0;
+  bit  core_held = 0;           // STATUS.CORE_RESET is known to be 1
 
   always @(negedge pclk) begin
     presetn = prst_drive;
@@ -878,7 +888,21 @@ module rfc_tb;
       fail("apb_pready outside an access");
     if (!finished && prst_low >= 4 && apb_pready !== 1'b0)
       fail("apb_pready during APB reset");
+    if (!finished && reset_seen && prst_high > 2 && apb_pready !== 1'b1 &&
+        (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_prdata %h or apb_pslverr %b without apb_pready", apb_prdata, apb_pslverr));
   end
+
+  // Accesses that need no answer from the core end at the third edge after the enable phase starts.
+  function automatic bit apb_local(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    if (addr[11:2] > 10'h00B || (addr[11:2] >= 10'h004 && write))
+      return 1;
+    if (addr[11:2] == 10'h000)
+      return !write || wdata[1:0] == 2'b00 || core_held;
+    if (addr[11:2] >= 10'h004)
+      return core_held;
+    return 1;
+  endfunction
 
   // One process runs every APB access; tasks only post a request, which keeps timed code out of their call sites.
   bit          apb_req = 0;
@@ -894,6 +918,8 @@ module rfc_tb;
 
   initial begin
     int waited;
+    int core_quiet;
+    int apb_quiet;
     forever begin
       wait (apb_req);
       apb_rsp_rdata = '0;
@@ -909,6 +935,8 @@ module rfc_tb;
       apb_start_edge = edge_count;
       apb_issued_start = cnt_issued;
       apb_results_start = cnt_results;
+      core_quiet = rst_high;
+      apb_quiet = prst_high;
       @(negedge pclk);
       apb_penable = 1'b1;
       waited = 0;
@@ -926,6 +954,13 @@ module rfc_tb;
           fail($sformatf("unknown APB response at 0x%03h", apb_req_addr));
         if ((apb_req_write || apb_pslverr) && apb_prdata !== 32'h0)
           fail($sformatf("apb_prdata %h not 0 on a write or an error at 0x%03h", apb_prdata, apb_req_addr));
+        if (apb_quiet >= 4 && apb_local(apb_req_write, apb_req_addr, apb_req_wdata) && waited != 2)
+          fail($sformatf("%s 0x%03h ended %0d edges after the enable phase, expected 3",
+                         apb_req_write ? "write to" : "read of", apb_req_addr, waited + 1));
+        if (apb_quiet >= 200 && core_quiet >= 80 && rst_n && rst_high > core_quiet && !apb_req_write &&
+            apb_req_addr[11:2] >= 10'h004 && apb_req_addr[11:2] <= 10'h00B && (waited < 4 || waited > 5))
+          fail($sformatf("counter read of 0x%03h ended %0d edges after the enable phase, expected 5 or 6",
+                         apb_req_addr, waited + 1));
         if (apb_req_check && apb_pslverr !== apb_req_expected_err)
           fail($sformatf("%s 0x%03h: pslverr %b, expected %b", apb_req_write ? "write to" : "read of",
                          apb_req_addr, apb_pslverr, apb_req_expected_err));
@@ -1116,6 +1151,7 @@ module rfc_tb;
     ins.port = port;
     ins.delay = delay;
     ins.at = at;
+    ins.k_fixed = 3'b000;
     return ins;
   endfunction
 
@@ -1240,6 +1276,32 @@ module rfc_tb;
       int r = (bank - warp + 64 + 8 * (i % 8)) % 64;
       offer(mk(warp, r, (r + 1) % 64, (r + 2) % 64, 3'b111, 63, 0, PORT_NONE, 0, at));
     end
+  endtask
+
+  // After a flush entry r holds register r of the warp, clean through a fill or dirty through a result.
+  task automatic load_entries(input int warp, input int clean_mask);
+    flush_cache();
+    for (int r = 0; r < entries; r++) begin
+      if (clean_mask[r])
+        offer(mk(warp, r, 0, 0, 3'b001, 63, 3'b001, PORT_NONE, 0, 0));
+      else
+        write_reg(warp, r, PORT_LANE, 0);
+      wait_idle();
+    end
+  endtask
+
+  task automatic touch(input int warp, input int register);
+    offer(mk(warp, register, 0, 0, 3'b001, 63, 3'b000, PORT_NONE, 0, 0));
+  endtask
+
+  // The register is read with an uncached one of its own bank, so it costs an extra bank read exactly when it
+  // has left the cache. It must not sit in the write-back buffer.
+  task automatic probe(input int warp, input int register, input bit cached);
+    instr_t ins;
+    int other = (register < 32) ? register + 32 : register - 16;
+    ins = mk(warp, register, other, 0, 3'b011, 63, 3'b000, PORT_NONE, 0, 0);
+    ins.k_fixed = cached ? 3'b100 : 3'b101;
+    offer(ins);
   endtask
 
   // SERVICE PROCESS
@@ -1686,6 +1748,7 @@ module rfc_tb;
     rst_drive = 1'b0;
     wait_edges(40);
     wait_core_status(1);
+    core_held = 1;
     expect_read(A_ISSUED, 32'h0, 1);
     expect_read(A_CYCLES, 32'h0, 1);
     expect_write(A_CTRL, 32'h1, 1);
@@ -1695,6 +1758,7 @@ module rfc_tb;
     expect_write(A_SCRATCH, 32'hCAFE_F00D, 0);
     expect_read(A_SCRATCH, 32'hCAFE_F00D, 0);
     expect_read(A_ID, {16'h5246, 8'(entries), 8'h01}, 0);
+    core_held = 0;
     @(posedge clk);
     rst_drive = 1'b1;
     wait_ready();
@@ -1985,6 +2049,161 @@ module rfc_tb;
       end
       for (int r = 0; r < 48; r += 3)
         read3(warp, r, r + 1, r + 2, 0);
+      wait_idle();
+    end
+
+    // known data in every register of warps 24 to 27
+    for (int warp = 24; warp < 28; warp++)
+      write_range(warp, 0, 63);
+
+    // both results take the two oldest clean entries in one cycle
+    for (int i = 0; i < 6; i++) begin
+      int warp = 24 + i % 4;
+      int order = (i == 0) ? 'h379 : (i == 1) ? 'h72A : (i == 2) ? 'h07B : (i == 3) ? 'h258 : 12'(prog_rand(4096));
+      int older = order[11:8] % entries;
+      int newer = order[7:4] % entries;
+      int third = order[3:0] % entries;
+      if (older == newer || older == third || newer == third)
+        continue;
+      load_entries(warp, 12'hFFF);
+      touch(warp, older);
+      touch(warp, newer);
+      touch(warp, third);
+      for (int r = 0; r < entries; r++)
+        if (r != older && r != newer && r != third)
+          touch(warp, r);
+      offer(mk(warp, 0, 0, 0, 3'b000, 48, 0, PORT_LANE, HOLD, 0));
+      offer(mk(warp, 0, 0, 0, 3'b000, 49, 0, PORT_LOAD, HOLD, 0));
+      wait_operands();
+      wait_edges(4);
+      t = now() + 4;
+      release_result(warp, 48, t);
+      release_result(warp, 49, t);
+      wait_idle();
+      for (int r = 0; r < entries; r++)
+        probe(warp, r, r != older && r != newer);
+      probe(warp, 48, 1);
+      probe(warp, 49, 1);
+      wait_idle();
+    end
+
+    // Entry 7 (the last of eight) is one of the two oldest clean entries and every other entry is tried as
+    // the third oldest, because the second clean choice must look past exactly one older entry.
+    for (int i = 0; i < 2 * 12 * 12 && entries >= 8; i++) begin
+      int older = (i % 2 == 0) ? (i / 2) % 12 : 7;
+      int newer = (i % 2 == 0) ? 7 : (i / 2) % 12;
+      int third = i / 24;
+      if (older >= entries || newer >= entries || third >= entries || older == newer || third == older ||
+          third == newer)
+        continue;
+      flush_cache();
+      for (int r = 0; r < entries; r++)
+        offer(mk(29, r, 0, 0, 3'b001, 63, 3'b001, PORT_NONE, 0, 0));
+      offer(mk(29, 0, 0, 0, 3'b000, 48, 0, PORT_LANE, HOLD, 0));
+      offer(mk(29, 0, 0, 0, 3'b000, 49, 0, PORT_LOAD, HOLD, 0));
+      touch(29, older);
+      touch(29, newer);
+      touch(29, third);
+      for (int r = 0; r < entries; r++)
+        if (r != older && r != newer && r != third)
+          touch(29, r);
+      wait_operands();
+      wait_edges(4);
+      t = now() + 4;
+      release_result(29, 48, t);
+      release_result(29, 49, t);
+      wait_idle();
+      for (int r = 0; r < entries; r++)
+        probe(29, r, r != older && r != newer);
+      wait_idle();
+    end
+
+    // a fill that may not take a dirty entry while a result takes the oldest one
+    for (int variant = 0; variant < 6; variant++) begin
+      int warp = 24 + variant % 4;
+      load_entries(warp, 12'h007);
+      for (int r = 3; r < entries - 1; r++)
+        if (variant < 3 || r != 3)
+          touch(warp, r);
+      for (int r = 0; r < 3; r++)
+        touch(warp, r);
+      offer(mk(warp, 0, 0, 0, 3'b000, 48, 0, PORT_LANE, HOLD, 0));
+      offer(mk(warp, 0, 0, 0, 3'b000, 49, 0, PORT_LOAD, HOLD, 0));
+      wait_operands();
+      wait_edges(4);
+      t = now() + 4;
+      release_result(warp, 48, t);
+      release_result(warp, 49, t);
+      offer(mk(warp, 20, 0, 0, 3'b001, 63, 3'b001, PORT_NONE, 0, t + variant % 3 - 1));
+      wait_idle();
+      wait_edges(20);
+      probe(warp, 20, 1);
+      for (int r = 0; r < entries; r += 3)
+        read3(warp, r, r + 1, r + 2, 0);
+      read3(warp, 20, 48, 49, 0);
+      wait_idle();
+    end
+
+    // dirty victims into a buffer whose banks stay busy
+    for (int d = 0; d < 3; d++) begin
+      int warp = 24 + d;
+      load_entries(warp, 12'h000);
+      for (int i = 0; i < 8; i++)
+        offer(mk(warp, 0, 0, 0, 3'b000, 48 + i, 0, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+      wait_operands();
+      t = now() + 4;
+      bank_blocker(bank_of(warp, 0), 40, t);
+      for (int i = 0; i < 8; i++)
+        release_result(warp, 48 + i, t + 4 + d * i);
+      wait_idle();
+      wait_edges(20);
+      for (int r = 0; r < entries; r += 3)
+        read3(warp, r, r + 1, r + 2, 0);
+      for (int r = 48; r < 56; r += 3)
+        read3(warp, r, r + 1, r + 2, 0);
+      wait_idle();
+    end
+
+    // dirty victims of one bank into a buffer while that bank stays busy
+    for (int d = 0; d < 3; d++) begin
+      int warp = 24 + d;
+      flush_cache();
+      for (int i = 0; i < entries; i++)
+        write_reg(warp, 8 * (i % 8) + i / 8, PORT_LANE, 0);
+      wait_idle();
+      for (int i = 0; i < 12; i++)
+        offer(mk(warp, 0, 0, 0, 3'b000, 2 + i + 2 * (i / 6), 0, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+      wait_operands();
+      t = now() + 4;
+      bank_blocker(bank_of(warp, 0), 60, t);
+      for (int i = 0; i < 12; i++)
+        release_result(warp, 2 + i + 2 * (i / 6), t + 4 + d * i);
+      wait_idle();
+      wait_edges(20);
+      for (int r = 0; r < 30; r += 3)
+        read3(warp, r, r + 1, r + 2, 0);
+      for (int r = 32; r < 64; r += 8)
+        read3(warp, r, r + 1, r + 2, 0);
+      wait_idle();
+    end
+
+    // a reader right after a result whose register still has an older copy in the buffer
+    for (int d = 0; d < 12; d++) begin
+      int warp = 24 + d % 4;
+      int bank = bank_of(warp, 0);
+      int ahead = 10 + d % 4;
+      load_entries(warp, 12'h000);
+      offer(mk(warp, 0, 0, 0, 3'b000, 0, 0, PORT_LOAD, HOLD, 0));
+      offer(mk(warp, 0, 0, 0, 3'b000, 48, 0, PORT_LANE, HOLD, 0));
+      wait_operands();
+      t = now() + 4;
+      bank_blocker(bank, ahead, t);
+      offer(mk(warp, 0, 32, 1, 3'b111, 62, 3'b000, PORT_NONE, 0, t));
+      bank_blocker(bank, 12, t);
+      release_result(warp, 48, t + 2);
+      release_result(warp, 0, t + ahead - 1 - d / 4);
+      wait_idle();
+      read3(warp, 0, 1, 2, 0);
       wait_idle();
     end
 

@@ -1,0 +1,26 @@
+Runs
+====
+
+One row for each layout run that decided something. Setup slack is at SS
+(0.63 V, 100 C) with 5% derates and 38 ps uncertainty; before a clock tree
+the clocks are ideal. Cells are standard cells after placement and repair,
+without taps, fill and decap.
+
+=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
+run            RTL                       ENTRIES  stage reached     synth cells  placed cells  WNS (ps)  TNS    hold  overflow  DRC    utilization
+=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
+place-e8       first complete RTL        8        detailed place    33,417       39,731       +240.5     0      --    --        --     --
+place-e12      first complete RTL        12       detailed place    39,771       47,050       +235.2     0      --    --        --     --
+ci-dry-2       commit 0644b6c            12       detailed place    40,652       49,213       +226.7     0      --    --        --     50.3%
+=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
+
+Records:
+
+- ``entries.rst``: the first synthesis and placement, and the choice of
+  ``ENTRIES``.
+- ``placement.rst``: placement with repair at 1.25 ns, with the checks that CI
+  runs on it.
+- ``function.rst``: the testbench, coverage and mutant runs of the sign-off
+  command.
+- ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
+  hidden), and ``layout_placed_small.png``, the same at 800 pixels.

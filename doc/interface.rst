@@ -262,6 +262,12 @@ The issue port and both result ports use the same valid and ready rule:
 - A transfer happens at a rising edge of ``clk`` at which valid and ready are
   both 1. The payload matters only at that edge.
 - Valid need not be held until ready rises, and may be withdrawn at any time.
+  Correctness never depends on it. The bound on how long a result port can be
+  held off does, however: a lane or load unit that drops ``lres_valid`` or
+  ``ldr_valid`` in exactly the cycles where its ready is 1 can be starved when
+  both result ports contend. A result master must therefore hold valid, with
+  the same payload, from the cycle it raises it until the handshake. The issue
+  port has no such rule.
 - Ready is a flop output. It does not depend on valid in the same cycle.
 - Every ready is 0 while the core is in reset and until the block is ready
   after it.

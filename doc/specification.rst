@@ -940,22 +940,53 @@ The model also showed that under the scheduler contract a result never hits an
 entry whose fill is pending, since the fill's reader is still in flight. The
 cancel is needed only for a result that takes a pending entry as its victim.
 
-The pipeline model follows the rules of this document cycle by cycle. Its data
-is one bit per stored copy that says whether the copy holds the newest value of
-its register. A result marks every stored copy of its register old, and every
+The pipeline model follows the plan's rules cycle by cycle. Its data is one
+bit per stored copy that says whether the copy holds the newest value of its
+register. A result marks every stored copy of its register old, and every
 operand must read a new copy. This is exact under the scheduler contract,
 because no read or fill of a register is in flight when a result to it is
 accepted. It also asserts that a waiter never reaches XB before its fill lands,
 that a lookup in the cycle before a fill lands needs no bypass, and that at
-most one dirty victim is read per cycle. At four registers, three entries, two
-buffer entries, two source slots and both result ports free, it had not
-finished after 25 minutes (over 60 million states, no error), which is past the
-five-minute limit, so it is cut down.
+most one dirty victim is read per cycle.
 
-The models and the RTL differ in one rule. The models keep the in-place
-overwrite of the plan, in which a second eviction of a register overwrites its
-buffer entry. The RTL instead retires the buffer entry when a result to the
-register misses the cache, so that a second eviction always takes a new entry,
-as given under the write-back buffer above. Both keep at most one live copy of
-a register in the buffer, and the outcome at the ports is the same, but the
-models do not check the retiring itself.
+With every input free (four registers, three entries, two buffer entries, two
+source slots, both result ports free) it had not finished after 25 minutes
+(over 60 million states, no error), past the five-minute limit, so it is cut
+down. The cut model keeps four registers, three entries, two buffer entries
+and two source slots (so at most one extra bank round), accepts at most three
+instructions from a full cache, gives every source its reuse hint, lets an
+instruction write its first source, serves fixed registers on each result port
+and holds result valid until the handshake. Rumur's liveness check did not
+finish at this size, so a bounded deadlock watch stands in for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - model
+     - states
+     - result
+   * - pipeline, cut
+     - 6,587,204
+     - no error, 130 s on four threads
+
+It fails without the fill cancel, without the fill bypass, and with the first
+version of the result-ready rule, which left out the results in R1 between the
+ready and the handshake. The model also showed that a result master that drops
+valid in exactly the cycles where its ready is 1 can be starved when both
+result ports contend, which is why the interface requires held result valid.
+Reset, APB, the counters and the crossing are not modelled.
+
+The RTL differs from the modelled rules in these points, and none of them was
+model-checked. The RTL's own assertions and the testbench cover them:
+
+- hit data is read in the last round's BA cycle rather than the first,
+- a fill is identified by its entry number,
+- the result-ready rule uses a victim-port token and gives the turn to the port
+  that has waited longer,
+- a result that misses the cache retires the register's buffer entry, so there
+  is no in-place overwrite,
+- the buffer has one drain for each half of the banks, and victim data can
+  drain straight from the victim read port,
+- drained buffer entries are hidden from lookups,
+- fill victims avoid the cases that the model showed to be unsafe.

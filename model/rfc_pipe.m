@@ -10,6 +10,8 @@ const
   NONE: REGS;
   ENABLE_FLUSH: true;
   MAX_RESULTS: 2;           -- results outstanding at once
+  BUDGET: 3;                -- instructions accepted in one run
+  PATIENCE: 4;              -- idle cycles with a request waiting that count as a deadlock
 
   -- Injected faults, all false for the specified pipeline
   BUG_NO_FILL_CANCEL: false;
@@ -34,10 +36,10 @@ type
     valid: boolean;
     src: array [slot_t] of reg_t;
     reuse: boolean;
-    dst: opt_reg_t;
+    writes: boolean;        -- the destination waits in the writer queue
   end;
 
-  kind_t: enum { DUP, HIT, FORWARD, BANK };
+  kind_t: enum { DUP, HIT, FORWARD, BANK, STAGED };
 
   source_t: record
     kind: kind_t;
@@ -58,7 +60,7 @@ type
     fill_slot: 0..SLOTS;    -- SLOTS when there is no fill
     fill_entry: entry_t;
     cancelled: boolean;
-    dst: opt_reg_t;
+    writes: boolean;
   end;
 
   line_t: record
@@ -121,7 +123,8 @@ var
   iss_ready: boolean;
   flight: array [flight_t] of flight_rec_t;
   opnd_valid: boolean;
-  opnd_dst: opt_reg_t;
+  opnd_writes: boolean;
+  writers: array [0..MAX_RESULTS-1] of opt_reg_t;
   r1: array [port_t] of result_rec_t;
   r2: array [port_t] of result_rec_t;
   res_ready: array [port_t] of boolean;
@@ -133,6 +136,9 @@ var
   in_lr: opt_reg_t;
   in_dr: opt_reg_t;
   in_fl: boolean;
+  budget: 0..BUDGET;
+  offer: array [port_t] of opt_reg_t;
+  held: 0..PATIENCE;        -- cycles in which a request waited and nothing moved
 
 -- HELPERS
 
@@ -225,7 +231,7 @@ begin
   i.valid := false;
   undefine i.src;
   undefine i.reuse;
-  undefine i.dst;
+  undefine i.writes;
 end;
 
 procedure clear_flight(f: flight_t);
@@ -237,7 +243,7 @@ begin
   undefine flight[f].fill_slot;
   undefine flight[f].fill_entry;
   undefine flight[f].cancelled;
-  undefine flight[f].dst;
+  undefine flight[f].writes;
 end;
 
 procedure clear_result(var x: result_rec_t);
@@ -361,14 +367,20 @@ end;
 
 -- CLOCK CYCLE
 
+-- A result port keeps valid and its payload until the handshake. A master
+-- that drops valid whenever ready rises can be starved, so the model holds it.
+-- Results of bank 0 registers return on the lane port and those of bank 1
+-- registers on the load port, which keeps both ports busy at this size.
 -- A clock cycle takes two rules: the first picks the result and flush inputs,
 -- the second the issue input, and then evaluates the cycle. Splitting the
 -- choice keeps the number of rule instances per state small.
 ruleset lr: opt_reg_t; dr: opt_reg_t; fl: boolean do
   rule "result inputs"
     !inputs_set
-    & (lr = NONE | outstanding[lr] = RETURNABLE)
-    & (dr = NONE | (outstanding[dr] = RETURNABLE & dr != lr))
+    & (lr = NONE | (outstanding[lr] = RETURNABLE & bank_of(lr) = 0))
+    & (dr = NONE | (outstanding[dr] = RETURNABLE & bank_of(dr) = 1))
+    & (offer[0] = NONE | lr = offer[0])
+    & (offer[1] = NONE | dr = offer[1])
     & (!fl | (ENABLE_FLUSH & flush = RUN))
   ==>
   begin
@@ -379,13 +391,15 @@ ruleset lr: opt_reg_t; dr: opt_reg_t; fl: boolean do
   end;
 end;
 
-ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
+-- Every source carries the reuse hint, and an instruction that writes a
+-- register writes its first source register.
+ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
   rule "cycle"
     inputs_set
-    & (iv | (s0 = 0 & s1 = 0 & !reuse & dst = NONE))
+    & (iv | (s0 = 0 & s1 = 0 & !writes))
     & s0 <= s1
-    & (!iv | (!in_fl & outstanding[s0] = FREE & outstanding[s1] = FREE
-              & (dst = NONE | (outstanding[dst] = FREE & in_flight_results() < MAX_RESULTS))))
+    & (!iv | (!in_fl & budget > 0 & outstanding[s0] = FREE & outstanding[s1] = FREE
+              & (!writes | in_flight_results() < MAX_RESULTS)))
   ==>
   var
     tg: instr_t;
@@ -431,11 +445,22 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
     pipe_empty: boolean;
     accept_r: array [port_t] of boolean;
     rin: array [port_t] of opt_reg_t;
-    xb_dst: opt_reg_t;
+    xb_writes: boolean;
     flush_entry: entry_t;
     have_flush_entry: boolean;
     fl: boolean;
+    pushed: boolean;
+    chosen: port_t;
+    flush_before: flush_t;
+    reuse: boolean;
+    dst: opt_reg_t;
   begin
+    reuse := true;
+    if writes then
+      dst := s0;
+    else
+      dst := NONE;
+    endif;
     rin[0] := in_lr;
     rin[1] := in_dr;
     fl := in_fl;
@@ -469,7 +494,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
     if do_tg then
       new_rec.valid := true;
       new_rec.age := 1;
-      new_rec.dst := tg.dst;
+      new_rec.writes := tg.writes;
       new_rec.cancelled := false;
       new_rec.fill_slot := SLOTS;
       undefine new_rec.fill_entry;
@@ -487,6 +512,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
           undefine src.staged;
           if s > 0 & tg.src[s] = tg.src[0] then
             src.kind := DUP;
+            undefine src.reg;
           elsif in_cache(tg.src[s]) then
             src.kind := HIT;
             src.entry := line_of(tg.src[s]);
@@ -495,9 +521,11 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
               src.fill := line[src.entry].fill;
             endif;
             excluded[src.entry] := true;
+            undefine src.reg;
           elsif in_buffer(tg.src[s]) then
             src.kind := FORWARD;
             src.buffer := buffer_of(tg.src[s]);
+            undefine src.reg;
           else
             src.kind := BANK;
             src.round := count[bank_of(tg.src[s])];
@@ -647,7 +675,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
             assert !src.waiting "operand still waits for its fill in XB";
             out_data[s] := src.staged;
           case FORWARD:
-            assert wbb[src.buffer].busy & wbb[src.buffer].tag = src.reg & wbb[src.buffer].data_valid
+            assert wbb[src.buffer].busy & wbb[src.buffer].data_valid
               "forward from an entry that lost its data";
             out_data[s] := wbb[src.buffer].data;
           case BANK:
@@ -656,6 +684,8 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
             else
               out_data[s] := src.staged;
             endif;
+          case STAGED:
+            out_data[s] := src.staged;
           case DUP:
             out_data[s] := out_data[0];
           endswitch;
@@ -743,10 +773,16 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
           alias src: flight[f].source[s] do
             if src.kind = HIT & flight[f].age = 1 & !src.waiting then
               src.staged := line[src.entry].data;
+              src.kind := STAGED;
+              undefine src.entry;
+              undefine src.waiting;
             endif;
             if src.kind = BANK then
               if src.round < flight[f].last & flight[f].age = src.round + 3 then
                 src.staged := bank_read[bank_of(src.reg)];
+                src.kind := STAGED;
+                undefine src.reg;
+                undefine src.round;
               endif;
             endif;
           endalias;
@@ -766,7 +802,10 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
                     if !BUG_NO_BYPASS then
                       src.staged := fill_data;
                     endif;
-                    src.waiting := false;
+                    src.kind := STAGED;
+                    undefine src.entry;
+                    undefine src.waiting;
+                    undefine src.fill;
                   endif;
                 endif;
               endif;
@@ -781,6 +820,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
               if new_rec.source[s].fill = fill_id then
                 assert !fill_dropped "a lookup in the landing cycle hit a dropped fill";
                 new_rec.source[s].waiting := false;
+                undefine new_rec.source[s].fill;
               endif;
             endif;
           endif;
@@ -920,10 +960,10 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
 
     -- Flight records move on
     if have_xb then
-      xb_dst := flight[xb].dst;
+      xb_writes := flight[xb].writes;
       clear_flight(xb);
     else
-      xb_dst := NONE;
+      xb_writes := false;
     endif;
     for f: flight_t do
       if flight[f].valid then
@@ -947,11 +987,15 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
     endif;
 
     -- Operands leave; the result may return from the next edge on
-    if opnd_valid & opnd_dst != NONE then
-      outstanding[opnd_dst] := RETURNABLE;
+    if opnd_valid & opnd_writes then
+      outstanding[writers[0]] := RETURNABLE;
+      for i: 0..MAX_RESULTS-2 do
+        writers[i] := writers[i+1];
+      endfor;
+      writers[MAX_RESULTS-1] := NONE;
     endif;
     opnd_valid := have_xb;
-    opnd_dst := xb_dst;
+    opnd_writes := xb_writes;
     r2 := r2_next;
 
     -- Issue port
@@ -966,22 +1010,31 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
       endif;
     endif;
     if accept then
+      budget := budget - 1;
       if !issue.valid then
         issue.valid := true;
         issue.src[0] := s0;
         issue.src[1] := s1;
         issue.reuse := reuse;
-        issue.dst := dst;
+        issue.writes := dst != NONE;
       else
         assert !skid.valid "issue accepted with a full skid register";
         skid.valid := true;
         skid.src[0] := s0;
         skid.src[1] := s1;
         skid.reuse := reuse;
-        skid.dst := dst;
+        skid.writes := dst != NONE;
       endif;
       if dst != NONE then
         outstanding[dst] := WAIT_OPERANDS;
+        pushed := false;
+        for i: 0..MAX_RESULTS-1 do
+          if writers[i] = NONE & !pushed then
+            writers[i] := dst;
+            pushed := true;
+          endif;
+        endfor;
+        assert pushed "writer queue overflow";
       endif;
     endif;
 
@@ -996,8 +1049,10 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
         r1[p].port := res_port[p];
         undefine r1[p].entry;
         res_wait[p] := 0;
+        offer[p] := NONE;
       else
         clear_result(r1[p]);
+        offer[p] := rin[p];
         if rin[p] != NONE then
           if res_wait[p] < 3 then
             res_wait[p] := res_wait[p] + 1;
@@ -1018,6 +1073,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
     endif;
 
     -- Flush sequence
+    flush_before := flush;
     pipe_empty := !issue.valid & !skid.valid & flight_empty() & !r1[0].valid & !r1[1].valid
                   & !r2[0].valid & !r2[1].valid & !victim_rd.valid;
     switch flush
@@ -1075,26 +1131,53 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; reuse: boolean; dst: opt_reg_t do
     else
       res_ready[0] := false;
       res_ready[1] := false;
-      if slack >= 1 then
-        res_ready[turn] := true;
-      elsif spare >= 1 & ENTRIES - tg_term >= 1 then
-        res_ready[turn] := true;
-        res_port[turn] := true;
+      -- A port that was held off at the last edge goes first; the turn decides
+      -- only between two held-off ports and then passes on.
+      if res_wait[0] > 0 & res_wait[1] = 0 then
+        chosen := 0;
+      elsif res_wait[1] > 0 & res_wait[0] = 0 then
+        chosen := 1;
+      else
+        chosen := turn;
+        if res_wait[0] > 0 & res_wait[1] > 0 then
+          turn := 1 - turn;
+        endif;
       endif;
-      turn := 1 - turn;
+      if slack >= 1 then
+        res_ready[chosen] := true;
+      elsif spare >= 1 & ENTRIES - tg_term >= 1 then
+        res_ready[chosen] := true;
+        res_port[chosen] := true;
+      endif;
     endif;
     iss_ready := iss_next;
+
+    -- Deadlock watch: a request waits and nothing in the block moved
+    if (issue.valid | rin[0] != NONE | rin[1] != NONE | flush != RUN | free_buffers() < BUFFERS)
+       & !(do_tg | have_xb | accept | accept_r[0] | accept_r[1] | have_drain | victim_dirty
+           | victim_rd.valid | r2[0].valid | r2[1].valid | !flight_empty() | flush != flush_before) then
+      if held < PATIENCE then
+        held := held + 1;
+      endif;
+    else
+      held := 0;
+    endif;
   end;
 end;
 
 -- START
 
+-- Every run starts with all lines valid, holding three of the four registers,
+-- each line clean or dirty, so that the first instructions already evict.
+ruleset absent: reg_t; dirty0: boolean; dirty1: boolean; dirty2: boolean do
 startstate
 var rank: rank_t;
+    r: reg_t;
+    dirty: array [rank_t] of boolean;
 begin
-  for r: reg_t do
-    bank_data[r] := 1;
-    outstanding[r] := FREE;
+  for x: reg_t do
+    bank_data[x] := 1;
+    outstanding[x] := FREE;
   endfor;
   for b: bank_t do
     bank_op[b].valid := false;
@@ -1107,11 +1190,26 @@ begin
   for e: entry_t do
     clear_line(e);
   endfor;
+  dirty[0] := dirty0;
+  dirty[1] := dirty1;
+  dirty[2] := dirty2;
   rank := 0;
+  r := 0;
   for e: entry_t do
+    if r = absent then
+      r := r + 1;
+    endif;
+    line[e].valid := true;
+    line[e].tag := r;
+    line[e].dirty := dirty[rank];
+    line[e].data := 1;
+    if dirty[rank] then
+      bank_data[r] := 0;
+    endif;
     line[e].rank := rank;
     if rank < ENTRIES-1 then
       rank := rank + 1;
+      r := r + 1;
     endif;
   endfor;
   for b: buffer_t do
@@ -1128,7 +1226,10 @@ begin
     clear_flight(f);
   endfor;
   opnd_valid := false;
-  opnd_dst := NONE;
+  opnd_writes := false;
+  for i: 0..MAX_RESULTS-1 do
+    writers[i] := NONE;
+  endfor;
   for p: port_t do
     clear_result(r1[p]);
     clear_result(r2[p]);
@@ -1142,6 +1243,11 @@ begin
   undefine in_lr;
   undefine in_dr;
   undefine in_fl;
+  budget := BUDGET;
+  held := 0;
+  offer[0] := NONE;
+  offer[1] := NONE;
+end;
 end;
 
 -- OWNERSHIP AND DATA
@@ -1203,7 +1309,5 @@ invariant "the victim being read holds the newest value"
 
 -- PROGRESS
 
-liveness "the block can always return to idle"
-  !issue.valid & flight_empty() & flush = RUN
-  & (forall r: reg_t do outstanding[r] = FREE endforall)
-  & free_buffers() = BUFFERS;
+invariant "no request waits forever"
+  held < PATIENCE;

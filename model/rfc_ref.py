@@ -111,8 +111,8 @@ class RfcModel:
     with the inputs sampled at the closing edge; it returns the outputs driven
     during that cycle."""
 
-    def __init__(self, entries=8, bank_init=None):
-        check(6 <= entries <= 12 or entries >= SLOTS + 1, "unsupported ENTRIES")
+    def __init__(self, entries=12, bank_init=None):
+        check(entries >= SLOTS + 1, "too few entries")
         self.entries = entries
         self.bank = {} if bank_init is None else dict(bank_init)
         self.counters = dict.fromkeys(COUNTERS, 0)
@@ -314,16 +314,15 @@ class RfcModel:
                 port_used = True
                 victim = (choice, line.tag)
 
-        # Fill grant
+        # Fill grant, after both results; the fill never takes a fill-pending line
         if new_flight is not None and new_flight.fill_source is not None:
-            allow_dirty = not port_used and self.free_buffers() > 0
-            choice = self.choose_victim(excluded, allow_dirty, False)
-            if choice is None and not port_used:
-                dirty_own = [i for i, line in enumerate(self.lines)
-                             if i not in excluded and line.valid and line.dirty and not line.pending
-                             and self.buffer_of(line.tag) is not None]
-                choice = self.choose_victim(excluded | (set(range(self.entries)) - set(dirty_own)), True, False) \
-                    if dirty_own else None
+            barred = set(excluded)
+            for index, line in enumerate(self.lines):
+                if line.valid and line.dirty:
+                    has_entry = self.free_buffers() > 0 or self.buffer_of(line.tag) is not None
+                    if port_used or not has_entry:
+                        barred.add(index)
+            choice = self.choose_victim(barred, True, False)
             if choice is None:
                 new_flight.fill_source = None
                 self.events["fill_dropped_no_victim"] += 1
@@ -585,14 +584,22 @@ class RfcModel:
             self.res_ready = [True, True]
         else:
             self.res_ready = [False, False]
+            # A port held off at the last edge goes first; the turn decides only
+            # between two held-off ports and then passes on.
+            waiting = [self.res_wait[0] > 0, self.res_wait[1] > 0]
+            if waiting[0] != waiting[1]:
+                chosen = 0 if waiting[0] else 1
+            else:
+                chosen = self.turn
+                if all(waiting):
+                    self.turn = 1 - self.turn
             if slack >= 1:
-                self.res_ready[self.turn] = True
+                self.res_ready[chosen] = True
                 self.events["turn_ready"] += 1
             elif spare >= 1 and self.entries - tg_term >= 1:
-                self.res_ready[self.turn] = True
-                self.res_port[self.turn] = True
+                self.res_ready[chosen] = True
+                self.res_port[chosen] = True
                 self.events["port_ready"] += 1
-            self.turn = 1 - self.turn
         self.iss_ready = iss_next
         return out
 
@@ -739,7 +746,7 @@ class Scheduler:
 
 def latency_trace():
     """A (warp 0, r0 and r8 in bank 0) then B (r1) back to back."""
-    model = RfcModel(entries=8, bank_init={(0, 0): 10, (0, 8): 11, (0, 1): 12})
+    model = RfcModel(entries=12, bank_init={(0, 0): 10, (0, 8): 11, (0, 1): 12})
     a = {"iss_valid": 1, "iss_warp": 0, "iss_src": (0, 8, 0), "iss_src_en": 3, "iss_dst": 5, "iss_reuse": 0}
     b = {"iss_valid": 1, "iss_warp": 0, "iss_src": (1, 0, 0), "iss_src_en": 1, "iss_dst": 6, "iss_reuse": 0}
     schedule = [{}, a, b] + [{}] * 10

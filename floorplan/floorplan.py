@@ -18,6 +18,9 @@ CLOCK_GAP_UM = 6.0            # between banks 5 and 6
 EAST_STRIP_UM = 30.0          # minimum macro-free width at the east edge
 BAND_MIN_UM = 40.0
 HALO_UM = 2.0                 # row keep-out around every macro
+# Neighbouring banks stand back to back. Their M4 obstructions count as wide
+# metal, which needs 0.072 um of spacing on this kit, not the 0.024 minimum.
+MACRO_SPACING_UM = 0.072
 CORE_MARGIN_UM = 1.08         # die edge to core edge, 20 sites and 4 rows
 TAP_DISTANCE_UM = 25.0
 
@@ -299,7 +302,7 @@ def place_macros(args, library, outline, macros, macro_master):
                 x, y = round(x / grid) * grid, round(y / grid) * grid
                 placed[(bank, half)] = {"bank": bank, "half": half, "row": row, "orient": orient,
                                         "box": [um(x), um(y), um(x + width), um(y + height)]}
-                cursor = x + width + (args.channel if half == "low" else 0.0)
+                cursor = x + width + (args.channel if half == "low" else MACRO_SPACING_UM)
 
     names = {}
     for name, cell in macros:

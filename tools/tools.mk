@@ -21,6 +21,13 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/.inputs
 # reports run in it too, since only it reads the databases that it writes.
 PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
 
+# The tree builder's skew bound and slew aim, the balancing after the SRAM
+# branches join the tree, and the repair on extracted routes are options and
+# commands of the router's own.
+export PNR_CTS_PRE_TCL    = $(CURDIR)/tools/cts_options.tcl
+export PNR_CTS_POST_TCL   = $(CURDIR)/tools/cts_balance.tcl
+export PNR_ROUTE_POST_TCL = $(CURDIR)/tools/route_repair.tcl
+
 # EQUIVALENCE
 EQ_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
 EQ_RUN = python3 tools/eqcheck/prove.py $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck \

@@ -35,7 +35,7 @@ cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a
 
 include tools/tools.mk
 
-.PHONY: help ci tech synth floorplan place ci-flow check check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts
+.PHONY: help ci tech synth floorplan place ci-flow cts route gds check check-clock check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts
 
 help:
 	@echo "make ci          the continuous-integration checks (the test command)"
@@ -44,6 +44,10 @@ help:
 	@echo "make floorplan   floorplan, scan swap, taps and power grid"
 	@echo "make place       through global placement, scan stitching, repair and detailed placement"
 	@echo "make ci-flow     synthesis through detailed placement with the flow checks, as CI runs it"
+	@echo "make cts         clock trees, SRAM clock pins on the register tree, timing and hold repair"
+	@echo "make route       global routing with repair, detailed routing, antennas and filler cells"
+	@echo "make gds         final report, DEF, netlist, extraction and the merged GDS"
+	@echo "make check-clock insertion and skew of clk over every sink of CHECK_STAGE"
 	@echo "make check       flow checks on a database (CHECK_STAGE=$(CHECK_STAGE))"
 	@echo "make check-floorplan  floorplan and scan targets on the DEF of CHECK_STAGE"
 	@echo "make picture     PNG of the DEF of CHECK_STAGE in $(BUILD)"
@@ -149,14 +153,51 @@ place: $(RESULTS)/.repair
 
 ci-flow: place
 
+# Stages after placement. The SRAM clock pins are taken off the clock net
+# for the tree build and joined to the register tree afterwards.
+$(RESULTS)/.cts.inputs: FORCE
+	$(call stamp,flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/stage_report.tcl \
+		flow/clock_report.tcl $(SHIFT_SDC) $(PNR_CTS_PRE_TCL) $(PNR_CTS_POST_TCL),)
+
+$(RESULTS)/.cts: $(RESULTS)/.repair $(RESULTS)/.cts.inputs
+	rm -f $(RESULTS)/4_1_cts.odb
+	touch $@
+
+$(RESULTS)/.route.inputs: FORCE
+	$(call stamp,flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl $(PNR_ROUTE_POST_TCL),)
+
+$(RESULTS)/.route: $(RESULTS)/.cts $(RESULTS)/.route.inputs
+	rm -f $(RESULTS)/5_1_grt.odb
+	touch $@
+
+$(RESULTS)/.final.inputs: FORCE
+	$(call stamp,flow/final_report_post.tcl,)
+
+$(RESULTS)/.final: $(RESULTS)/.route $(RESULTS)/.final.inputs
+	rm -f $(RESULTS)/6_1_fill.odb
+	touch $@
+
+cts: $(RESULTS)/.cts
+	$(FLOW) $(RESULTS)/4_cts.odb
+	$(MAKE) --no-print-directory check-clock CHECK_STAGE=4_cts
+
+route: $(RESULTS)/.route
+	$(FLOW) $(RESULTS)/5_route.odb
+
+gds: $(RESULTS)/.final
+	$(FLOW) $(RESULTS)/6_final.gds
+	$(MAKE) --no-print-directory check-clock CHECK_STAGE=6_final
+
 # FLOW CHECKS
 # The functional constraints must leave no endpoint untimed once the chains
 # are stitched, since the scan inputs of the flops float before that. The
 # shift constraints are only checked for objects that they fail to find.
 CHECK_STAGE ?= 3_place
 SLVT_LIMIT  ?= 25
+INSERTION_LIMIT ?= 350
+SKEW_LIMIT      ?= 80
 CHECK_RUN = CHECK_SLVT_PERCENT=$(SLVT_LIMIT) CHECK_LIBS="$(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIB)" \
-	CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_LEGAL=$(if $(filter 3_5% 3_place,$(CHECK_STAGE)),1,0) \
+	CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb CHECK_LEGAL=$(if $(filter 3_5% 3_place 4_% 5_% 6_%,$(CHECK_STAGE)),1,0) \
 	$(PNR_RUN) flow/check_flow.tcl
 
 check:
@@ -164,6 +205,14 @@ check:
 	$(CHECK_RUN) 2>&1 | tee $(REPORTS)/check_$(CHECK_STAGE)_func.log
 	CHECK_SDC=$(SHIFT_SDC) CHECK_UNCONSTRAINED=0 CHECK_REPORT=$(REPORTS)/check_$(CHECK_STAGE)_shift.rpt \
 	$(CHECK_RUN) 2>&1 | tee $(REPORTS)/check_$(CHECK_STAGE)_shift.log
+
+# Insertion and skew of clk at the slow corner over every register and
+# SRAM clock pin, from the extraction once the layout is routed.
+check-clock:
+	CHECK_LIBS="$(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIB)" CHECK_ODB=$(RESULTS)/$(CHECK_STAGE).odb \
+	CHECK_SDC=$(FUNC_SDC) CHECK_RC=$(TECH_DIR)/rc.tcl CHECK_SPEF=$(wildcard $(RESULTS)/$(CHECK_STAGE).spef) \
+	CHECK_INSERTION_PS=$(INSERTION_LIMIT) CHECK_SKEW_PS=$(SKEW_LIMIT) CHECK_REPORT=$(REPORTS)/clock_$(CHECK_STAGE).rpt \
+	PROJECT_ROOT=$(CURDIR) $(PNR_RUN) flow/clock_check.tcl 2>&1 | tee $(REPORTS)/clock_$(CHECK_STAGE).log
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def --floorplan $(FLOORPLAN_DIR)/floorplan.json \

@@ -45,3 +45,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_ROOT)/flow/global_place_post.tcl
 export POST_RESIZE_TCL               = $(PROJECT_ROOT)/flow/resize_post.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_ROOT)/flow/detail_place_post.tcl
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(PROJECT_ROOT)/flow/route.mk

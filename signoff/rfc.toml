@@ -1,10 +1,14 @@
 include = "signoff/rfc.limits.toml"
 design = "design.json"
 
+[vars]
+flow = "build/flow"
+synth = "build/synth"
+
 [files]
-synth = "build/synth/rfc.v"
-def = "build/flow/results/asap7/rfc/base/6_final.def"
-gds = "build/flow/results/asap7/rfc/base/6_final.gds"
+synth = "$synth/rfc.v"
+def = "$flow/results/asap7/rfc/base/6_final.def"
+gds = "$flow/results/asap7/rfc/base/6_final.gds"
 
 # SRAM MACRO
 [[macro]]
@@ -35,12 +39,6 @@ modes = ["func"]
 reason = "asynchronous reset pins, each into the two-flop synchronizer of its own domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode passes the raw reset pins to every flop, and the tester holds them steady through a shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.cdc_req", "u_cdc.cdc_ack", "u_cdc.cdc_core_reset"]
 reason = "handshake request, acknowledge and core-in-reset status, each into a two-flop synchronizer"
@@ -49,3 +47,9 @@ reason = "handshake request, acknowledge and core-in-reset status, each into a t
 scheme = "qualified"
 from = ["u_apb.cdc_cmd", "u_cdc.cdc_rdata"]
 reason = "command and snapshot are held by the four-phase handshake and loaded only after the synchronized request or acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word-aligned, so the APB slave decodes paddr[11:2] and ignores the byte offset"

@@ -551,7 +551,8 @@ def fit_occupancy(out, files, openroad, threads, measured, source):
     fitted = [layer for layer in SIGNAL_LAYERS if layer in measured]
 
     # Capacitance rises almost linearly with occupancy. The slope comes from two uniform patterns, which carry
-    # the neighbouring layers' share too, and each step moves every layer along it at once.
+    # the neighbouring layers' share too. Each step moves every layer at once, damped, because a layer's
+    # capacitance also follows the layers above and below and a full step oscillates.
     runs = {}
     for share in (0.3, 0.7):
         runs[share], _ = extract_pattern(openroad, out / "calibration", files["tech_lef"], files["rcx_rules"],
@@ -567,7 +568,7 @@ def fit_occupancy(out, files, openroad, threads, measured, source):
             break
         for layer in fitted:
             shift = (measured[layer]["ff_per_um"] - pattern[layer]["ff_per_um"]) / slope[layer]
-            occupancy[layer] = round(min(0.95, max(0.02, occupancy[layer] + shift)), 4)
+            occupancy[layer] = round(min(0.95, max(0.02, occupancy[layer] + 0.6 * shift)), 4)
     result = {"source": source, "layers": best, "errors": errors}
     (out / "occupancy_fitted.json").write_text(json.dumps(result, indent=2) + "\n")
     print(f"techsetup: wrote {out / 'occupancy_fitted.json'}")

@@ -3,16 +3,17 @@ Runs
 
 One row for each layout run that decided something. Setup slack is at SS
 (0.63 V, 100 C) with 5% derates and 38 ps uncertainty; before a clock tree
-the clocks are ideal. Cells are standard cells after placement and repair,
-without taps, fill and decap.
+the clocks are ideal. Cells are standard cells after placement and repair
+(for ``route-1`` after routing), without taps, fill and decap. Hold is at FF,
+overflow and DRC are the router's.
 
-=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
-run            RTL                       ENTRIES  stage reached     synth cells  placed cells  WNS (ps)  TNS    hold  overflow  DRC    utilization
-=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
-place-e8       first complete RTL        8        detailed place    33,417       39,731       +240.5     0      --    --        --     --
-place-e12      first complete RTL        12       detailed place    39,771       47,050       +235.2     0      --    --        --     --
-ci-dry-2       commit 0644b6c            12       detailed place    40,652       49,213       +226.7     0      --    --        --     50.3%
-=============  ========================  =======  ================  ===========  ===========  =========  =====  ====  ========  =====  ===========
+.. csv-table::
+   :header: run, RTL, ENTRIES, stage reached, synth cells, cells, WNS (ps), TNS, hold (ps), overflow, DRC, utilization
+
+   place-e8, first complete RTL, 8, detailed placement, "33,417", "39,731", +240.5, 0, --, --, --, --
+   place-e12, first complete RTL, 12, detailed placement, "39,771", "47,050", +235.2, 0, --, --, --, --
+   ci-dry-2, commit 0644b6c, 12, detailed placement, "40,652", "49,213", +226.7, 0, --, --, --, 50.3%
+   route-1, commit 0bf35e9, 12, GDS (extracted), "40,652", "61,639", +231.9, 0, +11.7, 0, 0, --
 
 Records:
 
@@ -22,5 +23,7 @@ Records:
   runs on it.
 - ``function.rst``: the testbench, coverage and mutant runs of the sign-off
   command.
+- ``first-full-pass.rst``: the first routed layout and the two whole sign-off
+  runs on routed layouts, with the open crossing.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.

@@ -20,32 +20,34 @@ The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`,
 Targets and results
 -------------------
 
-Figures come from run `ci-dry-2` (commit 0644b6c, placement) and run `fn4`
-(commit 4fb5f05, function checks); `runs/` has both. Before the clock tree the
-clocks are ideal, so every timing figure below is a placement estimate.
+Figures come from the runs in `runs/`: `ci-dry-2` (placement, commit
+0644b6c), `fn4` (function checks, commit 4fb5f05), `route-1` (routed layout,
+commit 0bf35e9) and `whole-2` (the whole sign-off run on `route-1`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns, WNS within 62 ps after placement | +226.7 ps after placement, TNS 0 | ci-dry-2 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +251 ps, hold WNS +11 ps at FF, both modes | whole-2 |
+| placed WNS at SS | within 62 ps after placement | +226.7 ps, TNS 0 | ci-dry-2 |
 | issue rate of the sustained workload | 1.0 | 1.000000 | fn4 |
 | issue to operands without a bank conflict | at most 8 cycles | 5 | fn4 |
-| placed instances (standard cells after repair) | about 50,000 | 49,213 at `ENTRIES` = 12 | ci-dry-2 |
+| placed instances (standard cells after placement and repair) | about 50,000 | 49,213 at `ENTRIES` = 12 (61,639 after the tree, hold repair and routing) | ci-dry-2, route-1 |
 | outline | 48% starting utilization, about 1.2:1 | 48.0% at the floorplan, 229.45 x 274.86 um, 1.198:1 (provisional) | ci-dry-2 |
-| SLVT share of cells | at most 25% | 4.0% | ci-dry-2 |
-| core clock insertion, skew | 350 ps, 80 ps | no clock tree yet | -- |
-| static IR drop | 3% per rail | 0.61% by hand estimate, not measured | -- |
-| pre-route RC against extraction, M2 to M7 | within 5% | not yet correlated on a routed run | -- |
-| setup WNS at global route against extraction | within 30 ps | no routed run yet | -- |
-| stage slack less margin against routed result | within 25 ps | no routed run yet | -- |
+| SLVT share of cells | at most 25% | 4.0% placed, 3.2% routed | ci-dry-2, route-1 |
+| core clock insertion, skew over every sink | 350 ps, 80 ps | 309.0 ps, 45.7 ps with the SRAM clock pins (own check); sign-off: latency 268 ps, skew 39 ps over registers | route-1, whole-2 |
+| static IR drop | 3% per rail | 0.95% (6.6 mV) | whole-2 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 1.7% on the layout it was fitted to; not yet re-run with the fitted values | route-1 |
+| setup WNS at global route against extraction | within 30 ps | 23.5 ps | route-1 |
+| stage slack less margin against routed result | within 25 ps | 122 ps at placement, 18 ps at the tree, 34 ps at global route: not met | route-1 |
 | testbench coverage | 90% of lines and branches | 100% lines, 99.0% branches | fn4 |
 | mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | fn4 |
-
 
 Status
 ------
 
-The design is **not signed off**. No whole `signoff run` has been made,
-because the flow stops after detailed placement.
+The design is **not signed off**. The first whole `signoff run` on a routed
+layout (`whole-2`, `runs/first-full-pass.rst`) passed every check but
+`crossings` and `drc`, which stay open, and `record`, which needs a recorded
+run.
 
 Closed:
 
@@ -55,7 +57,8 @@ Closed:
   the simulator, the throughput and latency goals met on the workload
 - constraints for both modes, the technology set-up generator, the floorplan
   generator and its check, scan insertion with 17 chains
-- synthesis and placement with repair at 1.25 ns, positive placed slack at SS
+- synthesis, placement with repair at 1.25 ns, clock trees, hold repair,
+  routing with no router violation, fill and GDS (`make gds`)
 - CI: the sign-off checks lock, design, bench and mutants, the flow through
   detailed placement with its checks, equivalence of the placed netlist with the
   RTL, the early sign-off on the placed DEF, the floorplan, count, scan shift
@@ -63,16 +66,18 @@ Closed:
 
 Open (the sign-off items among them stand in `signoff/pending`):
 
-- clock trees, hold repair, routing, antennas, fill and GDS, and with them every
-  layout, timing and deck check of the whole sign-off run
-- the clock insertion and skew script, the RC correlation and the stage-margin
-  records, which need a routed run
+- `crossings`: synthesis merged the test-mode reset bypass into each flop's
+  reset term, so `rst_n` structurally reaches every core flop; the bypass must
+  be kept apart (`runs/first-full-pass.rst` has the diagnosis)
+- `drc`: 2,504 markers of one rule (M7.W.5, minimum vertical width of M7),
+  most likely at the grid's M6-to-M8 via stacks; and the record of a whole run
+- the stage margins of the technology set-up, and the RC correlation on a
+  layout built with the fitted values
+- hold buffers are 22% of the routed cells, most on scan shift paths
 - four mutants survive the draw although the bars are met (`runs/function.rst`)
-- the Murphi pipeline model follows the plan's buffer rules, while the RTL
-  retires a buffer entry instead of overwriting it in place and drains two
-  entries a cycle; the specification lists each difference
-- the RTL is not frozen, and the outline stays provisional until it is
-
+- the Murphi pipeline model checks the plan's buffer and ready rules, and the
+  RTL's own variants of them are covered only by assertions and the testbench
+- `make signoff`, the hand-off views, RTL freeze and the final outline
 
 Building and checking
 ---------------------
@@ -89,8 +94,9 @@ names those tools stands in `tools/`.
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make synth` | synthesis to `build/synth/rfc.v` |
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |
+| `make cts`, `make route`, `make gds` | clock trees and hold repair, routing and fill, the final GDS and DEF |
 | `make model` | the Murphi models (outside CI) |
-| `signoff run signoff/rfc.toml` | the whole sign-off (needs a routed layout) |
+| `signoff run signoff/rfc.toml` | the whole sign-off, on the layout of `build/flow` (`-D flow=FOLDER` for another) |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 Open items of the sign-off stand in `signoff/pending`, and run records in

@@ -37,7 +37,7 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # ISSUE, WEST
-set issue_in [get_ports {iss_valid iss_warp* iss_src0* iss_src1* iss_src2* iss_src_en* iss_dst* iss_reuse*}]
+set issue_in [get_ports {iss_valid iss_warp* iss_src0* iss_src1* iss_src2* iss_src_en* iss_dst* iss_reuse* iss_lane}]
 set_input_delay {*}$core -max 563 $issue_in
 set_input_delay {*}$core -min 0 $issue_in
 set_output_delay {*}$core -max 500 [get_ports iss_ready]

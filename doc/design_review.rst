@@ -225,3 +225,60 @@ bench test.
        holds two live copies of one register.
      - ``test=model``: a second eviction of a register whose first copy cannot
        drain, then reads of it.
+
+Second plan review
+------------------
+
+A second review worked further cases through the plan as built. Three of them
+held and are listed here. The others, a drain that takes a bank from an
+accepted read and a core reset in the middle of an APB access, were already
+covered by the plan (a drain only takes a bank that no read uses, and the APB
+side ends a waiting access with an error once it sees the core reset state).
+They have directed runs all the same (``test=drain``, ``test=corereset``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R15
+     - Every entry is dirty, 64 load returns are queued and the lanes return
+       one result per cycle. The ports alternate, each waits at most two
+       edges, so issue never stops, and the lanes fall behind by half a result
+       per cycle. They have no ready on the operands and must queue without
+       bound.
+     - serious
+     - A new issue bit ``iss_lane`` marks the instructions that return on the
+       lane port. The block counts those results outstanding and holds issue
+       at 15, so at most 16 are outstanding. Waiting lane results take the
+       turn before waiting load returns, and a load return takes it after
+       seven waits in a row.
+     - ``test=lanes``: the case with a fixed lane pipeline and a queue, also
+       across a flush. The queue bound is checked in every run.
+   * - R16
+     - Every entry is dirty and every instruction writes a new register. Each
+       result takes a dirty victim, and a drain waits whenever a read takes
+       its bank, so four buffer entries cannot keep up with one victim per
+       cycle when the sources miss.
+     - moderate
+     - Open. With the sources in distinct banks issue runs at 0.944 and the
+       lanes are served at 0.938 per cycle. With hits it runs at 0.999. The
+       sustained workload is not affected (1.000000). A deeper buffer changes
+       the crossbar select and is left for a later change.
+     - ``test=drain``: both variants, rates printed.
+   * - R17
+     - ``rst_n`` falls in mid-traffic. The ready flops and the input registers
+       share the synchronized reset, so a transfer completes at the edge that
+       resets the register behind it and is lost while the sender counts it
+       as taken.
+     - moderate
+     - The ports close from the synchronizer output and the logic behind them
+       is reset one edge later from a further flop. A transfer at the first
+       three edges is taken and then dropped like any accepted instruction.
+     - ``test=corereset`` and ``test=resets``, with valid held at every
+       reset edge. Assertions in ``rfc`` that no transfer coincides with the
+       reset of the logic behind its port.

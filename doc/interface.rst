@@ -91,6 +91,13 @@ pair shares one 32-bit lane.
      - clk
      - Bit ``i`` marks source ``i`` as likely to be read again, so that a
        miss on it may be filled into the cache.
+   * - ``iss_lane``
+     - 1
+     - in
+     - west
+     - clk
+     - The instruction returns its result on the lane port. The block counts
+       these results to bound the lanes' result queue.
    * - ``opnd_valid``
      - 1
      - out
@@ -347,9 +354,14 @@ Issue is held off (``iss_ready`` = 0) only for these reasons:
   issue register is full),
 - a write-back buffer that has been full at two consecutive edges (one cycle of
   issue is given up so that an entry can drain),
-- a result port that has had valid at 1 and ready at 0 at three consecutive
-  edges (issue is then held in every cycle in which that port's ready is low,
-  until its handshake or an edge with its valid at 0),
+- 15 or more lane results outstanding, counted from the acceptance of an
+  instruction with ``iss_lane`` at 1 to the handshake of a lane result,
+- a lane result that has waited (``lres_valid`` at 1 and ``lres_ready`` at 0)
+  at three consecutive edges, or a load return at seven. From the cycle after
+  that edge on, every cycle in which the port's ready is still 0 is followed
+  by a cycle with ``iss_ready`` at 0, until the port's handshake or an edge
+  with its valid at 0. Issue therefore stops from the second cycle after the
+  third or seventh wait.
 - a flush,
 - a core reset.
 
@@ -371,7 +383,8 @@ broken:
   ``iss_dst`` has a result outstanding is not offered.
 - Each instruction writes at most one result, on the lane port or on the load
   port. An instruction that writes nothing still names a destination, which
-  is then not outstanding.
+  is then not outstanding. ``iss_lane`` is 1 exactly for the instructions
+  whose result returns on the lane port.
 - A result is offered no earlier than the cycle after the edge at which the
   operands of the instruction that writes it were sampled. Results may
   otherwise return in any order, after any delay, and on either port.
@@ -388,11 +401,25 @@ Results
 A result writes only the cache, and the backing file is updated later when the
 entry is evicted or flushed. ``lres_ready`` and ``ldr_ready`` are raised for
 the next cycle only when a result arriving there can certainly be served. When
-only one of the two can be served, the ports take turns, and while one port is
-held off with its valid at 1 the other takes at most three results. When a
-result port has been held off at three consecutive edges with its valid at 1,
-issue is held off as given above, so a result waiting at a port is always taken
-in the end. A flush and a core reset hold both ports off.
+only one of the two can be served, the turn goes to a lane result that waited
+at the last edge, then to a load return that waited at the last edge, then to
+the port whose valid was 1 at the last edge, the lane port first, and
+otherwise the ports alternate. The lanes go first because they cannot hold
+back their operands, while the load unit can hold its returns. While a load
+return waits, the lane port takes at most eight results before it. Issue is
+held off as given above when either port waits too long, so a waiting result
+is always taken in the end. A flush and a core reset hold both ports off.
+
+The lanes have no way to stop operands, so they must queue the results that
+the block does not take at once. The block therefore counts the lane results
+outstanding: it adds one at the acceptance of each instruction with
+``iss_lane`` at 1 and takes one away at each lane handshake. While the count is
+15 or more, ``iss_ready`` is 0 from the next cycle. One more instruction can be
+accepted at the edge at which the count reaches 15, so at most 16 lane results
+are ever outstanding, and a lane result queue of 16 entries never overflows,
+whatever the lanes' pipeline depth, the load traffic or a flush. The count is
+cleared by a core reset, and lane results returned after a core reset for
+instructions accepted before it do not take it below 0.
 
 Collision outcomes
 ------------------
@@ -478,24 +505,25 @@ Resets
 
 Each reset must be held low for at least four cycles of its own clock, with
 that clock running. Both must be applied at power-up. Each reset pin passes a
-two-flop synchronizer, so the flops behind it are reset at the third edge of
-their clock that samples the pin low, and run again from the third edge that
-samples it high. No port accepts a transfer while the logic behind it is in
-reset:
+two-flop synchronizer and one more flop. The ready and response flops of the
+ports are reset from the synchronizer, at the third edge of their clock that
+samples the pin low, and the logic behind them one edge later, at the fourth.
+No port therefore accepts a transfer while the logic behind it is in reset:
 
 - ``iss_ready``, ``lres_ready`` and ``ldr_ready`` fall at the third ``clk``
   edge that samples ``rst_n`` low, so no transfer takes place from the
-  fourth edge on. They rise at the third edge that samples ``rst_n`` high, so
-  the first transfer after a core reset is at the fourth edge.
-- ``apb_pready`` falls at the third ``pclk`` edge that samples ``presetn`` low
-  and stays 0 until the APB side decodes again, two cycles after it has left
-  reset.
-- A transfer can still take place at the first three edges that sample a reset
-  pin low. On the core ports it is then dropped by the reset like any other
+  fourth edge on. The core logic runs again from the fourth edge that samples
+  ``rst_n`` high, and the readies rise at that edge at the earliest, so the
+  first transfer after a core reset is at the fifth edge.
+- A transfer at the first three edges that sample ``rst_n`` low is taken
+  before the core is reset. It is then dropped by the reset like any other
   accepted instruction or result.
-- In test mode (``test_mode`` = 1) the pins reset the flops directly, without
-  the synchronizers, at the first edge that samples them low, so the ready
-  outputs are 0 from the second edge on.
+- ``apb_pready`` and ``apb_pslverr`` are 0 from the third ``pclk`` edge that
+  samples ``presetn`` low. The APB logic is reset at the fourth edge and
+  decodes again two cycles after it has left reset.
+- In test mode (``test_mode`` = 1) the pins reset the ports and the logic
+  directly, without the synchronizers, at the first edge that samples them
+  low, so the ready outputs are 0 from the second edge on.
 
 A core reset alone (``rst_n`` low, ``presetn`` high):
 
@@ -517,6 +545,12 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   counter read already seen acknowledged returns its whole snapshot, taken
   before the reset, without error. A request left over from before the reset
   is never served.
+- ends an access to a core register that is waiting for its acknowledge when
+  the core is reset within four ``pclk`` cycles of the ``clk`` edge at which
+  the core is reset, however long ``rst_n`` stays low. The core serves no
+  request after its reset until it has seen the request low, so an access
+  already acknowledged is never served twice and its snapshot is never
+  reloaded while the APB side takes it.
 
 Results returned after a core reset for instructions accepted before it are
 accepted and written like any other.
@@ -533,7 +567,7 @@ An APB reset alone (``presetn`` low, ``rst_n`` high):
 After a reset ends:
 
 - An instruction offered with ``iss_valid`` held at 1 from the first cycle after
-  ``rst_n`` rises is accepted at the fourth ``clk`` edge that samples it high
+  ``rst_n`` rises is accepted at the fifth ``clk`` edge that samples it high
   and is delivered normally. The same holds for both result ports.
 - An APB access started in the first ``pclk`` cycle after ``presetn`` rises
   waits, because the APB side decodes nothing in its first two cycles out of
@@ -541,8 +575,8 @@ After a reset ends:
 - An APB access to a core register started in the first ``pclk`` cycle after
   ``rst_n`` rises may end with ``apb_pslverr`` or complete normally, depending
   on when ``STATUS.CORE_RESET`` falls. It never hangs. ``STATUS.CORE_RESET``
-  falls within 8 ``pclk`` cycles after ``rst_n`` rises (2 ``clk`` cycles of
-  synchronizer and 24 of hold, 32.5 ns, then at most three ``pclk`` cycles),
+  falls within 8 ``pclk`` cycles after ``rst_n`` rises (3 ``clk`` cycles of
+  reset delay and 24 of hold, 33.75 ns, then at most three ``pclk`` cycles),
   and an access started after that completes normally.
 
 APB registers

@@ -278,18 +278,45 @@ for cycle ``c + 2``. The token is given only when at least ``1 + use(c) +
 token(c + 1)`` buffer entries are free or certain to leave at edge ``c + 1``,
 where ``use(c)`` is 1 if a result, a fill or the flush may take a dirty victim
 in cycle ``c``. The token port may take a dirty victim, and any other result
-takes a clean one. The turn goes to the port that has waited longer, a port
-made ready counting as served, then to the only active port, and otherwise the
-ports alternate. A flush and a reset hold both readies low.
+takes a clean one. The turn goes to a lane result that waited at the last
+edge, then to a waiting load return, then to the port whose valid was 1 at the
+last edge, the lanes first, and otherwise the ports alternate. A port made
+ready in the current cycle counts as served. A flush and a reset hold both
+readies low.
+
+The order favours the lanes because they have no way to stop operands, while
+the load unit holds its returns behind ``ldr_ready``. When both ports keep a
+result waiting and every entry is dirty, the block takes one result per cycle
+and the plain alternation of the first plan gave each port half of that. The
+lanes, which produce up to one result per instruction, then fell behind by
+half a result per cycle for as long as the loads kept coming, with issue
+running on (R15). The order alone does not bound the lanes' queue, which the
+count below does. Waiting results are preferred over results that were merely
+seen, because a waiting master must hold its valid and so cannot leave the
+slot unused.
 
 Each result port counts the consecutive edges at which its valid is 1 and its
 ready is 0. The count clears on a handshake or at an edge with valid at 0. Once
-it has reached three, ``iss_ready`` is low in every following cycle in which
-that port's ready is low, until the port's handshake or an edge with its valid
-low. A starved port that is ready in the current cycle does not hold issue,
-since its handshake is at this edge. Stopping issue
-frees the pinned entries and the fill, and lets the buffer drain into idle banks,
-so the port is served in a bounded time.
+the load port's count has reached seven, or the lane port's three, every
+cycle in which that port's ready is low sets ``iss_ready`` low for the next
+cycle, until the port's handshake or an edge with its valid low. A starved port
+that is ready in the current cycle does not hold issue, since its handshake is
+at this edge. Stopping issue frees the pinned entries and the fill, and lets
+the buffer drain into idle banks, so the port is served in a bounded time.
+
+The lanes cannot stop operands, and with every entry dirty the block takes at
+most one result per cycle over both ports, so nothing at the result ports can
+tell whether the lanes' queue is growing: in the sustained workload a lane
+result waits at about a quarter of the edges while the queue stays short, and
+with 64 load returns queued it grows by half a result per cycle. The block
+therefore counts the lane results outstanding, from the acceptance of an
+instruction with ``iss_lane`` set to the lane handshake, in a five-bit counter
+in ``u_tag``, and holds issue while the count is 15 or more. At most 16 lane
+results are then outstanding, which is the lane queue that the interface asks
+for. The sustained workload never comes near the limit and keeps its rate of
+1.000000. Rules based on lane waits alone were tried and dropped: holding issue
+after 15 waits since ``lres_valid`` was last 0 bounded the queue but cost the
+workload 4% (0.962).
 
 Write-back buffer
 ~~~~~~~~~~~~~~~~~
@@ -432,9 +459,17 @@ assumes a ``pclk`` period of at most 15 ns. The request, acknowledge and reset
 state use synchronizers, and the command and the snapshot are captured under
 their enables. Every crossing is bounded by one core period in the constraints.
 
-Each reset passes a two-flop synchronizer in its own domain, and every flop
-resets synchronously from the synchronized reset. In test mode the raw pins
-replace the synchronized resets, so that scan controls them. Each reset must be
+Each reset passes a two-flop synchronizer and one more flop in its own domain,
+and every flop resets synchronously. The ready and response flops of the ports
+take the synchronizer's output and the rest of the domain the flop behind it,
+so a port is closed one edge before the logic behind it is reset, and a
+transfer is never taken at the edge that resets its input register (R17). In
+test mode the raw pins replace both, so that scan controls them. The bypass is
+written as an AND of a pin term and a synchronized term, each ORed with the
+test mode, and synthesis keeps the terms apart. Otherwise it merges the bypass
+into each register's reset logic with a consensus term, and the raw pin then
+reaches the registers in function mode, which the crossing check rightly
+refuses. Each reset must be
 held low for at least four cycles of its own clock, which covers the
 synchronizer and the four-phase handshake. What a reset of one domain alone does
 at the ports is stated in the interface document.

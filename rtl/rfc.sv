@@ -16,6 +16,7 @@ module rfc #(
   input  logic [2:0]   iss_src_en,
   input  logic [5:0]   iss_dst,
   input  logic [2:0]   iss_reuse,
+  input  logic         iss_lane,      // result returns on the lane port
 
   output logic         opnd_valid,
   output logic [4:0]   opnd_warp,
@@ -56,7 +57,17 @@ module rfc #(
   // RESET SYNCHRONIZERS
   logic rst_core_sync;
   logic rst_apb_sync;
+  logic rst_core_late;
+  logic rst_apb_late;
+  logic rst_core_test;
+  logic rst_core_func;
+  logic rst_port_func;
+  logic rst_apb_test;
+  logic rst_apb_func;
+  logic rst_pport_func;
+  logic rst_port_n;      // ready flops of the core ports
   logic rst_core_n;
+  logic rst_pport_n;     // response flops of the APB port
   logic rst_apb_n;
 
   rfc_sync #(.WIDTH(1)) u_rst_core_sync (
@@ -73,9 +84,30 @@ module rfc #(
     .q     (rst_apb_sync)
   );
 
-  // Scan controls reset directly from the pins in test mode
-  assign rst_core_n = test_mode ? rst_n : rst_core_sync;
-  assign rst_apb_n = test_mode ? presetn : rst_apb_sync;
+  // The ports close one edge before the logic behind them is reset, so a
+  // transfer is never taken at the edge that resets its input register.
+  always_ff @(posedge clk) begin
+    rst_core_late <= rst_core_sync;
+  end
+
+  always_ff @(posedge pclk) begin
+    rst_apb_late <= rst_apb_sync;
+  end
+
+  // Scan controls reset directly from the pins in test mode. Each reset is an
+  // AND of a pin term and a synchronized term, and synthesis keeps the terms
+  // apart, so that test_mode = 0 alone blocks the raw pin in function mode.
+  assign rst_core_test = rst_n | !test_mode;
+  assign rst_core_func = rst_core_late | test_mode;
+  assign rst_port_func = rst_core_sync | test_mode;
+  assign rst_core_n = rst_core_test & rst_core_func;
+  assign rst_port_n = rst_core_test & rst_port_func;
+
+  assign rst_apb_test = presetn | !test_mode;
+  assign rst_apb_func = rst_apb_late | test_mode;
+  assign rst_pport_func = rst_apb_sync | test_mode;
+  assign rst_apb_n = rst_apb_test & rst_apb_func;
+  assign rst_pport_n = rst_apb_test & rst_pport_func;
 
   assign scan_out = '0;
 
@@ -116,6 +148,7 @@ module rfc #(
   rfc_apb #(.ENTRIES(ENTRIES)) u_apb (
     .pclk           (pclk),
     .rst_apb_n      (rst_apb_n),
+    .rst_port_n     (rst_pport_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
@@ -193,6 +226,7 @@ module rfc #(
   rfc_tag #(.ENTRIES(ENTRIES)) u_tag (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_port_n    (rst_port_n),
     .iss_valid     (iss_valid),
     .iss_ready     (iss_ready),
     .iss_warp      (iss_warp),
@@ -202,6 +236,7 @@ module rfc #(
     .iss_src_en    (iss_src_en),
     .iss_dst       (iss_dst),
     .iss_reuse     (iss_reuse),
+    .iss_lane      (iss_lane),
     .lres_valid    (lres_valid),
     .lres_ready    (lres_ready),
     .lres_warp     (lres_warp),
@@ -377,6 +412,15 @@ module rfc #(
   logic checks_off;
 
   assign checks_off = !rst_n | !rst_core_n;
+
+  // The ports close one edge before the logic behind them is reset.
+  a_no_transfer_in_reset: assert property (@(posedge clk) (rst_core_n === 1'b0) |->
+    !(iss_valid & iss_ready) & !(lres_valid & lres_ready) & !(ldr_valid & ldr_ready))
+    else $error("transfer at an edge that resets the core");
+
+  a_no_access_in_reset: assert property (@(posedge pclk) (rst_apb_n === 1'b0) |->
+    !(apb_psel & apb_penable & apb_pready))
+    else $error("APB access ends at an edge that resets the APB side");
 
   a_one_victim_read: assert property (@(posedge clk) disable iff (checks_off !== 1'b0)
     $onehot0({u_tag.result_dirty, u_tag.fill_dirty, |u_tag.flush_victim}))

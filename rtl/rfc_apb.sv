@@ -4,6 +4,7 @@ module rfc_apb #(
 ) (
   input  logic        pclk,
   input  logic        rst_apb_n,
+  input  logic        rst_port_n,     // closes the port one edge ahead of rst_apb_n
 
   input  logic        apb_psel,
   input  logic        apb_penable,
@@ -197,6 +198,11 @@ module rfc_apb #(
           state <= IDLE;
         end
       endcase
+    end
+    if (!rst_port_n) begin
+      apb_prdata <= '0;
+      apb_pready <= 1'b0;
+      apb_pslverr <= 1'b0;
     end
   end
 

@@ -4,6 +4,7 @@ module rfc_tag #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        rst_port_n,     // closes the ports one edge ahead of rst_n
 
   input  logic                        iss_valid,
   output logic                        iss_ready,
@@ -14,6 +15,7 @@ module rfc_tag #(
   input  logic [2:0]                  iss_src_en,
   input  logic [5:0]                  iss_dst,
   input  logic [2:0]                  iss_reuse,
+  input  logic                        iss_lane,       // result returns on the lane port
 
   input  logic                        lres_valid,
   output logic                        lres_ready,
@@ -905,7 +907,7 @@ module rfc_tag #(
   logic       lres_seen_q;
   logic       ldr_seen_q;
   logic [1:0] lres_wait_q;
-  logic [1:0] ldr_wait_q;
+  logic [2:0] ldr_wait_q;
   logic       lres_starved;
   logic       ldr_starved;
   logic       pick_ldr;
@@ -947,23 +949,30 @@ module rfc_tag #(
   end
   assign hold_results = flush_state != FLUSH_IDLE;
 
-  // Turn order: the port that has waited longer, then the only active port,
-  // else alternate. A port that is ready now counts as served, since its wait
-  // count only clears at the coming edge.
-  logic [1:0] lres_due;
-  logic [1:0] ldr_due;
+  // Turn order: a waiting lane result, then a waiting load return, then the
+  // port that was active at the last edge, the lanes first, else alternate.
+  // The lanes come first because they cannot hold back their operands. A
+  // load return takes the turn after seven waits in a row. A port that is
+  // ready now counts as served, since its wait count only clears at the
+  // coming edge.
+  logic lres_due;
+  logic ldr_due;
 
   assign lres_starved = lres_wait_q == 2'd3;
-  assign ldr_starved = ldr_wait_q == 2'd3;
-  assign lres_due = lres_ready ? 2'd0 : lres_wait_q;
-  assign ldr_due = ldr_ready ? 2'd0 : ldr_wait_q;
-  assign contested = (lres_due == ldr_due) & (lres_seen_q == ldr_seen_q);
+  assign ldr_starved = ldr_wait_q == 3'd7;
+  assign lres_due = !lres_ready & (lres_wait_q != 2'd0);
+  assign ldr_due = !ldr_ready & (ldr_wait_q != 3'd0);
+  assign contested = !lres_due & !ldr_due & (lres_seen_q == ldr_seen_q);
 
   always_comb begin
-    if (lres_due != ldr_due) begin
-      pick_ldr = ldr_due > lres_due;
-    end else if (lres_seen_q != ldr_seen_q) begin
-      pick_ldr = ldr_seen_q;
+    if (ldr_due & ldr_starved) begin
+      pick_ldr = 1'b1;
+    end else if (lres_due) begin
+      pick_ldr = 1'b0;
+    end else if (ldr_due) begin
+      pick_ldr = 1'b1;
+    end else if (lres_seen_q | ldr_seen_q) begin
+      pick_ldr = !lres_seen_q;
     end else begin
       pick_ldr = turn_q;
     end
@@ -1002,8 +1011,34 @@ module rfc_tag #(
       if (!ldr_valid | ldr_ready) begin
         ldr_wait_q <= '0;
       end else if (!ldr_starved) begin
-        ldr_wait_q <= ldr_wait_q + 2'd1;
+        ldr_wait_q <= ldr_wait_q + 3'd1;
       end
+    end
+    if (!rst_port_n) begin
+      lres_ready <= 1'b0;
+      ldr_ready <= 1'b0;
+    end
+  end
+
+  // LANE RESULTS OUTSTANDING
+  // The lanes cannot hold back operands, so issue stops while 15 or more lane
+  // results are outstanding. One more may be accepted at the edge that reaches
+  // 15, so at most 16 are ever outstanding and a lane queue of 16 never fills.
+  // Results of instructions accepted before a core reset are not counted.
+  localparam int LANE_LIMIT = 16;
+
+  logic [4:0] lanes_out_q;
+  logic       lanes_full;
+
+  assign lanes_full = lanes_out_q >= 5'(LANE_LIMIT - 1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lanes_out_q <= '0;
+    end else if ((accept & iss_lane) & !(lres_valid & lres_ready)) begin
+      lanes_out_q <= lanes_out_q + 5'd1;
+    end else if (!(accept & iss_lane) & (lres_valid & lres_ready) & (lanes_out_q != '0)) begin
+      lanes_out_q <= lanes_out_q - 5'd1;
     end
   end
 
@@ -1013,7 +1048,7 @@ module rfc_tag #(
 
   // A starved port that is ready in this cycle has its handshake at this edge,
   // which ends the hold, so it does not stall issue.
-  assign issue_hold = (flush_state != FLUSH_IDLE) | (buf_full & buf_full_q) |
+  assign issue_hold = (flush_state != FLUSH_IDLE) | (buf_full & buf_full_q) | lanes_full |
                       (lres_starved & !lres_ready) | (ldr_starved & !ldr_ready);
 
   always_ff @(posedge clk) begin
@@ -1023,6 +1058,9 @@ module rfc_tag #(
     end else begin
       iss_ready <= !skid_valid_next & !issue_hold;
       buf_full_q <= buf_full;
+    end
+    if (!rst_port_n) begin
+      iss_ready <= 1'b0;
     end
   end
 

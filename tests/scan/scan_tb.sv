@@ -32,6 +32,7 @@ module scan_tb;
     .iss_src_en  ('0),
     .iss_dst     ('0),
     .iss_reuse   ('0),
+    .iss_lane    (1'b0),
     .opnd_valid  (),
     .opnd_warp   (),
     .opnd_dst    (),

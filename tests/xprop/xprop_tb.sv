@@ -39,6 +39,7 @@ module xprop_tb;
     .iss_src_en  ('0),
     .iss_dst     ('0),
     .iss_reuse   ('0),
+    .iss_lane    (1'b0),
     .opnd_valid  (opnd_valid),
     .opnd_warp   (),
     .opnd_dst    (),

@@ -55,7 +55,10 @@
       "+test=resets",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=model"
+      "+test=model",
+      "+test=lanes",
+      "+test=drain",
+      "+test=corereset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -66,6 +66,7 @@ module rfc_tb;
   logic [2:0]   iss_src_en;
   logic [5:0]   iss_dst;
   logic [2:0]   iss_reuse;
+  logic         iss_lane;
 
   wire          opnd_valid;
   wire  [4:0]   opnd_warp;
@@ -113,6 +114,7 @@ module rfc_tb;
     .iss_src_en  (iss_src_en),
     .iss_dst     (iss_dst),
     .iss_reuse   (iss_reuse),
+    .iss_lane    (iss_lane),
     .opnd_valid  (opnd_valid),
     .opnd_warp   (opnd_warp),
     .opnd_dst    (opnd_dst),
@@ -246,9 +248,64 @@ module rfc_tb;
   instr_t  offer_q [$];
   expect_t exp_q [$];
   int      last_out;
-  int      hold_count [2];
-  int      starve_count [2];   // transfers on the other port while this one waits
   int      wait_count [2];
+
+  // PORT WAIT RULES
+  int      lane_wait_run;       // consecutive edges with lres_valid 1 and lres_ready 0
+  int      lane_wait_total;     // such edges since lres_valid was last 0, reported only
+  int      load_wait_run;
+  int      lane_before_load;    // lane handshakes while the current load return waits
+  int      lane_run_max;
+  int      lane_total_max;
+  int      load_run_max;
+  int      lane_before_load_max;
+  int      held_after_third;    // cycles held by the lane wait rule
+  int      stall_run;           // consecutive cycles with iss_ready 0
+  int      last_conflict_edge;
+
+  // LANE RESULTS OUTSTANDING
+  // lane_count is the block's count after the last edge handled by port_rules, lane_count_prev the one before.
+  int      lane_count;
+  int      lane_count_prev;
+  int      lane_count_max;
+  int      lane_limit_holds;    // cycles in which the count rule applied
+
+  // LANE MODEL
+  // With lane_fixed set every lane result leaves the lane pipeline lane_latency edges after its operands and
+  // waits in the lane result queue until its handshake.
+  bit      lane_fixed;
+  int      lane_latency;
+  int      lane_queue;
+  int      lane_queue_max;
+  int      lane_taken_count;
+
+  // FLUSH WINDOW
+  bit      flush_measure;
+  int      last_accept_edge;
+  int      inflight_last_accept;
+  int      flush_gap_max;
+  int      flush_inflight;
+  int      flush_queue_max;
+
+  // FORCED DRAIN ACCOUNTING
+  bit      drain_measure;
+  int      bubble_runs;
+  int      bubble_cycles;
+  int      bubble_run_max;
+  int      bubble_open;
+
+  // RESET EDGES
+  int      reset_length;
+  int      low_edge_transfers [3];
+  int      low_edge_accepts;
+  real     core_reset_time;
+  real     apb_deadline;
+  real     apb_end_late_max;
+  int      apb_deadline_hits;
+
+  // BENCH FAULTS
+  // A fault tightens one of the bench's own bounds, to show that the check fires. No committed run uses it.
+  string   fault;
 
   // BENCH COUNTS
   int      cnt_issued;
@@ -319,6 +376,8 @@ module rfc_tb;
     end else begin
       rst_low  <= 0;
       rst_high <= rst_high + 1;
+      if (rst_low != 0)
+        reset_length <= rst_low;
     end
   end
 
@@ -559,6 +618,7 @@ module rfc_tb;
     iss_src_en = core_rand(8);
     iss_dst = core_rand(64);
     iss_reuse = core_rand(8);
+    iss_lane = core_rand(2);
   endtask
 
   task automatic drive_instr(input instr_t ins);
@@ -570,6 +630,7 @@ module rfc_tb;
     iss_src_en = ins.en;
     iss_dst = ins.dst;
     iss_reuse = ins.reuse;
+    iss_lane = (ins.port == PORT_LANE);
   endtask
 
   // RANDOM INSTRUCTIONS
@@ -744,16 +805,7 @@ module rfc_tb;
       ldr_data = data;
     end
 
-    // Held-off results must stall issue within a few cycles and be taken in the end.
-    if (valid && !ready && rst_n && rst_high > 2) begin
-      hold_count[port - 1]++;
-      if (hold_count[port - 1] == 3)
-        cov_holdoff++;
-      if (hold_count[port - 1] >= 6 && iss_ready === 1'b1)
-        fail($sformatf("result port %0d held off for %0d cycles while issue goes on", port, hold_count[port - 1]));
-    end else begin
-      hold_count[port - 1] = 0;
-    end
+    // A result held off must be taken in the end.
     if (pick >= 0 && !ready && rst_n) begin
       wait_count[port - 1]++;
       if (wait_count[port - 1] > 400)
@@ -761,6 +813,175 @@ module rfc_tb;
     end else if (pick >= 0 || !rst_n) begin
       wait_count[port - 1] = 0;
     end
+  endtask
+
+  // RESULT PORT RULES
+  function automatic void clear_port_maxima();
+    lane_run_max = 0;
+    lane_total_max = 0;
+    lane_count_max = 0;
+    lane_limit_holds = 0;
+    load_run_max = 0;
+    lane_before_load_max = 0;
+    lane_queue_max = 0;
+    lane_taken_count = 0;
+    bubble_runs = 0;
+    bubble_cycles = 0;
+    bubble_run_max = 0;
+  endfunction
+
+  function automatic int queue_bound();
+    return (fault == "queue") ? 10 : 16;
+  endfunction
+
+  // Called at the falling edge before edge e. The counts hold the waits up to edge e - 1, and the readies and
+  // valids driven now decide edge e.
+  task automatic port_rules(input int e, input bit issue_ready, input bit lane_handshake, input bit load_handshake);
+    bit active;
+    bit lane_wait;
+    bit load_wait;
+    bit explained;
+    int lane_bound = (fault == "lanehold") ? 1 : 3;
+    int load_bound = (fault == "loadhold") ? 1 : 7;
+    int turn_bound = (fault == "turn") ? 1 : 8;
+    int count_limit = (fault == "lanelimit") ? 14 : 15;
+    int count_max = (fault == "lanemax") ? 15 : 16;
+    bit lane_accept;
+    bit core_cleared;
+    active = reset_seen && rst_n && rst_high > 5;
+
+    // issue held after long waits
+    // The wait rule stops issue only from the second cycle after the bound's last wait. A further wait at edge
+    // e - 1 therefore holds issue for edge e, even when the port takes the result at edge e.
+    if (active && issue_ready) begin
+      if (lane_wait_run > lane_bound)
+        fail($sformatf("iss_ready high in the cycle after a lane result waited at %0d consecutive edges",
+                       lane_wait_run));
+      if (load_wait_run > load_bound)
+        fail($sformatf("iss_ready high in the cycle after a load return waited at %0d consecutive edges",
+                       load_wait_run));
+    end
+    if (active && !issue_ready && lane_wait_run > 3)
+      held_after_third++;
+
+    // Issue for edge e comes from a flop loaded at edge e - 1, so it answers the count held before that edge.
+    if (issue_ready && lane_count_prev >= count_limit)
+      fail($sformatf("iss_ready high in the cycle after %0d lane results were outstanding", lane_count_prev));
+    if (!issue_ready && lane_count_prev >= 15)
+      lane_limit_holds++;
+
+    // stalls that no visible reason explains come from a full write-back buffer
+    if (drain_measure && active) begin
+      explained = lane_wait_run > 3 || lane_count_prev >= 15 || load_wait_run > 7 || e <= last_conflict_edge;
+      if (!issue_ready && !explained) begin
+        bubble_open++;
+        bubble_cycles++;
+      end else if (bubble_open != 0) begin
+        bubble_runs++;
+        if (bubble_open > bubble_run_max)
+          bubble_run_max = bubble_open;
+        bubble_open = 0;
+      end
+    end
+
+    // transfers at the first three edges of a core reset
+    if (!rst_n && rst_low < 3 && reset_seen) begin
+      if (issue_ready && iss_valid === 1'b1)
+        low_edge_transfers[0]++;
+      if (lane_handshake)
+        low_edge_transfers[1]++;
+      if (load_handshake)
+        low_edge_transfers[2]++;
+    end
+
+    // waits at edge e
+    lane_wait = lres_valid === 1'b1 && lres_ready !== 1'b1;
+    load_wait = ldr_valid === 1'b1 && ldr_ready !== 1'b1;
+    if (!rst_n || lres_valid !== 1'b1) begin
+      lane_wait_run = 0;
+      lane_wait_total = 0;
+    end else if (lane_wait) begin
+      lane_wait_run++;
+      lane_wait_total++;
+    end else begin
+      lane_wait_run = 0;
+    end
+    if (!rst_n || !load_wait)
+      load_wait_run = 0;
+    else
+      load_wait_run++;
+    if (lane_wait_run == 3)
+      cov_holdoff++;
+
+    // lane results outstanding at edge e
+    lane_accept = issue_ready && iss_valid === 1'b1 && iss_lane === 1'b1;
+    core_cleared = !rst_n && rst_low + 1 >= (test_mode ? 1 : 4);
+    lane_count_prev = lane_count;
+    if (core_cleared)
+      lane_count = 0;
+    else
+      lane_count = lane_count + int'(lane_accept) - int'(lane_handshake && lane_count + int'(lane_accept) > 0);
+    if (lane_count > lane_count_max)
+      lane_count_max = lane_count;
+    if (lane_count > count_max)
+      fail($sformatf("%0d lane results outstanding, at most %0d allowed", lane_count, count_max));
+
+    // lane port ahead of a waiting load return
+    if (!rst_n || ldr_valid !== 1'b1 || load_handshake)
+      lane_before_load = 0;
+    else if (lane_handshake)
+      lane_before_load++;
+    if (lane_before_load > turn_bound)
+      fail($sformatf("lane port took %0d results while a load return waits", lane_before_load));
+
+    if (lane_wait_run > lane_run_max)
+      lane_run_max = lane_wait_run;
+    if (lane_wait_total > lane_total_max)
+      lane_total_max = lane_wait_total;
+    if (load_wait_run > load_run_max)
+      load_run_max = load_wait_run;
+    if (lane_before_load > lane_before_load_max)
+      lane_before_load_max = lane_before_load;
+    if (lane_handshake)
+      lane_taken_count++;
+
+    // lane result queue
+    if (lane_fixed) begin
+      lane_queue = 0;
+      foreach (lane_list[i])
+        if (res_ready[lane_list[i]] && res_at[lane_list[i]] != HOLD && res_at[lane_list[i]] <= e)
+          lane_queue++;
+      if (lane_queue > lane_queue_max)
+        lane_queue_max = lane_queue;
+      if (flush_measure && lane_queue > flush_queue_max)
+        flush_queue_max = lane_queue;
+      if (lane_queue > queue_bound())
+        fail($sformatf("lane result queue holds %0d results, bound %0d", lane_queue, queue_bound()));
+    end
+  endtask
+
+  task automatic accept_window(input int e, input instr_t ins);
+    int k = exp_q[exp_q.size() - 1].k_high;
+    if (k > 0 && e + k + 1 > last_conflict_edge)
+      last_conflict_edge = e + k + 1;
+    if (flush_measure && e - last_accept_edge > flush_gap_max) begin
+      flush_gap_max = e - last_accept_edge;
+      flush_inflight = inflight_last_accept;
+    end
+    last_accept_edge = e;
+    inflight_last_accept = exp_q.size();
+    if (!rst_n)
+      low_edge_accepts++;
+  endtask
+
+  // An access to a core register still open when the core is reset must end within four pclk cycles.
+  bit apb_core_access = 0;
+  bit apb_open = 0;
+
+  task automatic core_reset_edge();
+    core_reset_time = $realtime - clk_period / 2.0;
+    if (apb_open && apb_core_access)
+      apb_deadline = core_reset_time + ((fault == "apbreset") ? 1.0 : 4.0) * pclk_period;
   endtask
 
   task automatic apply_result(input int idx);
@@ -790,11 +1011,15 @@ module rfc_tb;
         reset_open = 0;
         core_reset_end();
       end
-      // With test_mode the resets skip their synchronizers and act one edge after the pin.
+      // The readies fall at the third edge that samples rst_n low, at the first in test mode.
+      if (rst_low >= (test_mode ? 1 : (fault == "resetfall") ? 2 : 3) && (reset_seen || rst_low >= 4))
+        if (iss_ready !== 1'b0 || lres_ready !== 1'b0 || ldr_ready !== 1'b0)
+          fail($sformatf("ready high after %0d edges of core reset (iss %b lres %b ldr %b)", rst_low, iss_ready,
+                         lres_ready, ldr_ready));
+      if (rst_low == 4 && reset_seen)
+        core_reset_edge();
       if (rst_low >= (test_mode ? 2 : 4)) begin
         reset_seen = 1;
-        if (iss_ready !== 1'b0 || lres_ready !== 1'b0 || ldr_ready !== 1'b0)
-          fail($sformatf("ready high during core reset (iss %b lres %b ldr %b)", iss_ready, lres_ready, ldr_ready));
         if (opnd_valid !== 1'b0)
           fail("opnd_valid during core reset");
         if (exp_q.size() != 0)
@@ -802,6 +1027,16 @@ module rfc_tb;
       end
       if (reset_seen && rst_n && $isunknown({iss_ready, lres_ready, ldr_ready, opnd_valid}))
         fail("unknown handshake output");
+
+      // The first transfer after a core reset is at the fifth edge that samples rst_n high.
+      if (reset_seen && rst_n && !test_mode && reset_length >= 4 && rst_high <= 4) begin
+        if (rst_high < 4 && (iss_ready !== 1'b0 || lres_ready !== 1'b0 || ldr_ready !== 1'b0))
+          fail($sformatf("ready at edge %0d after rst_n rises (iss %b lres %b ldr %b)", rst_high + 1, iss_ready,
+                         lres_ready, ldr_ready));
+        if (rst_high == 4 && (iss_ready !== 1'b1 || lres_ready !== 1'b1 || ldr_ready !== 1'b1))
+          fail($sformatf("not ready at the fifth edge after rst_n rises (iss %b lres %b ldr %b)", iss_ready,
+                         lres_ready, ldr_ready));
+      end
 
       // OPERANDS
       if (reset_seen && rst_low < (test_mode ? 2 : 4)) begin
@@ -844,6 +1079,7 @@ module rfc_tb;
           if (mode == MODE_DIRECTED)
             void'(offer_q.pop_front());
           accept(e, ins);
+          accept_window(e, ins);
           if (mode == MODE_WORKLOAD && wl_fallback == 0)
             advance_kernel(ins.warp);
         end
@@ -856,15 +1092,7 @@ module rfc_tb;
         junk_issue();
       end
 
-      // When only one result port can be served the ports take turns.
-      for (int p = 0; p < 2; p++) begin
-        if (hold_count[p] == 0)
-          starve_count[p] = 0;
-        else if ((p == 0 && load_taken >= 0) || (p == 1 && lane_taken >= 0))
-          starve_count[p]++;
-        if (starve_count[p] >= 4)
-          fail($sformatf("result port %0d waits while the other port takes %0d results", p + 1, starve_count[p]));
-      end
+      port_rules(e, ready, lane_taken >= 0, load_taken >= 0);
 
       // Results land after the acceptance at the same edge, so that instruction reads the older value.
       if (lane_taken >= 0)
@@ -886,8 +1114,9 @@ module rfc_tb;
     presetn = prst_drive;
     if (!finished && !apb_busy && prst_low == 0 && reset_seen && apb_pready === 1'b1)
       fail("apb_pready outside an access");
-    if (!finished && prst_low >= 4 && apb_pready !== 1'b0)
-      fail("apb_pready during APB reset");
+    if (!finished && prst_low >= ((fault == "resetfall") ? 2 : 3) && (apb_pready !== 1'b0 || apb_pslverr !== 1'b0))
+      fail($sformatf("apb_pready %b or apb_pslverr %b after %0d edges of APB reset", apb_pready, apb_pslverr,
+                     prst_low));
     if (!finished && reset_seen && prst_high > 2 && apb_pready !== 1'b1 &&
         (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0))
       fail($sformatf("apb_prdata %h or apb_pslverr %b without apb_pready", apb_prdata, apb_pslverr));
@@ -920,6 +1149,7 @@ module rfc_tb;
     int waited;
     int core_quiet;
     int apb_quiet;
+    real late;
     forever begin
       wait (apb_req);
       apb_rsp_rdata = '0;
@@ -927,6 +1157,10 @@ module rfc_tb;
       apb_rsp_done = 0;
       @(negedge pclk);
       apb_busy = 1;
+      apb_open = 1;
+      apb_deadline = 0.0;
+      apb_core_access = (!apb_req_write && apb_req_addr[11:2] >= 10'h004 && apb_req_addr[11:2] <= 10'h00B) ||
+                        (apb_req_write && apb_req_addr[11:2] == 10'h000 && apb_req_wdata[1:0] != 2'b00);
       apb_psel = 1'b1;
       apb_penable = 1'b0;
       apb_pwrite = apb_req_write;
@@ -949,7 +1183,18 @@ module rfc_tb;
         apb_rsp_err = apb_pslverr;
         apb_rsp_done = 1;
         apb_end_edge = edge_count;
+        apb_open = 0;
         tot_apb++;
+        if (apb_deadline > 0.0) begin
+          apb_deadline_hits++;
+          late = $realtime + pclk_period / 2.0 - apb_deadline;
+          if (late > apb_end_late_max)
+            apb_end_late_max = late;
+          if (late > 0.001)
+            fail($sformatf("access to 0x%03h ended %0.3f ns after four pclk cycles of the core reset edge",
+                           apb_req_addr, late));
+          apb_deadline = 0.0;
+        end
         if ($isunknown(apb_pslverr) || $isunknown(apb_prdata))
           fail($sformatf("unknown APB response at 0x%03h", apb_req_addr));
         if ((apb_req_write || apb_pslverr) && apb_prdata !== 32'h0)
@@ -976,6 +1221,7 @@ module rfc_tb;
       apb_paddr = 12'(prog_rand(4096));
       apb_pwdata = 32'(prog_rand(32'hFFFF_FFFF));
       apb_busy = 0;
+      apb_open = 0;
       apb_req = 0;
     end
   end
@@ -1404,13 +1650,20 @@ module rfc_tb;
     mode = MODE_DIRECTED;
     span = entries + 4;
     write_range(warp, 0, span - 1);
+
+    // Issue stops at 15 lane results outstanding, so only the first 14 lane writers are held back and the
+    // last 10 are issued with the release, behind the 38 held results.
     for (int i = 0; i < 48; i++)
-      offer(mk(warp + 1 + i / 16, 0, 0, 0, 3'b000, 4 * (i % 16) + i / 16, 0,
-               (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+      if (i % 2 == 1 || i < 28)
+        offer(mk(warp + 1 + i / 16, 0, 0, 0, 3'b000, 4 * (i % 16) + i / 16, 0,
+                 (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
     wait_operands();
     t = now() + 4;
     for (int i = 0; i < 48; i++)
-      release_result(warp + 1 + i / 16, 4 * (i % 16) + i / 16, t);
+      if (i % 2 == 1 || i < 28)
+        release_result(warp + 1 + i / 16, 4 * (i % 16) + i / 16, t);
+    for (int i = 28; i < 48; i += 2)
+      offer(mk(warp + 1 + i / 16, 0, 0, 0, 3'b000, 4 * (i % 16) + i / 16, 0, PORT_LANE, 0, t));
     for (int i = 0; i < readers; i++)
       offer(mk(warp, (3 * i) % span, (3 * i + 1) % span, (3 * i + 2) % span, 3'b111, 62,
                (i % 3 == 0) ? 3'b001 : 3'b000, PORT_NONE, 0, t));
@@ -2218,6 +2471,329 @@ module rfc_tb;
     final_check();
   endtask
 
+  // LANE RESULT QUEUE
+  // Each lane instruction reads three registers in distinct banks from 0 to 23 of its warp and writes one of
+  // 24 to 63, so a stream of up to 320 never waits for its own results.
+  task automatic lane_stream(input int first_warp, input int count, input int at);
+    for (int i = 0; i < count; i++) begin
+      int warp = first_warp + i % 8;
+      int r = (3 * (i / 8)) % 24;
+      offer(mk(warp, r, r + 1, r + 2, 3'b111, 24 + (i / 8) % 40, 3'b000, PORT_LANE, lane_latency - 1, at));
+    end
+  endtask
+
+  task automatic test_lanes();
+    int t;
+    int issued_start;
+    real rate;
+    mode = MODE_DIRECTED;
+    for (int warp = 8; warp < 24; warp++)
+      write_range(warp, 0, 23);
+    for (int variant = 0; variant < 2; variant++) begin
+      flush_cache();
+      write_range(6 + variant, 40, 39 + entries);
+
+      // load returns queued at the load unit, offered with ldr_valid held
+      for (int i = 0; i < 64; i++)
+        offer(mk(4 + variant, 0, 0, 0, 3'b000, i, 0, PORT_LOAD, HOLD, 0));
+      wait_operands();
+      t = now() + 4;
+      for (int i = 0; i < 64; i++)
+        release_result(4 + variant, i, t);
+
+      clear_port_maxima();
+      lane_fixed = 1;
+      issued_start = tot_issued;
+      lane_stream(8 + 8 * variant, 320, t);
+      if (variant == 0) begin
+        wait_operands();
+        rate = real'(tot_issued - issued_start) / real'(last_accept_edge - t + 1);
+        $display("lanes: L=%0d, lane queue max %0d (bound %0d), lane results outstanding max %0d, issue rate %0.4f",
+                 lane_latency, lane_queue_max, queue_bound(), lane_count_max, rate);
+        $display("lanes: lane waits max %0d consecutive and %0d since lres_valid was 0, %0d cycles held by that rule",
+                 lane_run_max, lane_total_max, held_after_third);
+        $display("lanes: load waits max %0d consecutive, lane results ahead of a waiting load max %0d",
+                 load_run_max, lane_before_load_max);
+        $display("lanes: %0d cycles with iss_ready 0 after 15 or more lane results were outstanding", lane_limit_holds);
+        if (lane_count_max < 15 || lane_limit_holds == 0)
+          fail($sformatf("lane results outstanding reached only %0d, the limit was not exercised", lane_count_max));
+      end else begin
+        // flush with lane traffic in flight
+        wait_edges(60);
+        flush_gap_max = 0;
+        flush_queue_max = 0;
+        flush_measure = 1;
+        flush_cache();
+        wait_edges(12);
+        flush_measure = 0;
+        $display("lanes: flush stopped issue for %0d edges, %0d instructions still delivered operands, lane queue max %0d",
+                 flush_gap_max - 1, flush_inflight, flush_queue_max);
+        $display("lanes: flush variant, lane queue max %0d over the run, lane results outstanding max %0d",
+                 lane_queue_max, lane_count_max);
+        if (flush_gap_max < 10)
+          fail($sformatf("the flush held issue for only %0d edges", flush_gap_max - 1));
+        if (flush_inflight > ((fault == "inflight") ? 2 : 7))
+          fail($sformatf("%0d accepted instructions delivered operands after issue stopped for the flush", flush_inflight));
+      end
+      wait_idle();
+      lane_fixed = 0;
+    end
+    final_check();
+  endtask
+
+  // FORCED DRAIN
+  // Every cache entry holds a dirty register of one bank, and a stream of readers misses on that bank in every
+  // cycle, so evicted entries cannot drain until issue gives up a cycle.
+  task automatic drain_round(input int bank, input bit skid);
+    int t;
+    int reg_count;
+    int other = (bank + 4) % 8;
+    flush_cache();
+    reg_count = 0;
+    for (int warp = 24; warp < 26 && reg_count < entries; warp++)
+      for (int j = 0; j < 8 && reg_count < entries; j++) begin
+        write_reg(warp, (bank - warp + 64) % 8 + 8 * j, (j % 2 == 0) ? PORT_LANE : PORT_LOAD, 0);
+        reg_count++;
+      end
+    wait_idle();
+    for (int i = 0; i < 8; i++)
+      offer(mk(26, 0, 0, 0, 3'b000, i, 0, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+    wait_operands();
+
+    t = now() + 4;
+    for (int i = 0; i < 48; i++) begin
+      int warp = 28 + (i % 4);
+      int r = (bank - warp + 64 + 8 * (i % 8)) % 64;
+      instr_t ins;
+      if (skid && i % 4 == 3) begin
+        int c = (other - warp + 64) % 8 + 8 * ((i / 4) % 4);
+        ins = mk(warp, r, c, c + 32, 3'b111, 63, 3'b000, PORT_NONE, 0, t);
+        ins.k_fixed = 3'b101;
+      end else begin
+        ins = mk(warp, r, (r + 1) % 64, (r + 2) % 64, 3'b111, 63, 3'b000, PORT_NONE, 0, t);
+        ins.k_fixed = 3'b100;
+      end
+      offer(ins);
+    end
+    for (int i = 0; i < 8; i++)
+      release_result(26, i, t + 6 + i);
+    wait_edges(4);
+    drain_measure = 1;
+    wait_operands();
+    drain_measure = 0;
+    wait_idle();
+    wait_edges(20);
+    for (int warp = 24; warp < 27; warp++)
+      for (int r = 0; r < 64; r += 8)
+        read3(warp, r, r + 1, r + 2, 0);
+    wait_idle();
+  endtask
+
+  task automatic throughput_phase(input string name, input int hits);
+    int t;
+    int issued_start;
+    int lanes_start;
+    real rate;
+    real lane_rate;
+    flush_cache();
+    write_range(11, 0, entries - 1);
+    t = now() + 4;
+    for (int i = 0; i < 1000; i++) begin
+      if (hits)
+        offer(mk(11, 0, 1, 2, 3'b111, 12 + i % 52, 3'b111, PORT_LANE, lane_latency - 1, t));
+      else begin
+        int warp = 16 + i % 8;
+        int r = (3 * (i / 8)) % 24;
+        offer(mk(warp, r, r + 1, r + 2, 3'b111, 24 + (i / 8) % 40, 3'b000, PORT_LANE, lane_latency - 1, t));
+      end
+    end
+    wait_edges(3);
+    clear_port_maxima();
+    lane_fixed = 1;
+    issued_start = tot_issued;
+    lanes_start = tot_results;
+    wait_operands();
+    rate = real'(tot_issued - issued_start) / real'(last_accept_edge - t + 1);
+    lane_rate = real'(lane_taken_count) / real'(last_accept_edge - t + 1);
+    $display("drain: %s, issue rate %0.4f over %0d cycles, lane results %0.4f per cycle, lane queue max %0d, outstanding max %0d",
+             name, rate, last_accept_edge - t + 1, lane_rate, lane_queue_max, lane_count_max);
+    wait_idle();
+    lane_fixed = 0;
+  endtask
+
+  task automatic test_drain();
+    int plain_runs = 0;
+    int skid_runs = 0;
+    mode = MODE_DIRECTED;
+    for (int warp = 24; warp < 32; warp++)
+      write_range(warp, 0, 63);
+    for (int warp = 16; warp < 24; warp++)
+      write_range(warp, 0, 23);
+    write_range(11, 0, 63);
+
+    for (int variant = 0; variant < 8; variant++) begin
+      clear_port_maxima();
+      drain_round(variant, variant % 2);
+      $display("drain: bank %0d, conflicts %0d, %0d stalls from a full buffer, %0d cycles, longest %0d", variant,
+               variant % 2, bubble_runs, bubble_cycles, bubble_run_max);
+      if (variant % 2)
+        skid_runs += bubble_runs;
+      else
+        plain_runs += bubble_runs;
+    end
+    if (fault == "bubble")
+      plain_runs = 0;
+    if (plain_runs == 0 || skid_runs == 0)
+      fail($sformatf("full write-back buffer not reached (%0d and %0d bubbles)", plain_runs, skid_runs));
+
+    // one dirty victim per cycle
+    throughput_phase("sources hit", 1);
+    throughput_phase("sources miss in distinct banks", 0);
+    final_check();
+  endtask
+
+  // CORE RESET AT THE PORTS
+  task automatic reset_traffic_round(input int round);
+    int t;
+    int warp = 6 + round;
+    for (int i = 0; i < 24; i++)
+      offer(mk(warp, 0, 0, 0, 3'b000, i, 0, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+    wait_operands();
+    t = now() + 2;
+    for (int i = 0; i < 24; i++)
+      release_result(warp, i, t + ((i < 12) ? 0 : 2));
+    for (int i = 0; i < 120; i++) begin
+      int w = i % 4;
+      int r = (3 * (i / 4)) % 24;
+      offer(mk(w, r, r + 1, r + 2, 3'b111, 24 + (i / 4) % 40, 3'b000, (i % 3 == 0) ? PORT_LANE : PORT_NONE, 1, t));
+    end
+    wait_edges(6 + round);
+    core_reset(4 + round % 3);
+    wait_idle();
+  endtask
+
+  task automatic test_corereset();
+    logic [31:0] value;
+    bit err;
+    bit done;
+    int expected;
+    int outcome_err;
+    int outcome_data;
+    int rise;
+    mode = MODE_DIRECTED;
+    for (int warp = 0; warp < 4; warp++)
+      write_range(warp, 0, 23);
+    flush_cache();
+
+    // valid held on every port through the first edges of a core reset and after it
+    for (int round = 0; round < 6; round++)
+      reset_traffic_round(round);
+    $display("corereset: transfers at the first three reset edges: issue %0d, lane %0d, load %0d, all dropped",
+             low_edge_transfers[0], low_edge_transfers[1], low_edge_transfers[2]);
+    if (low_edge_transfers[0] == 0 || low_edge_transfers[1] == 0 || low_edge_transfers[2] == 0)
+      fail("no transfer at the first edges of a core reset on some port");
+    wait_core_status(0);
+    check_counters();
+
+    // counter read started just before a long core reset
+    outcome_err = 0;
+    outcome_data = 0;
+    for (int d = 0; d < 6; d++) begin
+      read3(d % 4, d, d + 1, d + 2, 0);
+      wait_idle();
+      wait_edges(100);
+      expected = cnt_issued;
+      fork
+        apb_read(A_ISSUED, value, err);
+        begin
+          wait_edges(2 + 3 * d);
+          core_reset(200);
+        end
+      join
+      if (err)
+        outcome_err++;
+      else if (value != expected)
+        fail($sformatf("ISSUED read across a long core reset returned %0d, expected %0d", value, expected));
+      else
+        outcome_data++;
+      wait_ready();
+      wait_core_status(0);
+    end
+    $display("corereset: read before a long reset: %0d errors, %0d snapshots, %0d deadlines, latest %0.2f ns early",
+             outcome_err, outcome_data, apb_deadline_hits, -apb_end_late_max);
+    if (apb_deadline_hits == 0)
+      fail("no access was open at a core reset edge");
+
+    // short core reset around the acknowledge of a counter read
+    outcome_err = 0;
+    outcome_data = 0;
+    for (int d = 0; d < 16; d++) begin
+      int start;
+      read3(d % 4, d, d + 1, d + 2, 0);
+      wait_idle();
+      wait_edges(90);
+      expected = cnt_issued;
+      fork
+        apb_read(A_ISSUED, value, err);
+        begin
+          wait_edges(20 + 3 * d);
+          core_reset(4);
+        end
+      join
+      if (err)
+        outcome_err++;
+      else if (value != expected)
+        fail($sformatf("ISSUED read across a short core reset at %0d returned %0d, expected %0d", d, value, expected));
+      else
+        outcome_data++;
+
+      // the request left over is not served again
+      wait_ready();
+      rise = now();
+      wait_core_status(0);
+      wait_edges(90);
+      expect_read(A_ISSUED, 32'h0, 0);
+      start = now();
+      read_counter(A_CYCLES, expected);
+      if (expected < start - rise - 40 || expected > now() - rise + 8)
+        fail($sformatf("CYCLES reads %0d after a core reset, expected about %0d", expected, start - rise));
+    end
+    $display("corereset: read around the acknowledge: %0d errors, %0d whole snapshots", outcome_err, outcome_data);
+    if (outcome_err == 0 || outcome_data == 0)
+      fail("the reset sweep did not give both outcomes");
+
+    // flush pending at a core reset
+    outcome_err = 0;
+    outcome_data = 0;
+    for (int d = 0; d < 8; d++) begin
+      write_range(4 + d % 2, 0, entries + 4);
+      fork
+        begin
+          start_flush_window();
+          apb_access(1, A_CTRL, 32'h1, value, err, done);
+          close_flush_window(done && !err && rst_n);
+        end
+        begin
+          wait_edges(8 + 6 * d);
+          core_reset(4 + d % 3);
+        end
+      join
+      if (!done)
+        fail("flush write across a core reset did not end");
+      else if (err)
+        outcome_err++;
+      else
+        outcome_data++;
+      wait_ready();
+      wait_core_status(0);
+      write_range(4 + d % 2, 0, 5);
+      flush_cache();
+      check_counters();
+    end
+    $display("corereset: flush across a core reset: %0d errors, %0d completed", outcome_err, outcome_data);
+    final_check();
+  endtask
+
   // MAIN
   initial begin
     cnt_issued = 0;
@@ -2248,10 +2824,31 @@ module rfc_tb;
     rnd_warp_span = 4;
     rnd_reg_span = 16;
     entries = 8;
-    hold_count[0] = 0;
-    hold_count[1] = 0;
-    starve_count[0] = 0;
-    starve_count[1] = 0;
+    lane_wait_run = 0;
+    lane_wait_total = 0;
+    load_wait_run = 0;
+    lane_before_load = 0;
+    held_after_third = 0;
+    lane_count = 0;
+    lane_count_prev = 0;
+    stall_run = 0;
+    last_conflict_edge = -10;
+    lane_fixed = 0;
+    lane_latency = 3;
+    lane_queue = 0;
+    flush_measure = 0;
+    drain_measure = 0;
+    bubble_open = 0;
+    last_accept_edge = 0;
+    inflight_last_accept = 0;
+    reset_length = 0;
+    low_edge_accepts = 0;
+    apb_deadline = 0.0;
+    apb_end_late_max = -1.0e9;
+    apb_deadline_hits = 0;
+    for (int i = 0; i < 3; i++)
+      low_edge_transfers[i] = 0;
+    clear_port_maxima();
     wait_count[0] = 0;
     wait_count[1] = 0;
     for (int i = 0; i < 3; i++)
@@ -2282,6 +2879,10 @@ module rfc_tb;
       max_errors = 1;
     if (!$value$plusargs("inject=%d", inject))
       inject = 0;
+    if (!$value$plusargs("fault=%s", fault))
+      fault = "";
+    if (!$value$plusargs("lane_latency=%d", lane_latency))
+      lane_latency = 3;
     core_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17);
     prog_state = 64'hD1B5_4A32_D192_ED03 ^ (64'(seed) << 23);
     for (int i = 0; i < 4; i++) begin
@@ -2311,7 +2912,8 @@ module rfc_tb;
     power_up();
     read_id();
     if (test_name != "workload" && test_name != "stalls" && test_name != "bypass" && test_name != "apb" &&
-        test_name != "resets" && test_name != "random" && test_name != "model") begin
+        test_name != "resets" && test_name != "random" && test_name != "model" && test_name != "lanes" &&
+        test_name != "drain" && test_name != "corereset") begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2371,6 +2973,30 @@ module rfc_tb;
     wait (started);
     if (test_name == "model") begin
       test_model();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lanes") begin
+      test_lanes();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drain") begin
+      test_drain();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "corereset") begin
+      test_corereset();
       finish_bench();
     end
   end

@@ -13,6 +13,9 @@ PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "
 # PLAN FIGURES
 UTILIZATION = 0.48
 ASPECT = 1.2                  # height over width
+# Core fixed at RTL freeze: the frozen netlist with every flop sized as its scan
+# twin, taps and macros at 48% and 1.2:1. --outline none sizes it afresh.
+CORE_UM = (230.58, 276.75)
 CHANNEL_UM = 12.0             # between the two halves of a bank, 10 to 14
 CLOCK_GAP_UM = 6.0            # between banks 5 and 6
 EAST_STRIP_UM = 30.0          # minimum macro-free width at the east edge
@@ -185,8 +188,14 @@ def size_outline(args, library, counts):
             continue
         if master["class"].startswith("BLOCK"):
             macros += [(name, cell) for name in names]
-        else:
-            std_area += master["size"][0] * master["size"][1] * len(names)
+            continue
+        # Every flop becomes its scan twin after the floorplan, so it is sized as one.
+        twin = re.match(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)$", cell)
+        if twin:
+            master = library["macros"].get(f"SDFHx{twin.group(1)}_ASAP7_75t_{twin.group(2)}")
+            if master is None:
+                fail(f"no scan twin of {cell}")
+        std_area += master["size"][0] * master["size"][1] * len(names)
     if missing:
         fail("cells without a LEF: " + " ".join(sorted(missing)[:10]))
     if len(macros) != 16:
@@ -215,8 +224,10 @@ def size_outline(args, library, counts):
         taps_per_row = width / args.tap_distance + 2 + cut_rows * 2 * 6
         tap_area = rows * taps_per_row * tap_width * row_height
 
-    if args.outline:
-        width, height = args.outline
+    if args.outline != ["none"]:
+        if len(args.outline) != 2:
+            fail("--outline takes a width and a height, or 'none'")
+        width, height = (float(value) for value in args.outline)
         source = "fixed"
     else:
         source = "utilization"
@@ -372,7 +383,7 @@ def order_pins(ports):
     # east edge listed from north to south, lane 0 first
     east = [pin for lane in lanes[:4] for pin in lane] + east_control + [pin for lane in lanes[4:] for pin in lane]
     west = bits("iss_valid", "iss_ready", "iss_warp", "iss_src0", "iss_src1", "iss_src2", "iss_src_en", "iss_dst",
-                "iss_reuse")
+                "iss_reuse", "iss_lane")
     # north edge listed from west to east, lane 0 of the data nearest the north-east corner
     north = bits("ldr_valid", "ldr_ready", "ldr_warp", "ldr_reg") + list(reversed(bits("ldr_data")))
     scan = [pin for i in range(len(bus_bits(ports, "scan_in")))
@@ -594,8 +605,8 @@ def main():
     parser.add_argument("--site", default="asap7sc7p5t")
     parser.add_argument("--utilization", type=float, default=UTILIZATION)
     parser.add_argument("--aspect", type=float, default=ASPECT)
-    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
-                        help="core size in um, fixed at RTL freeze")
+    parser.add_argument("--outline", nargs="+", metavar="SIZE", default=list(CORE_UM),
+                        help="core width and height in um, fixed at RTL freeze, or 'none'")
     parser.add_argument("--channel", type=float, default=CHANNEL_UM)
     parser.add_argument("--clock-gap", type=float, default=CLOCK_GAP_UM)
     parser.add_argument("--east-strip", type=float, default=EAST_STRIP_UM)

@@ -15,12 +15,14 @@ foreach layer {M5 M6 M8 M9} {
 
 # M8 lies on top of M6 straps of its own net, and the two are joined by single
 # via stacks on every twentieth M7 track. A joined overlap would put a solid M7 bar
-# under every M8 strap and cut every vertical M7 route.
+# under every M8 strap and cut every vertical M7 route. The wide power via rule
+# leaves a 288 x 32 nm M7 pad, below the 44 nm vertical width of M7, so the
+# stacks take the plain M6-M7 rule and its 54 nm tall pad.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M8} -cut_pitch [dict get $fp_cut_pitch M6-M8] \
-  -split_cuts [list M7 $fp_stack_pitch] -ongrid M7
+  -split_cuts [list M7 $fp_stack_pitch] -ongrid M7 -dont_use_vias M7_M6widePWR1p152
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch [dict get $fp_cut_pitch M8-M9]
 
 # SRAM GRID

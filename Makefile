@@ -31,11 +31,13 @@ slow_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_OA_$(1)_SS_nldm_211120.lib.gz \
             $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_SS_nldm_220123.lib \
             $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_SS_nldm_211120.lib.gz
+fast_libs = $(subst _SS_nldm_,_FF_nldm_,$(call slow_libs,$(1)))
 cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a.lef
 
 include tools/tools.mk
 
-.PHONY: help ci tech synth floorplan place ci-flow cts route gds check check-clock check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts
+.PHONY: help ci tech synth floorplan place ci-flow cts route gds check check-clock check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts \
+	check-rc check-margins handoff signoff
 
 help:
 	@echo "make ci          the continuous-integration checks (the test command)"
@@ -59,6 +61,10 @@ help:
 	@echo "make scan-sim    scan shift simulation through every chain of the placed netlist"
 	@echo "make xprop       four-state reset simulation of the RTL and the placed netlist"
 	@echo "make check-counts  placed cells, utilization, aspect and SLVT share of CHECK_STAGE"
+	@echo "make check-rc    pre-route RC and global-route WNS against the extraction of the final layout"
+	@echo "make check-margins  stage slack less its margin against the routed, extracted WNS"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and set-up in $(HANDOFF_DIR)"
+	@echo "make signoff     clean build to GDS, the whole sign-off run, the own checks and the hand-off"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
 
@@ -101,6 +107,7 @@ $(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_DIR)/.inputs
 # then redoes that stage and all after it.
 RESULTS := $(CURDIR)/$(FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
 REPORTS := $(CURDIR)/$(FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base
+LOGS    := $(CURDIR)/$(FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base
 
 DONT_USE_CELLS = $(shell grep -v '^\#' $(DONT_USE_FILE))
 
@@ -242,6 +249,87 @@ xprop:
 check-counts:
 	python3 scripts/check_counts.py --def $(RESULTS)/$(CHECK_STAGE).def --lef $(TECH_LEF) \
 		--lef $(call cell_lef,LVT) --lef $(call cell_lef,SLVT) --lef $(SRAM_LEF)
+
+# CORRELATION AND MARGINS
+# Both compare the technology set-up with the routed, extracted layout of
+# FLOW_DIR and leave their records in TECH_DIR for the hand-off. Every part
+# runs, so one failure does not hide another.
+check-rc:
+	status=0; \
+	python3 scripts/techsetup.py --out $(TECH_DIR) --threads $(THREADS) --correlate $(RESULTS)/6_final.def || status=1; \
+	python3 scripts/stage_slack.py --reports $(REPORTS) --logs $(LOGS) --check-grt || status=1; \
+	exit $$status
+
+check-margins:
+	python3 scripts/stage_slack.py --reports $(REPORTS) --logs $(LOGS) --record $(TECH_DIR)/stage_slack.json \
+		--arguments $(REPORTS)/stage_slack.args
+	python3 scripts/techsetup.py --out $(TECH_DIR) $$(cat $(REPORTS)/stage_slack.args)
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with its corner alone, from
+# constraints without the input driving cell, because the model would
+# otherwise carry the slow clock-to-output and the driver's delay in every
+# arc. The constraints are written back by the timer so that they name the
+# reference pin of this layout and need no helper script at the chip. The
+# set-up goes out only with the correlation and margin records of this same
+# layout, whether they pass or not.
+HANDOFF_DIR  ?= $(BUILD)/handoff
+HANDOFF_WORK ?= $(HANDOFF_DIR)-work
+HANDOFF_FILES = $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.def \
+	$(RESULTS)/6_final.odb $(RESULTS)/scan_chains.json
+HANDOFF_RUN = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+	$(PNR_RUN) flow/handoff.tcl
+HANDOFF_VIEWS = $(addprefix $(DESIGN_NAME),.gds .v .spef .lef _pins.txt _func.sdc _shift.sdc _slow.lib _fast.lib \
+	_scan_chains.json)
+SLOW_LIBS = $(call slow_libs,LVT) $(call slow_libs,SLVT) $(SRAM_LIB)
+FAST_LIBS = $(call fast_libs,LVT) $(call fast_libs,SLVT) $(SRAM_LIB)
+
+handoff: $(HANDOFF_WORK)/.done
+
+$(HANDOFF_WORK)/.inputs: FORCE
+	$(call stamp,$(HANDOFF_FILES) $(FUNC_SDC) $(SHIFT_SDC) flow/handoff.tcl scripts/pin_order.py \
+		$(wildcard $(TECH_DIR)/*.*),$(HANDOFF_DIR))
+
+$(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
+	rm -rf $(HANDOFF_DIR) $@
+	mkdir -p $(HANDOFF_DIR)/tech
+
+	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
+	cp $(RESULTS)/scan_chains.json $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.json
+	python3 scripts/pin_order.py --def $(RESULTS)/6_final.def --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt
+
+	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	HANDOFF_SDC=$(FUNC_SDC) HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_func.sdc \
+	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/abstract_func.log
+	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
+	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/shift.log
+
+	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_WORK)/func_undriven.sdc
+	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(HANDOFF_WORK)/func_undriven.sdc \
+	HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib HANDOFF_LIBRARY=$(DESIGN_NAME)_slow \
+	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_slow.log
+	HANDOFF_LIBS="$(FAST_LIBS)" HANDOFF_SDC=$(HANDOFF_WORK)/func_undriven.sdc \
+	HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib HANDOFF_LIBRARY=$(DESIGN_NAME)_fast \
+	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_fast.log
+
+	grep -qF "\"def_sha256\": \"$$(sha256sum < $(RESULTS)/6_final.def | cut -d ' ' -f 1)\"" $(TECH_DIR)/correlation.json || \
+		{ echo "handoff: $(TECH_DIR)/correlation.json is not from $(RESULTS)/6_final.def (make check-rc)"; exit 1; }
+	grep -qF "$(REPORTS)/stage_6_final.rpt" $(TECH_DIR)/stage_slack.json || \
+		{ echo "handoff: $(TECH_DIR)/stage_slack.json is not from $(REPORTS) (make check-margins)"; exit 1; }
+	test -f $(TECH_DIR)/stage_check.json
+	find $(TECH_DIR) -maxdepth 1 -type f ! -name '.*' -exec cp {} $(HANDOFF_DIR)/tech/ \;
+
+	for view in $(HANDOFF_VIEWS); do \
+		[ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	touch $@
+
+# SIGN-OFF
+signoff:
+	THREADS=$(THREADS) BUILD=$(BUILD) FLOW_DIR=$(FLOW_DIR) SYNTH_DIR=$(SYNTH_DIR) FLOORPLAN_DIR=$(FLOORPLAN_DIR) \
+	TECH_DIR=$(TECH_DIR) HANDOFF_DIR=$(HANDOFF_DIR) bash scripts/signoff.sh
 
 # VERIFICATION
 ci:

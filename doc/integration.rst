@@ -8,44 +8,80 @@ chip integration needs to place, connect, clock, power and test it. The
 behaviour at the ports is fixed in the interface document (Crailsheim-RFC
 interface).
 
-Views
------
+Hand-off views
+--------------
 
-Every view is built by the Makefile from a clean checkout and the installed
-tools. The target that writes them comes with the first full pass to GDS and
-has not been run yet. None of the views is kept in the repository.
+``make handoff`` writes the views of the final layout in ``FLOW_DIR`` to
+``build/handoff`` (``HANDOFF_DIR``), and ``make signoff`` builds them as its
+last step from a clean checkout. None of them is kept in the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 75
+   :widths: 22 43 35
 
-   * - view
+   * - file
      - content
-   * - GDS
+     - how made
+   * - ``rfc.gds``
      - The final layout, standard cells and the 16 SRAM macros merged.
-   * - LEF
-     - Abstract with the outline, pins, supply pins on M8 and M9, and routing
-       blockages on M1 to M9 over the core.
-   * - Liberty
-     - Timing views at the slow corner (SS, 0.63 V, 100 C) and the fast
-       corner, each written in a session of its own so that neither carries
-       the other's clock-to-output.
-   * - netlist
-     - Routed Verilog netlist with scan stitched.
-   * - SPEF
+     - The flow's GDS merge, copied.
+   * - ``rfc.lef``
+     - Abstract with the outline, the signal pins, the supply pins on M8 and
+       M9, and blockages on every layer in use over the whole block.
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
+   * - ``rfc_slow.lib``, ``rfc_fast.lib``
+     - Timing views in the functional mode at the slow corner (SS, 0.63 V,
+       100 C) and at the fast corner.
+     - ``write_timing_model`` with the extracted parasitics, one corner's
+       libraries alone in each session, from the functional constraints
+       without the input driving cell.
+   * - ``rfc.v``
+     - Routed Verilog netlist with the scan chains stitched.
+     - The flow's final netlist, copied.
+   * - ``rfc.spef``
      - Extracted parasitics of the routed block, for flat timing at the top.
-   * - SDC
-     - The block's constraints, one file per mode (``func`` and ``shift``).
-   * - scan chains
+     - The flow's final extraction, copied.
+   * - ``rfc_func.sdc``, ``rfc_shift.sdc``
+     - The block's constraints, one file per mode.
+     - Each mode read on the final layout with its parasitics and written back
+       by ``write_sdc``.
+   * - ``rfc_pins.txt``
+     - One line per signal pin with its edge, index along the edge, name,
+       direction, layer and position in um.
+     - ``scripts/pin_order.py`` from the final DEF.
+   * - ``rfc_scan_chains.json``
      - The flops of each chain in shift order, with its clock, ports and
        length, for the chip's test generation.
-   * - pin order
-     - One line per signal pin with its name, edge, index along the edge,
-       layer and position in um, for the chip's pin planning.
-   * - technology set-up
-     - The generated layer tracks, cell lists, pre-route RC and stage margins,
-       with their correlation and margin records. The next blocks inherit it
-       unchanged.
+     - Written by scan stitching, copied.
+   * - ``tech/``
+     - The generated layer tracks, cell lists, pre-route RC and stage margins
+       with their record (``record.json``), the RC correlation
+       (``correlation.json``) and the stage margins against the routed result
+       (``stage_check.json``, with the slacks read in ``stage_slack.json``).
+     - ``scripts/techsetup.py``, then ``make check-rc`` and
+       ``make check-margins`` on the same layout.
+
+The port delays in the written constraints count from the register clock pin
+that sits nearest the mean arrival of the block's tree (``-reference_pin``).
+The pin is named in the file, so the constraints need no helper script at the
+chip, but the comments of the source files are not carried over.
+
+The timing views leave the input driving cell out because the model would
+otherwise count its delay into every arc. The chip's own drivers take its place.
+Scan shift has no timing view, and is timed flat with ``rfc.v``, ``rfc.spef``
+and ``rfc_shift.sdc``.
+
+In the pin order, pins on the north and south edges run from west to east, and
+pins on the west and east edges from south to north. Positions count from the
+south-west corner of the die in orientation R0. The supply pins are the M8 and
+M9 mesh of the abstract and are not listed.
+
+The set-up folder goes out only with the correlation and margin records of the
+same layout, and the hand-off stops when either is missing or comes from
+another layout. The records are copied whether they pass or not, so their
+``passed`` field must be read. ``techsetup.mk`` names the other files by their
+path in the build, so a block that inherits the set-up points it at its own
+copy.
 
 Figures that rest on the SRAM view are estimates, because the macro has a
 typical-only timing view and no power model. Its delays are derated by 10 % in

@@ -4,24 +4,11 @@ set -uo pipefail
 THREADS=${THREADS:-8}
 RESULTS=build/flow/results/asap7/rfc/base
 
-passed=0
-failed=0
-step() {
-    local name=$1
-    shift
-    echo "=== $name"
-    if "$@"; then
-        passed=$((passed + 1))
-        echo "=== $name: passed"
-    else
-        failed=$((failed + 1))
-        echo "=== $name: FAILED"
-    fi
-}
+source "$(dirname "$0")/steps.sh"
 
 # FUNCTION
-step "sign-off lock, design, bench and mutants" \
-    signoff run signoff/rfc.toml -j "$THREADS" --only lock,design,bench,mutants --out build/ci/function
+step "sign-off lock, design, bench, coverage and mutants" \
+    signoff run signoff/rfc.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/ci/function
 step "testbench in the simulator" make --no-print-directory bench-sim
 
 # LAYOUT THROUGH PLACEMENT

@@ -25,10 +25,12 @@ SLVT_LIMIT = 0.25
 PATTERN_SIZE_UM = 40.0
 PATTERN_SEED = 7
 
-# Setup slack (ps) that each stage is expected to lose before the routed, extracted result. Provisional until
-# the correlation runs: placement loses clock skew, tree derates and hold buffers, the tree stage loses the
-# detour of real routes over placement estimates, and global route loses only detailed-route detours.
-SETUP_MARGIN_PS = {"place": 60, "cts": 30, "grt": 10}
+# Setup slack (ps) that each stage is expected to lose before the routed, extracted result, fitted to the
+# frozen design's layout (placement 275.4, tree 251.6, global route 221.3, routed 240.8 ps). Placement loses
+# clock skew, tree derates and hold buffers, and the tree stage the detours of real routes. Global route
+# estimates its own detours pessimistically and gains 19.5 ps at extraction; its margin stays at 0, since a
+# negative margin would loosen the repair.
+SETUP_MARGIN_PS = {"place": 35, "cts": 10, "grt": 0}
 HOLD_MARGIN_PS = 10
 
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
@@ -443,7 +445,7 @@ def write_outputs(out, platform, openroad, threads):
         f"export TECH_MARGINS_TCL = {out / 'margins.tcl'}",
     ]
     outputs["techsetup.mk"] = ("\n".join(make) + "\n", ["config"])
-    margins = {"unit": "ps", "status": "provisional until the routed correlation run",
+    margins = {"unit": "ps", "status": "fitted to the routed layout of the frozen design",
                "setup": SETUP_MARGIN_PS, "hold": HOLD_MARGIN_PS,
                "meaning": "expected setup slack lost from the end of the stage to the routed, extracted result"}
     outputs["margins.json"] = (json.dumps(margins, indent=2) + "\n", ["judgement in scripts/techsetup.py"])

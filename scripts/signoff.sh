@@ -1,0 +1,73 @@
+#!/usr/bin/env bash
+set -uo pipefail
+THREADS=${THREADS:-4}
+BUILD=${BUILD:-build}
+TECH_DIR=${TECH_DIR:-$BUILD/tech}
+SYNTH_DIR=${SYNTH_DIR:-$BUILD/synth}
+FLOORPLAN_DIR=${FLOORPLAN_DIR:-$BUILD/floorplan}
+FLOW_DIR=${FLOW_DIR:-$BUILD/flow}
+HANDOFF_DIR=${HANDOFF_DIR:-$BUILD/handoff}
+SIGNOFF_OUT=${SIGNOFF_OUT:-$BUILD/signoff/run}
+RESULTS=$FLOW_DIR/results/asap7/rfc/base
+
+project_make=(make --no-print-directory THREADS="$THREADS" BUILD="$BUILD" TECH_DIR="$TECH_DIR" SYNTH_DIR="$SYNTH_DIR"
+              FLOORPLAN_DIR="$FLOORPLAN_DIR" FLOW_DIR="$FLOW_DIR" HANDOFF_DIR="$HANDOFF_DIR")
+
+source "$(dirname "$0")/steps.sh"
+
+# A skipped step counts as failed, so that a shortened run never reads as a
+# pass.
+skip() {
+    failed=$((failed + 1))
+    echo "=== $1: SKIPPED by $2, counted as failed"
+}
+
+clean_build() {
+    rm -rf "$TECH_DIR" "$SYNTH_DIR" "$FLOORPLAN_DIR" "$FLOW_DIR"
+    "${project_make[@]}" gds
+}
+
+# Only a PASS verdict signs the level off. OPEN also exits with 0, so the
+# verdict line is read.
+signoff_run() {
+    local log=$BUILD/signoff/run.log
+    mkdir -p "$(dirname "$log")"
+    local record=()
+    [ "${RECORD:-0}" = 1 ] && record=(--record)
+    signoff run signoff/rfc.toml -j "$THREADS" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR" --out "$SIGNOFF_OUT" \
+        "${record[@]}" 2>&1 | tee "$log"
+    local status=$?
+    [ "$status" -eq 0 ] && [ "$(grep '^SIGNOFF ' "$log" | tail -n 1 | cut -d ' ' -f 2)" = PASS ]
+}
+
+# BUILD
+if [ "${SIGNOFF_SKIP_BUILD:-0}" = 1 ]; then
+    skip "clean build from the technology set-up to GDS" SIGNOFF_SKIP_BUILD
+else
+    step "clean build from the technology set-up to GDS" clean_build
+fi
+
+# SIGN-OFF COMMAND
+if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
+    skip "whole sign-off run" SIGNOFF_SKIP_RUN
+else
+    step "whole sign-off run" signoff_run
+fi
+
+# OWN CHECKS
+step "scan shift through every chain of the final netlist" "${project_make[@]}" scan-sim SCAN_NETLIST="$RESULTS/6_final.v"
+step "four-state reset of the RTL and the final netlist" "${project_make[@]}" xprop XPROP_NETLIST="$RESULTS/6_final.v"
+# The instance count target is for the placed design, and the final layout
+# adds about 12,000 tree and hold buffers, so the counts are taken after
+# placement. The SLVT cap is held on the final layout as well.
+step "placed counts, utilization, aspect and SLVT share" "${project_make[@]}" check-counts CHECK_STAGE=3_place
+step "SLVT share of the final layout" python3 scripts/techsetup.py --vt-share "$RESULTS/6_final.def"
+step "clock insertion and skew over every sink" "${project_make[@]}" check-clock CHECK_STAGE=6_final
+step "RC correlation and global-route WNS against extraction" "${project_make[@]}" check-rc
+step "stage margins against the routed result" "${project_make[@]}" check-margins
+
+# HAND-OFF
+step "hand-off views" "${project_make[@]}" handoff
+
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -41,6 +41,12 @@ link_design
 # Clock gates that are always open in a build would be dropped otherwise.
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# The reset terms of the test-mode bypass stay apart. Merged into one gate or
+# into each register's reset, they let the raw reset pin reach the registers
+# structurally in function mode.
+set_dont_touch [get_nets {rst_core_test rst_core_func rst_port_func rst_core_n rst_port_n}]
+set_dont_touch [get_nets {rst_apb_test rst_apb_func rst_pport_func rst_apb_n rst_pport_n}]
+
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(SDC_FILE)
 
 # BUILD

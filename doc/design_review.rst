@@ -264,11 +264,11 @@ They have directed runs all the same (``test=drain``, ``test=corereset``).
        result takes a dirty victim, and a drain waits whenever a read takes
        its bank, so four buffer entries cannot keep up with one victim per
        cycle when the sources miss.
-     - moderate
-     - Open. With the sources in distinct banks issue runs at 0.944 and the
-       lanes are served at 0.938 per cycle. With hits it runs at 0.999. The
-       sustained workload is not affected (1.000000). A deeper buffer changes
-       the crossbar select and is left for a later change.
+     - serious
+     - The buffer has six entries (``WBB_ENTRIES``). With four, the miss
+       variant ran at 0.944 and the lanes were served at 0.938 per cycle,
+       because one blocked drain withheld the victim port token. With six it
+       runs at 0.999, as the hit variant does.
      - ``test=drain``: both variants, rates printed.
    * - R17
      - ``rst_n`` falls in mid-traffic. The ready flops and the input registers

@@ -53,11 +53,11 @@ Structure
    * - crossbar with bypass
      - ``u_xbar``
      - two stages of three 256-bit staging registers, the operand select over
-       the eight bank read registers, the staging register and four buffer
+       the eight bank read registers, the staging register and six buffer
        entries, the fill bypass and the operand registers
    * - write-back buffer
      - ``u_wbb``
-     - four entries of 256 data bits and an 11-bit register tag, with
+     - ``WBB_ENTRIES`` = 6 entries of 256 data bits and an 11-bit register tag, with
        data-valid and forward-hold bits, the drain selects and two bank write
        data registers, one for each macro row
    * - APB register set
@@ -363,17 +363,25 @@ read port carries.
 
 Each dirty victim holds a buffer entry from the end of its choice cycle at
 least until its data comes through the victim read port in the next cycle, when
-it can drain straight into its row's write data register. The token rule also
-keeps an entry free for each victim promised to a result port in the next two
-cycles. At one victim per cycle and no waits, two entries are therefore in use.
-A drain waits when a read takes its bank, which has a chance of at most 3/8 with
-three reads in the cycle, and a forward can hold an entry for up to three
-cycles. The other two entries absorb such waits and the bursts in which both
-result ports evict in consecutive cycles. With a single drain per cycle the
-buffer could only keep pace, and each blocked drain left a backlog, so each
-macro row drains on its own and up to two entries leave per cycle. Issue gives
-up a cycle only when the buffer is full at two consecutive edges. A fifth entry
-would add 267 flops and a fifth buffer term to every operand select.
+it can drain straight into its row's write data register. The token for a
+result port is only given when ``1 + use(c) + token(c + 1)`` entries are free
+or certain to leave, which at one victim per cycle is three. A drain waits when
+a read takes its bank, which has a chance of up to 3/8 with three reads in the
+cycle, and a forward can hold an entry for up to three cycles. With the four
+entries of the first plan, one blocked drain left only two entries available,
+the token was withheld and the result port waited. With every entry dirty,
+every instruction writing a new register and the sources missing in distinct
+banks, issue then ran at 0.944 and the lanes were served at 0.938 per cycle
+(R16). With six entries the same traffic runs at 0.999, as with hits. Each macro
+row drains on its own, so up to two entries leave per cycle, and issue gives up
+a cycle only when the buffer is full at two consecutive edges.
+
+The two extra entries cost 586 flops and two more buffer terms in each operand
+select. Every empty entry loads the victim tag in every cycle rather than only
+the entry being allocated, which keeps the late allocation out of the tag
+enables. An empty entry's tag is never read, since every use is gated by the
+entry's valid bit or a drain grant. Synthesis gave 42,126 cells at six entries
+against 41,427 at four.
 
 The sustained workload of the testbench is the inner loop of a matrix multiply
 on eight warps: four loads on the load port, then four multiply-adds into four
@@ -384,12 +392,9 @@ practically every result evicts a dirty entry, fills are nearly always dropped
 for lack of a clean candidate, and hits are rare, because an entry lives about
 twelve cycles while the accumulators return later than that.
 
-Note that the margin is small under heavy eviction. The token is only given
-when a free entry is certain two cycles ahead, so two entries whose banks are
-being read can withhold it for a cycle, and a result port that then waits three
-edges holds issue. R13 holds on average but not in every cycle. Random traffic
-at twelve entries in which nearly every result evicts dirty data ran at 0.9988
-to 0.9998.
+Note that R13 holds on average but not in every cycle. The token is only given
+when enough entries are certain two cycles ahead, so a burst of blocked drains
+can still withhold it for a cycle.
 
 Flush
 ~~~~~

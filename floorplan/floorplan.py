@@ -15,7 +15,7 @@ UTILIZATION = 0.48
 ASPECT = 1.2                  # height over width
 # Core fixed at RTL freeze: the frozen netlist with every flop sized as its scan
 # twin, taps and macros at 48% and 1.2:1. --outline none sizes it afresh.
-CORE_UM = (230.58, 276.75)
+CORE_UM = (232.146, 278.64)
 CHANNEL_UM = 12.0             # between the two halves of a bank, 10 to 14
 CLOCK_GAP_UM = 6.0            # between banks 5 and 6
 EAST_STRIP_UM = 30.0          # minimum macro-free width at the east edge

@@ -184,46 +184,53 @@ module rfc #(
   );
 
   // TAG LOOKUP AND CONTROL
-  logic [2:0][7:0]         slot_bank;
-  logic [2:0][7:0]         slot_row;
-  logic [2:0]              slot_read;
-  logic [2:0][1:0]         slot_round;
-  logic [1:0]              rounds;
-  logic [2:0]              round_read;
-  logic [7:0]              tg_banks;
-  logic [3:0][10:0]        buf_tag;
-  logic [3:0]              buf_live;
-  logic [3:0]              buf_free;
-  logic [3:0]              buf_release;
-  logic [3:0]              buf_release_next;
-  logic [3:0]              buf_hold_later;
-  logic                    buf_full;
-  logic                    buf_alloc;
-  logic [10:0]             buf_alloc_tag;
-  logic [3:0]              buf_kill;
-  logic [3:0]              buf_hold;
-  logic                    victim_valid;
-  logic [ENTRIES-1:0]      victim_read;
-  logic [2:0][ENTRIES-1:0] hit_read;
-  logic                    lres_take;
-  logic                    ldr_take;
-  logic [ENTRIES-1:0]      lres_write;
-  logic [ENTRIES-1:0]      ldr_write;
-  logic [ENTRIES-1:0]      fill_write;
-  logic [2:0]              stage1_load;
-  logic [2:0]              stage1_fill;
-  logic [2:0]              stage2_load;
-  logic [2:0]              stage2_fill;
-  logic [2:0]              stage2_save;
-  logic [2:0][7:0]         xb_bank_sel;
-  logic [2:0]              xb_stage_sel;
-  logic [2:0][3:0]         xb_buf_sel;
-  logic [7:0]              xb_fill_bank;
-  logic                    xb_out;
-  logic [4:0]              xb_warp;
-  logic [5:0]              xb_dst;
+  // Six buffer entries keep issue at one per cycle when every result takes a
+  // dirty victim and a drain waits behind a read of its bank.
+  localparam int WBB_ENTRIES = 6;
 
-  rfc_tag #(.ENTRIES(ENTRIES)) u_tag (
+  logic [2:0][7:0]              slot_bank;
+  logic [2:0][7:0]              slot_row;
+  logic [2:0]                   slot_read;
+  logic [2:0][1:0]              slot_round;
+  logic [1:0]                   rounds;
+  logic [2:0]                   round_read;
+  logic [7:0]                   tg_banks;
+  logic [WBB_ENTRIES-1:0][10:0] buf_tag;
+  logic [WBB_ENTRIES-1:0]       buf_live;
+  logic [WBB_ENTRIES-1:0]       buf_free;
+  logic [WBB_ENTRIES-1:0]       buf_release;
+  logic [WBB_ENTRIES-1:0]       buf_release_next;
+  logic [WBB_ENTRIES-1:0]       buf_hold_later;
+  logic                         buf_full;
+  logic                         buf_alloc;
+  logic [10:0]                  buf_alloc_tag;
+  logic [WBB_ENTRIES-1:0]       buf_kill;
+  logic [WBB_ENTRIES-1:0]       buf_hold;
+  logic                         victim_valid;
+  logic [ENTRIES-1:0]           victim_read;
+  logic [2:0][ENTRIES-1:0]      hit_read;
+  logic                         lres_take;
+  logic                         ldr_take;
+  logic [ENTRIES-1:0]           lres_write;
+  logic [ENTRIES-1:0]           ldr_write;
+  logic [ENTRIES-1:0]           fill_write;
+  logic [2:0]                   stage1_load;
+  logic [2:0]                   stage1_fill;
+  logic [2:0]                   stage2_load;
+  logic [2:0]                   stage2_fill;
+  logic [2:0]                   stage2_save;
+  logic [2:0][7:0]              xb_bank_sel;
+  logic [2:0]                   xb_stage_sel;
+  logic [2:0][WBB_ENTRIES-1:0]  xb_buf_sel;
+  logic [7:0]                   xb_fill_bank;
+  logic                         xb_out;
+  logic [4:0]                   xb_warp;
+  logic [5:0]                   xb_dst;
+
+  rfc_tag #(
+    .ENTRIES     (ENTRIES),
+    .WBB_ENTRIES (WBB_ENTRIES)
+  ) u_tag (
     .clk           (clk),
     .rst_n         (rst_core_n),
     .rst_port_n    (rst_port_n),
@@ -320,10 +327,13 @@ module rfc #(
   );
 
   // WRITE-BACK BUFFER
-  logic [255:0]      victim_data;
-  logic [3:0][255:0] buf_data;
+  logic [255:0]                  victim_data;
+  logic [WBB_ENTRIES-1:0][255:0] buf_data;
 
-  rfc_wbb #(.GROUPS(GROUPS)) u_wbb (
+  rfc_wbb #(
+    .WBB_ENTRIES (WBB_ENTRIES),
+    .GROUPS      (GROUPS)
+  ) u_wbb (
     .clk          (clk),
     .rst_n        (rst_core_n),
     .scan_en      (scan_en),
@@ -376,7 +386,7 @@ module rfc #(
   // CROSSBAR AND OPERAND REGISTERS
   logic [2:0][255:0] opnd_data;
 
-  rfc_xbar u_xbar (
+  rfc_xbar #(.WBB_ENTRIES(WBB_ENTRIES)) u_xbar (
     .clk         (clk),
     .rst_n       (rst_core_n),
     .scan_en     (scan_en),

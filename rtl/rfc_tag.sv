@@ -1,6 +1,7 @@
 // Tag lookup, replacement, issue and result control of the operand cache.
 module rfc_tag #(
-  parameter int ENTRIES = 12
+  parameter int ENTRIES = 12,
+  parameter int WBB_ENTRIES = 6
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -36,17 +37,17 @@ module rfc_tag #(
   output logic [7:0]                  tg_banks,       // banks closed to drains in this cycle
 
   // Write-back buffer
-  input  logic [3:0][10:0]            buf_tag,
-  input  logic [3:0]                  buf_live,       // entries that lookups see
-  input  logic [3:0]                  buf_free,
-  input  logic [3:0]                  buf_release,    // leaving at this edge
-  input  logic [3:0]                  buf_release_next,
+  input  logic [WBB_ENTRIES-1:0][10:0] buf_tag,
+  input  logic [WBB_ENTRIES-1:0]      buf_live,       // entries that lookups see
+  input  logic [WBB_ENTRIES-1:0]      buf_free,
+  input  logic [WBB_ENTRIES-1:0]      buf_release,    // leaving at this edge
+  input  logic [WBB_ENTRIES-1:0]      buf_release_next,
   input  logic                        buf_full,
   output logic                        buf_alloc,
   output logic [10:0]                 buf_alloc_tag,
-  output logic [3:0]                  buf_kill,
-  output logic [3:0]                  buf_hold,       // forwards from earlier lookups still to read
-  output logic [3:0]                  buf_hold_later, // the part still to read after the next edge
+  output logic [WBB_ENTRIES-1:0]      buf_kill,
+  output logic [WBB_ENTRIES-1:0]      buf_hold,       // forwards from earlier lookups still to read
+  output logic [WBB_ENTRIES-1:0]      buf_hold_later, // the part still to read after the next edge
 
   // Data array
   output logic                        victim_valid,   // victim read in this cycle
@@ -66,7 +67,7 @@ module rfc_tag #(
   output logic [2:0]                  stage2_save,
   output logic [2:0][7:0]             xb_bank_sel,
   output logic [2:0]                  xb_stage_sel,
-  output logic [2:0][3:0]             xb_buf_sel,
+  output logic [2:0][WBB_ENTRIES-1:0] xb_buf_sel,
   output logic [7:0]                  xb_fill_bank,
   output logic                        xb_out,
   output logic [4:0]                  xb_warp,
@@ -301,17 +302,17 @@ module rfc_tag #(
   assign ldr_take = ldr_valid_q;
 
   // LOOKUP OF THE SOURCES
-  logic [2:0][10:0]        src_tag;
-  logic [2:0][ENTRIES-1:0] src_hit;
-  logic [2:0]              cache_hit;
-  logic [2:0][3:0]         src_match;
-  logic [2:0][3:0]         src_fwd;
-  logic [2:0]              buf_hit;
-  logic [2:0]              need_read;
-  logic [2:0]              lead;
-  logic                    dup10;
-  logic                    dup20;
-  logic                    dup21;
+  logic [2:0][10:0]            src_tag;
+  logic [2:0][ENTRIES-1:0]     src_hit;
+  logic [2:0]                  cache_hit;
+  logic [2:0][WBB_ENTRIES-1:0] src_match;
+  logic [2:0][WBB_ENTRIES-1:0] src_fwd;
+  logic [2:0]                  buf_hit;
+  logic [2:0]                  need_read;
+  logic [2:0]                  lead;
+  logic                        dup10;
+  logic                        dup20;
+  logic                        dup21;
 
   always_comb begin
     for (int s = 0; s < 3; s++) begin
@@ -320,7 +321,7 @@ module rfc_tag #(
         src_hit[s][e] = is_q.src_en[s] & valid_q[e] & (tag_q[e] == src_tag[s]);
       end
       cache_hit[s] = |src_hit[s];
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         src_match[s][b] = is_q.src_en[s] & buf_live[b] & (buf_tag[b] == src_tag[s]);
         src_fwd[s][b] = !cache_hit[s] & src_match[s][b];
       end
@@ -367,15 +368,15 @@ module rfc_tag #(
   // The lookup result is kept while the instruction repeats its bank rounds,
   // because the entries it allocated would otherwise be found on a new lookup.
   typedef struct packed {
-    logic [2:0][ENTRIES-1:0] hit;
-    logic [2:0]              wait_fill;
-    logic [2:0][3:0]         fwd;
-    logic [2:0]              need;
-    logic [2:0][1:0]         round;
-    logic                    fill;
-    logic [ENTRIES-1:0]      fill_entry;
-    logic [1:0]              fill_round;
-    logic [7:0]              fill_bank;
+    logic [2:0][ENTRIES-1:0]     hit;
+    logic [2:0]                  wait_fill;
+    logic [2:0][WBB_ENTRIES-1:0] fwd;
+    logic [2:0]                  need;
+    logic [2:0][1:0]             round;
+    logic                        fill;
+    logic [ENTRIES-1:0]          fill_entry;
+    logic [1:0]                  fill_round;
+    logic [7:0]                  fill_bank;
   } plan_t;
 
   plan_t plan_q;
@@ -468,7 +469,7 @@ module rfc_tag #(
       lres_hit[e] = lres_valid_q & valid_q[e] & (tag_q[e] == lres_tag_q);
       ldr_hit[e] = ldr_valid_q & valid_q[e] & (tag_q[e] == ldr_tag_q);
     end
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < WBB_ENTRIES; b++) begin
       buf_kill[b] = buf_live[b] & ((lres_miss & (buf_tag[b] == lres_tag_q)) |
                                    (ldr_miss & (buf_tag[b] == ldr_tag_q)));
     end
@@ -613,14 +614,16 @@ module rfc_tag #(
   end
 
   // VICTIM PORT AND BUFFER ALLOCATION
-  logic [2:0] free_count;
-  logic       owner_active;
-  logic       reserve_next;
+  localparam int FREE_BITS = $clog2(WBB_ENTRIES + 1);
+
+  logic [FREE_BITS-1:0] free_count;
+  logic                 owner_active;
+  logic                 reserve_next;
 
   always_comb begin
     free_count = '0;
-    for (int b = 0; b < 4; b++) begin
-      free_count = free_count + 3'(buf_free[b]);
+    for (int b = 0; b < WBB_ENTRIES; b++) begin
+      free_count = free_count + FREE_BITS'(buf_free[b]);
     end
   end
 
@@ -631,7 +634,7 @@ module rfc_tag #(
   // A fill may take a dirty victim only when no result holds the port and the
   // entry promised to the next cycle's result stays free. Releases at this edge
   // are not counted, which keeps the buffer count off the victim choice path.
-  assign fill_dirty_ok = !owner_active & !flush_busy & (free_count >= 3'd1 + 3'(reserve_next));
+  assign fill_dirty_ok = !owner_active & !flush_busy & (free_count >= FREE_BITS'(1) + FREE_BITS'(reserve_next));
   assign flush_dirty_ok = (flush_state_q == FLUSH_WRITE) & (free_count != '0);
 
   logic [ENTRIES-1:0] evict_entry;
@@ -733,31 +736,31 @@ module rfc_tag #(
 
   // PIPELINE AFTER THE TAG STAGE
   typedef struct packed {
-    logic                    last;
-    logic [4:0]              warp;
-    logic [5:0]              dst;
-    logic [2:0][ENTRIES-1:0] hit;
-    logic [2:0]              stage;       // source delivered from its staging register
-    logic [2:0]              wait_fill;
-    logic [2:0]              read;        // source read from its bank in this round
-    logic [2:0][7:0]         bank;
-    logic [2:0][3:0]         fwd;
-    logic                    fill;        // fill source read in this round
-    logic [ENTRIES-1:0]      fill_entry;
-    logic [7:0]              fill_bank;
+    logic                        last;
+    logic [4:0]                  warp;
+    logic [5:0]                  dst;
+    logic [2:0][ENTRIES-1:0]     hit;
+    logic [2:0]                  stage;       // source delivered from its staging register
+    logic [2:0]                  wait_fill;
+    logic [2:0]                  read;        // source read from its bank in this round
+    logic [2:0][7:0]             bank;
+    logic [2:0][WBB_ENTRIES-1:0] fwd;
+    logic                        fill;        // fill source read in this round
+    logic [ENTRIES-1:0]          fill_entry;
+    logic [7:0]                  fill_bank;
   } round_t;
 
   typedef struct packed {
-    logic                    last;
-    logic [4:0]              warp;
-    logic [5:0]              dst;
-    logic [2:0]              stage;
-    logic [2:0]              read;
-    logic [2:0][7:0]         bank;
-    logic [2:0][3:0]         fwd;
-    logic                    fill;
-    logic [ENTRIES-1:0]      fill_entry;
-    logic [7:0]              fill_bank;
+    logic                        last;
+    logic [4:0]                  warp;
+    logic [5:0]                  dst;
+    logic [2:0]                  stage;
+    logic [2:0]                  read;
+    logic [2:0][7:0]             bank;
+    logic [2:0][WBB_ENTRIES-1:0] fwd;
+    logic                        fill;
+    logic [ENTRIES-1:0]          fill_entry;
+    logic [7:0]                  fill_bank;
   } xbar_t;
 
   round_t tg_round;
@@ -864,12 +867,12 @@ module rfc_tag #(
   always_comb begin
     buf_hold_later = '0;
     for (int s = 0; s < 3; s++) begin
-      buf_hold_later = buf_hold_later | (plan_q.fwd[s] & {4{is_valid_q & !lookup}});
-      buf_hold_later = buf_hold_later | (ba_q.fwd[s] & {4{ba_valid_q & ba_q.last}});
+      buf_hold_later = buf_hold_later | (plan_q.fwd[s] & {WBB_ENTRIES{is_valid_q & !lookup}});
+      buf_hold_later = buf_hold_later | (ba_q.fwd[s] & {WBB_ENTRIES{ba_valid_q & ba_q.last}});
     end
     buf_hold = buf_hold_later;
     for (int s = 0; s < 3; s++) begin
-      buf_hold = buf_hold | (br_q.fwd[s] & {4{br_valid_q & br_q.last}});
+      buf_hold = buf_hold | (br_q.fwd[s] & {WBB_ENTRIES{br_valid_q & br_q.last}});
     end
   end
 
@@ -929,16 +932,27 @@ module rfc_tag #(
   // Entries that are free or leave at this edge or the next are counted by
   // threshold, not by an adder, since the releases arrive late in the cycle.
   // One leaving at the next edge still serves the token of cycle c+2.
-  logic [3:0] avail;
-  logic       avail_one;
-  logic       avail_two;
-  logic       avail_three;
+  logic [WBB_ENTRIES-1:0] avail;
+  logic                   avail_one;
+  logic                   avail_two;
+  logic                   avail_three;
 
   assign avail = buf_free | buf_release | buf_release_next;
   assign avail_one = |avail;
-  assign avail_two = (avail[0] & (avail[1] | avail[2] | avail[3])) | (avail[1] & (avail[2] | avail[3])) |
-                     (avail[2] & avail[3]);
-  assign avail_three = (avail[0] & avail[1] & (avail[2] | avail[3])) | (avail[2] & avail[3] & (avail[0] | avail[1]));
+
+  // Two or three available
+  always_comb begin
+    avail_two = 1'b0;
+    avail_three = 1'b0;
+    for (int i = 0; i < WBB_ENTRIES; i++) begin
+      for (int j = i + 1; j < WBB_ENTRIES; j++) begin
+        avail_two = avail_two | (avail[i] & avail[j]);
+        for (int k = j + 1; k < WBB_ENTRIES; k++) begin
+          avail_three = avail_three | (avail[i] & avail[j] & avail[k]);
+        end
+      end
+    end
+  end
 
   always_comb begin
     case ({port_use, reserve_next})

@@ -1,47 +1,48 @@
 // Write-back buffer between the cache and the banks.
 module rfc_wbb #(
+  parameter int WBB_ENTRIES = 6,
   parameter int GROUPS = 2            // bank groups, each with its own drain
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
 
   // Victim tag in the choice cycle, its data one cycle later
-  input  logic                alloc,
-  input  logic [10:0]         alloc_tag,
-  input  logic                victim_valid,
-  input  logic [255:0]        victim_data,
+  input  logic                                alloc,
+  input  logic [10:0]                         alloc_tag,
+  input  logic                                victim_valid,
+  input  logic [255:0]                        victim_data,
 
-  input  logic [3:0]          kill,         // register written again in the cache
-  input  logic [3:0]          hold,         // forwards taken before this cycle that read after this edge
-  input  logic [3:0]          hold_later,   // those that also read after the next edge
-  input  logic [7:0]          closed_banks,
+  input  logic [WBB_ENTRIES-1:0]              kill,         // register written again in the cache
+  input  logic [WBB_ENTRIES-1:0]              hold,         // forwards taken before this cycle that read after this edge
+  input  logic [WBB_ENTRIES-1:0]              hold_later,   // those that also read after the next edge
+  input  logic [7:0]                          closed_banks,
 
-  output logic [3:0][10:0]    buf_tag,
-  output logic [3:0]          buf_live,     // entries that lookups see
-  output logic [3:0]          buf_free,
-  output logic [3:0]          buf_release,  // leaving at this edge
-  output logic [3:0]          buf_release_next,  // certain to leave at the next edge
-  output logic                buf_full,
-  output logic [3:0][255:0]   buf_data,
+  output logic [WBB_ENTRIES-1:0][10:0]        buf_tag,
+  output logic [WBB_ENTRIES-1:0]              buf_live,     // entries that lookups see
+  output logic [WBB_ENTRIES-1:0]              buf_free,
+  output logic [WBB_ENTRIES-1:0]              buf_release,  // leaving at this edge
+  output logic [WBB_ENTRIES-1:0]              buf_release_next,  // certain to leave at the next edge
+  output logic                                buf_full,
+  output logic [WBB_ENTRIES-1:0][255:0]       buf_data,
 
   // One drain per group of neighbouring banks
-  output logic [GROUPS-1:0]         drain,
-  output logic [GROUPS-1:0][7:0]    drain_bank,
-  output logic [GROUPS-1:0][7:0]    drain_row,
-  output logic [GROUPS-1:0][255:0]  wdata   // write data register of each group
+  output logic [GROUPS-1:0]                   drain,
+  output logic [GROUPS-1:0][7:0]              drain_bank,
+  output logic [GROUPS-1:0][7:0]              drain_row,
+  output logic [GROUPS-1:0][255:0]            wdata   // write data register of each group
 );
 
   localparam int GROUP_BANKS = 8 / GROUPS;
 
   // ENTRY STATE
-  logic [3:0]       valid_q;
-  logic [3:0]       dead_q;         // superseded, serves earlier forwards only
-  logic [3:0]       data_valid_q;
-  logic [3:0]       drained_q;
-  logic [3:0]       due_q;          // victim data arrives in this cycle
-  logic [3:0][10:0] tag_q;
-  logic [3:0][3:0]  older_q;        // older_q[i][j]: entry i allocated before j
+  logic [WBB_ENTRIES-1:0]                  valid_q;
+  logic [WBB_ENTRIES-1:0]                  dead_q;         // superseded, serves earlier forwards only
+  logic [WBB_ENTRIES-1:0]                  data_valid_q;
+  logic [WBB_ENTRIES-1:0]                  drained_q;
+  logic [WBB_ENTRIES-1:0]                  due_q;          // victim data arrives in this cycle
+  logic [WBB_ENTRIES-1:0][10:0]            tag_q;
+  logic [WBB_ENTRIES-1:0][WBB_ENTRIES-1:0] older_q;        // older_q[i][j]: entry i allocated before j
 
   assign buf_tag = tag_q;
 
@@ -53,11 +54,11 @@ module rfc_wbb #(
   assign buf_full = &valid_q;
 
   // ALLOCATION
-  logic [3:0] alloc_entry;
+  logic [WBB_ENTRIES-1:0] alloc_entry;
 
   always_comb begin
     alloc_entry = '0;
-    for (int b = 3; b >= 0; b--) begin
+    for (int b = WBB_ENTRIES - 1; b >= 0; b--) begin
       if (!valid_q[b]) begin
         alloc_entry = '0;
         alloc_entry[b] = alloc;
@@ -68,17 +69,17 @@ module rfc_wbb #(
   // DRAIN CHOICE
   // The victim data can drain in the cycle it arrives, straight from the
   // victim read port, so an entry is often free one cycle after allocation.
-  logic [3:0]      arriving;
-  logic [GROUPS-1:0][3:0] drain_cand;
-  logic [GROUPS-1:0][3:0] group_grant;
-  logic [3:0]             drain_grant;
-  logic [3:0][7:0]        entry_bank;
-  logic [3:0][GROUPS-1:0] entry_group;
+  logic [WBB_ENTRIES-1:0]             arriving;
+  logic [GROUPS-1:0][WBB_ENTRIES-1:0] drain_cand;
+  logic [GROUPS-1:0][WBB_ENTRIES-1:0] group_grant;
+  logic [WBB_ENTRIES-1:0]             drain_grant;
+  logic [WBB_ENTRIES-1:0][7:0]        entry_bank;
+  logic [WBB_ENTRIES-1:0][GROUPS-1:0] entry_group;
 
-  assign arriving = due_q & {4{victim_valid}};
+  assign arriving = due_q & {WBB_ENTRIES{victim_valid}};
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < WBB_ENTRIES; b++) begin
       entry_bank[b] = 8'(1) << 3'(tag_q[b][2:0] + tag_q[b][8:6]);
       for (int g = 0; g < GROUPS; g++) begin
         entry_group[b][g] = |entry_bank[b][g * GROUP_BANKS +: GROUP_BANKS];
@@ -88,9 +89,9 @@ module rfc_wbb #(
     end
     drain_grant = '0;
     for (int g = 0; g < GROUPS; g++) begin
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         group_grant[g][b] = drain_cand[g][b];
-        for (int o = 0; o < 4; o++) begin
+        for (int o = 0; o < WBB_ENTRIES; o++) begin
           if (o != b) begin
             group_grant[g][b] = group_grant[g][b] & !(drain_cand[g][o] & older_q[o][b]);
           end
@@ -105,7 +106,7 @@ module rfc_wbb #(
     drain_row = '0;
     for (int g = 0; g < GROUPS; g++) begin
       drain[g] = |group_grant[g];
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         drain_bank[g] = drain_bank[g] | (entry_bank[b] & {8{group_grant[g][b]}});
         drain_row[g] = drain_row[g] | ({tag_q[b][10:6], tag_q[b][5:3]} & {8{group_grant[g][b]}});
       end
@@ -143,9 +144,11 @@ module rfc_wbb #(
     end
   end
 
+  // Every empty entry takes the tag, so the late allocation does not reach
+  // the tag enables. An empty entry's tag is never looked at.
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      if (alloc_entry[b]) begin
+    for (int b = 0; b < WBB_ENTRIES; b++) begin
+      if (!valid_q[b]) begin
         tag_q[b] <= alloc_tag;
       end
     end
@@ -157,9 +160,9 @@ module rfc_wbb #(
     if (!rst_n) begin
       older_q <= '0;
     end else begin
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         if (due_q[b]) begin
-          for (int o = 0; o < 4; o++) begin
+          for (int o = 0; o < WBB_ENTRIES; o++) begin
             older_q[o][b] <= o != b;
             older_q[b][o] <= 1'b0;
           end
@@ -169,7 +172,7 @@ module rfc_wbb #(
   end
 
   // ENTRY DATA
-  for (genvar b = 0; b < 4; b++) begin : g_entry
+  for (genvar b = 0; b < WBB_ENTRIES; b++) begin : g_entry
     logic entry_clk;
 
     rfc_clock_gate u_gate (
@@ -196,7 +199,7 @@ module rfc_wbb #(
 
     always_comb begin
       drain_data = victim_data & {256{|(group_grant[g] & arriving)}};
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         drain_data = drain_data | (buf_data[b] & {256{group_grant[g][b] & !arriving[b]}});
       end
     end

@@ -1,31 +1,33 @@
 // Staging registers, operand crossbar with bypass and operand registers.
-module rfc_xbar (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
+module rfc_xbar #(
+  parameter int WBB_ENTRIES = 6
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
 
-  input  logic [7:0][255:0]   bank_data,
-  input  logic [3:0][255:0]   buf_data,
-  input  logic [2:0][255:0]   hit_data,
+  input  logic [7:0][255:0]             bank_data,
+  input  logic [WBB_ENTRIES-1:0][255:0] buf_data,
+  input  logic [2:0][255:0]             hit_data,
 
-  input  logic [2:0]          stage1_load,
-  input  logic [2:0]          stage1_fill,
-  input  logic [2:0]          stage2_load,
-  input  logic [2:0]          stage2_fill,
-  input  logic [2:0]          stage2_save,
-  input  logic [2:0][7:0]     bank_sel,
-  input  logic [2:0]          stage_sel,
-  input  logic [2:0][3:0]     buf_sel,
-  input  logic [7:0]          fill_bank,
-  output logic [255:0]        fill_data,
+  input  logic [2:0]                    stage1_load,
+  input  logic [2:0]                    stage1_fill,
+  input  logic [2:0]                    stage2_load,
+  input  logic [2:0]                    stage2_fill,
+  input  logic [2:0]                    stage2_save,
+  input  logic [2:0][7:0]               bank_sel,
+  input  logic [2:0]                    stage_sel,
+  input  logic [2:0][WBB_ENTRIES-1:0]   buf_sel,
+  input  logic [7:0]                    fill_bank,
+  output logic [255:0]                  fill_data,
 
-  input  logic                out_load,
-  input  logic [4:0]          out_warp,
-  input  logic [5:0]          out_dst,
-  output logic                opnd_valid,
-  output logic [4:0]          opnd_warp,
-  output logic [5:0]          opnd_dst,
-  output logic [2:0][255:0]   opnd_data
+  input  logic                          out_load,
+  input  logic [4:0]                    out_warp,
+  input  logic [5:0]                    out_dst,
+  output logic                          opnd_valid,
+  output logic [4:0]                    opnd_warp,
+  output logic [5:0]                    opnd_dst,
+  output logic [2:0][255:0]             opnd_data
 );
 
   // FILL DATA
@@ -46,7 +48,7 @@ module rfc_xbar (
       for (int b = 0; b < 8; b++) begin
         xb_data[s] = xb_data[s] | (bank_data[b] & {256{bank_sel[s][b]}});
       end
-      for (int b = 0; b < 4; b++) begin
+      for (int b = 0; b < WBB_ENTRIES; b++) begin
         xb_data[s] = xb_data[s] | (buf_data[b] & {256{buf_sel[s][b]}});
       end
     end

@@ -37,7 +37,8 @@ EQ_RUN = python3 tools/eqcheck/prove.py $(EQ_NETLIST) --stages $(SYNTH_DIR)/stag
 # The runs are those of the design description, each with the core clock
 # period appended as the sign-off runs them. Each simulator builds the
 # bench once. A run passes only if its last line is BENCH PASS, since a run
-# can end with status 0 after an error message.
+# can end with status 0 after an error message. Verilator's own report after
+# $finish (lines that begin with a dash) does not count.
 BENCH_DIR   = $(BUILD)/bench
 BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
@@ -73,7 +74,7 @@ failed=0; row=0; \
 while read -r arguments; do \
 	log=$(BENCH_DIR)/verilator_$$row.log; \
 	$(BENCH_DIR)/verilator/$(BENCH_TOP) $$arguments > $$log 2>&1 < /dev/null; status=$$?; \
-	last="$$(tail -n 1 $$log)"; \
+	last="$$(grep -v '^- ' $$log | tail -n 1)"; \
 	echo "verilator $$arguments: status=$$status, $$last"; \
 	[ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] || failed=1; \
 	row=$$((row + 1)); \

@@ -52,7 +52,7 @@ help:
 	@echo "make check-clock insertion and skew of clk over every sink of CHECK_STAGE"
 	@echo "make check       flow checks on a database (CHECK_STAGE=$(CHECK_STAGE))"
 	@echo "make check-floorplan  floorplan and scan targets on the DEF of CHECK_STAGE"
-	@echo "make picture     PNG of the DEF of CHECK_STAGE in $(BUILD)"
+	@echo "make picture     PNG of the DEF of CHECK_STAGE in $(BUILD), and a copy 600 pixels wide"
 	@echo "make eq          equivalence of the synthesized netlist (or EQ_NETLIST) with the RTL"
 	@echo "make eq-placed   equivalence of the placed, scan-stitched netlist with the RTL"
 	@echo "make model       Murphi models (outside CI)"
@@ -230,6 +230,7 @@ picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(RESULTS)/$(CHECK_STAGE).def PICTURE_PNG=$(BUILD)/$(DESIGN_NAME)_$(CHECK_STAGE).png \
 	PICTURE_LEFS="$(TECH_LEF) $(call cell_lef,LVT) $(call cell_lef,SLVT) $(SRAM_LEF)" \
 	openroad -no_init -exit flow/picture.tcl
+	convert $(BUILD)/$(DESIGN_NAME)_$(CHECK_STAGE).png -resize 600x $(BUILD)/$(DESIGN_NAME)_$(CHECK_STAGE)_small.png
 
 clean-flow:
 	rm -rf $(FLOW_DIR)/results $(FLOW_DIR)/logs $(FLOW_DIR)/reports $(FLOW_DIR)/objects

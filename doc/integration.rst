@@ -91,8 +91,8 @@ Placement and pins
 ------------------
 
 The block is a rectangle, taller than wide at about 1.2 to 1. The die is
-currently 229.77 um by 275.40 um, with the core 1.08 um inside it on every side.
-The figure is provisional until the RTL is frozen. The views are for orientation
+234.306 um by 280.80 um, with the core 1.08 um inside it on every side, fixed
+at RTL freeze. The views are for orientation
 R0. The block's edges face fixed neighbours, so a mirrored copy must be checked
 against the pin order of its neighbours.
 

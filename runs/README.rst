@@ -4,7 +4,7 @@ Runs
 One row for each layout run that decided something. Setup slack is at SS
 (0.63 V, 100 C) with 5% derates and 38 ps uncertainty; before a clock tree
 the clocks are ideal. Cells are standard cells after placement and repair
-(for ``route-1`` after routing), without taps, fill and decap. Hold is at FF,
+(for the routed runs after routing), without taps, fill and decap. Hold is at FF,
 overflow and DRC are the router's.
 
 .. csv-table::
@@ -14,6 +14,10 @@ overflow and DRC are the router's.
    place-e12, first complete RTL, 12, detailed placement, "39,771", "47,050", +235.2, 0, --, --, --, --
    ci-dry-2, commit 0644b6c, 12, detailed placement, "40,652", "49,213", +226.7, 0, --, --, --, 50.3%
    route-1, commit 0bf35e9, 12, GDS (extracted), "40,652", "61,639", +231.9, 0, +11.7, 0, 0, --
+   route-2, reset fixes before e4775d0, 12, GDS (extracted), "40,542", "60,385", +179.0, 0, +8.1, 0, 0, --
+   final-1, commit be2e506, 12, GDS (extracted), "41,427", "62,618", +240.8, 0, +11.2, 0, 0, --
+   final-2, commit c729646, 12, GDS (extracted), "41,427", "60,480", +170.3, 0, +11.6, 0, 0, 48.7% placed
+   final-3, commit 114b357, 12, GDS (extracted), "42,126", "63,802", +172.7, 0, +10.8, 0, 0, 48.7% placed
 
 Records:
 
@@ -25,5 +29,11 @@ Records:
   command.
 - ``first-full-pass.rst``: the first routed layout and the two whole sign-off
   runs on routed layouts, with the open crossing.
+- ``freeze.rst``: the fixes for crossings and DRC, the second review's
+  cases, the frozen RTL and outline, and the whole sign-off run ``whole-4``
+  on ``final-3``.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.
+- ``layout_final.png``: the routed layout of ``final-3``, drawn by ``make
+  picture CHECK_STAGE=6_final`` without metal and fill, and
+  ``layout_final_small.png``, the same at 600 pixels from the same target.

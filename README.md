@@ -9,92 +9,105 @@ unless the instruction's own misses meet in one bank. The 2,048 vector
 registers (32 warps by 64) live in eight single-ported banks of two
 `fakeram_256x128` macros each. In front of them sits a fully associative cache
 of `ENTRIES` = 12 entries in flops with three operand read ports, two result
-write ports, a fill port and a victim port, and a four-entry write-back buffer.
+write ports, a fill port and a victim port, and a six-entry write-back buffer.
 An APB register set on its own clock gives counters and a flush.
 
-![placed layout](runs/layout_placed_small.png)
+![routed layout](runs/layout_final_small.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`).
 
+The RTL is frozen at commit 114b357, with `ENTRIES` = 12 (49,231 standard
+cells after placement) and the outline fixed from that netlist. Later RTL
+changes need a reason from a report, a review or a failing test.
+
 Targets and results
 -------------------
 
-Figures come from the runs in `runs/`: `ci-dry-2` (placement, commit
-0644b6c), `fn4` (function checks, commit 4fb5f05), `route-1` (routed layout,
-commit 0bf35e9) and `whole-2` (the whole sign-off run on `route-1`).
+Figures come from the layout `final-3` and the whole sign-off run `whole-4` on
+it, both at commit 358d647, which has the frozen RTL (`runs/freeze.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +251 ps, hold WNS +11 ps at FF, both modes | whole-2 |
-| placed WNS at SS | within 62 ps after placement | +226.7 ps, TNS 0 | ci-dry-2 |
-| issue rate of the sustained workload | 1.0 | 1.000000 | fn4 |
-| issue to operands without a bank conflict | at most 8 cycles | 5 | fn4 |
-| placed instances (standard cells after placement and repair) | about 50,000 | 49,213 at `ENTRIES` = 12 (61,639 after the tree, hold repair and routing) | ci-dry-2, route-1 |
-| outline | 48% starting utilization, about 1.2:1 | 48.0% at the floorplan, 229.45 x 274.86 um, 1.198:1 (provisional) | ci-dry-2 |
-| SLVT share of cells | at most 25% | 4.0% placed, 3.2% routed | ci-dry-2, route-1 |
-| core clock insertion, skew over every sink | 350 ps, 80 ps | 309.0 ps, 45.7 ps with the SRAM clock pins (own check); sign-off: latency 268 ps, skew 39 ps over registers | route-1, whole-2 |
-| static IR drop | 3% per rail | 0.95% (6.6 mV) | whole-2 |
-| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 1.7% on the layout it was fitted to; not yet re-run with the fitted values | route-1 |
-| setup WNS at global route against extraction | within 30 ps | 23.5 ps | route-1 |
-| stage slack less margin against routed result | within 25 ps | 122 ps at placement, 18 ps at the tree, 34 ps at global route: not met | route-1 |
-| testbench coverage | 90% of lines and branches | 100% lines, 99.0% branches | fn4 |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | fn4 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +182 ps at SS, hold WNS +6.8 ps at FF, in both modes and at three corners | whole-4 |
+| issue rate of the sustained workload | 1.0 | 1.000000 | whole-4 |
+| issue to operands without a bank conflict | at most 8 cycles | 5 | whole-4 |
+| placed instances (standard cells after placement and repair) | about 50,000 | 49,231 (63,802 after the trees, hold repair and routing) | final-3 |
+| outline | 48% starting utilization, about 1.2:1 | 48.0% of the frozen netlist with scan; core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1 | final-3 |
+| SLVT share of cells | at most 25% | 1.6% placed, 2.8% routed | final-3 |
+| core clock insertion, skew over every sink | 350 ps, 80 ps | 304.3 ps, 47.1 ps with the SRAM clock pins (own check); sign-off: latency 265 ps, skew 41 ps over registers | final-3, whole-4 |
+| static IR drop | 3% per rail | 1.04% (7.3 mV) | whole-4 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 2.2% (M6) | final-3 |
+| setup WNS at global route against extraction | within 30 ps | +0.7 ps (173.4 against 172.7 ps) | final-3 |
+| stage slack less margin against the routed result | within 25 ps | +5.8 ps placement, +21.2 ps tree, +0.7 ps global route | final-3 |
+| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | whole-4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | whole-4 |
 
 Status
 ------
 
-The design is **not signed off**. The first whole `signoff run` on a routed
-layout (`whole-2`, `runs/first-full-pass.rst`) passed every check but
-`crossings` and `drc`, which stay open, and `record`, which needs a recorded
-run.
+The block is **signed off**: the whole `signoff run` on the routed layout
+`final-3` (`whole-4`, 65 min at 12 cores, `runs/freeze.rst`) ended in
+SIGNOFF PASS, with 28 checks passed and `frozen`, `antenna`, `rebuilt`,
+`levels`, `faults` and `record` not applicable (the run wrote
+`runs/signoff.csv`). `signoff/pending` lists nothing. The own checks of
+`make signoff` passed on the same layout: scan shift through all 17 chains,
+the four-state reset, the counts, the clock check, the RC correlation, the
+global route against extraction and the stage margins. A clean `make signoff`
+from an empty build folder has not been run on the frozen RTL; the same steps
+were run one by one on `final-3`.
 
 Closed:
 
-- specification, interface and plan-review table in `doc/`, the Murphi models
-  and the Python reference model in `model/`
-- the full RTL at `ENTRIES` = 12, with its testbench passing in Verilator and in
-  the simulator, the throughput and latency goals met on the workload
-- constraints for both modes, the technology set-up generator, the floorplan
-  generator and its check, scan insertion with 17 chains
-- synthesis, placement with repair at 1.25 ns, clock trees, hold repair,
-  routing with no router violation, fill and GDS (`make gds`)
-- CI: the sign-off checks lock, design, bench and mutants, the flow through
-  detailed placement with its checks, equivalence of the placed netlist with the
-  RTL, the early sign-off on the placed DEF, the floorplan, count, scan shift
-  and four-state checks
+- specification, interface, the plan review and the second review (R15 to
+  R17) in `doc/`, the Murphi models and the Python reference model in `model/`
+- the RTL, frozen, with its testbench of eleven runs passing in Verilator and
+  in the simulator
+- constraints for both modes, the technology set-up with its fitted RC and
+  stage margins, the floorplan and power grid generators, scan with 17 chains
+- synthesis, placement, clock trees, hold repair in both modes, routing, fill
+  and GDS (`make gds`), and the hand-off views (`make handoff`)
+- `make signoff`: the clean rebuild, the whole sign-off run and the own
+  checks (scan shift, four-state reset, counts, SLVT share, clock insertion and
+  skew, RC correlation, global route against extraction, stage margins)
+- CI: the sign-off checks lock, design, bench, coverage and mutants, the flow
+  through detailed placement with its checks, equivalence of the placed
+  netlist with the RTL, the early sign-off on the placed DEF, the floorplan,
+  count, scan shift and four-state checks
 
-Open (the sign-off items among them stand in `signoff/pending`):
+Open:
 
-- `crossings`: synthesis merged the test-mode reset bypass into each flop's
-  reset term, so `rst_n` structurally reaches every core flop; the bypass must
-  be kept apart (`runs/first-full-pass.rst` has the diagnosis)
-- `drc`: 2,504 markers of one rule (M7.W.5, minimum vertical width of M7),
-  most likely at the grid's M6-to-M8 via stacks; and the record of a whole run
-- the stage margins of the technology set-up, and the RC correlation on a
-  layout built with the fitted values
-- hold buffers are 22% of the routed cells, most on scan shift paths
-- four mutants survive the draw although the bars are met (`runs/function.rst`)
-- the Murphi pipeline model checks the plan's buffer and ready rules, and the
-  RTL's own variants of them are covered only by assertions and the testbench
-- `make signoff`, the hand-off views, RTL freeze and the final outline
+- four mutants of the draw survive although the bars are met
+  (`rtl/rfc_wbb.sv:126`, `rtl/rfc_tag.sv:870`, `rtl/rfc_arb.sv:54`,
+  `rtl/rfc_tag.sv:979`); they need better tests
+- hold buffers are about a quarter of the routed cells, most of them on scan
+  shift paths between neighbouring flops
+- the Murphi pipeline model checks the plan's buffer and ready rules with two
+  buffer entries; the RTL's own variants (six entries, two drains a cycle, the
+  lane count) are covered by assertions and the testbench only
+- the timing views of the hand-off leave out the exceptions that the timer
+  cannot carry into a model, and the SRAM figures in them rest on a
+  typical-only view
 
 Building and checking
 ---------------------
 
 The project needs the sign-off command `signoff` (version 1.6d was used),
-OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator, and
-the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, which also says which tool runs each step. Everything that
-names those tools stands in `tools/`.
+OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator,
+ImageMagick for the small picture, and the synthesis, layout, simulation and
+equivalence tools named in `tools/README.rst`, which also says which tool runs
+each step. Everything that names those tools stands in `tools/`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks (the test command; `.ci/run` installs what is missing and runs it) |
+| `make signoff` | a clean build to GDS, the whole sign-off run, the own checks and the hand-off views (`RECORD=1` records the run) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make synth` | synthesis to `build/synth/rfc.v` |
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |
 | `make cts`, `make route`, `make gds` | clock trees and hold repair, routing and fill, the final GDS and DEF |
+| `make check-rc`, `make check-margins` | pre-route RC and global-route WNS, and the stage margins, against the extraction of the final layout |
+| `make handoff` | GDS, netlist, SPEF, LEF, slow and fast Liberty, both modes' SDC, pin order and the technology set-up in `build/handoff` |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/rfc.toml` | the whole sign-off, on the layout of `build/flow` (`-D flow=FOLDER` for another) |
 

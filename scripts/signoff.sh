@@ -34,7 +34,7 @@ signoff_run() {
     mkdir -p "$(dirname "$log")"
     local record=()
     [ "${RECORD:-0}" = 1 ] && record=(--record)
-    signoff run signoff/rfc.toml -j "$THREADS" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR" --out "$SIGNOFF_OUT" \
+    signoff run signoff/rfc.toml -j "${SIGNOFF_JOBS:-$THREADS}" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR" --out "$SIGNOFF_OUT" \
         "${record[@]}" 2>&1 | tee "$log"
     local status=$?
     [ "$status" -eq 0 ] && [ "$(grep '^SIGNOFF ' "$log" | tail -n 1 | cut -d ' ' -f 2)" = PASS ]

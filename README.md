@@ -101,7 +101,7 @@ each step. Everything that names those tools stands in `tools/`.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks (the test command; `.ci/run` installs what is missing and runs it) |
-| `make signoff` | a clean build to GDS, the whole sign-off run, the own checks and the hand-off views (`RECORD=1` records the run) |
+| `make signoff` | a clean build to GDS, the whole sign-off run, the own checks and the hand-off views (`RECORD=1` records the run, `SIGNOFF_JOBS` sets its cores) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make synth` | synthesis to `build/synth/rfc.v` |
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |

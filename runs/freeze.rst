@@ -173,3 +173,25 @@ round (``rtl/rfc_arb.sv:54``) and the contested turn (``rtl/rfc_tag.sv:979``).
 None was given a better test yet. The power and IR figures rest on the SRAM's
 stated 4 mW and are estimates, as are the paths through the macros, whose
 timing view is typical only.
+
+Clean ``make signoff`` (``signoff-1``)
+--------------------------------------
+
+``SIGNOFF_JOBS=12 make signoff THREADS=8`` in a clean checkout of commit
+b1d7da0 with an empty build folder, 77 min 51 s. The clean build reproduced
+``final-3`` exactly (the same 6_final.def, by SHA-256), the whole run ended
+``SIGNOFF PASS rfc: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults`` with ``record`` at 17 of 17 figures within 2% of
+``runs/signoff.csv``, and the script ended::
+
+  === clean build from the technology set-up to GDS: passed
+  === whole sign-off run: passed
+  === scan shift through every chain of the final netlist: passed
+  === four-state reset of the RTL and the final netlist: passed
+  === placed counts, utilization, aspect and SLVT share: passed
+  === SLVT share of the final layout: passed
+  === clock insertion and skew over every sink: passed
+  === RC correlation and global-route WNS against extraction: passed
+  === stage margins against the routed result: passed
+  === hand-off views: passed
+  signoff: 10 passed, 0 failed

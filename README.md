@@ -53,9 +53,11 @@ SIGNOFF PASS, with 28 checks passed and `frozen`, `antenna`, `rebuilt`,
 `runs/signoff.csv`). `signoff/pending` lists nothing. The own checks of
 `make signoff` passed on the same layout: scan shift through all 17 chains,
 the four-state reset, the counts, the clock check, the RC correlation, the
-global route against extraction and the stage margins. A clean `make signoff`
-from an empty build folder has not been run on the frozen RTL; the same steps
-were run one by one on `final-3`.
+global route against extraction and the stage margins. `make signoff` from a
+clean checkout of commit b1d7da0 with an empty build folder (`signoff-1`, 78
+min) rebuilt `final-3` bit for bit (the same final DEF), gave SIGNOFF PASS
+with 29 checks passed, `record` among them, and ended "signoff: 10 passed, 0
+failed" with the hand-off views written.
 
 Closed:
 

@@ -82,8 +82,10 @@ Open:
 - four mutants of the draw survive although the bars are met
   (`rtl/rfc_wbb.sv:126`, `rtl/rfc_tag.sv:870`, `rtl/rfc_arb.sv:54`,
   `rtl/rfc_tag.sv:979`); they need better tests
+- the assertion that the APB port closes before the APB logic is reset has
+  not been seen to fail, since no bench run completes an access at that edge
 - hold buffers are about a quarter of the routed cells, most of them on scan
-  shift paths between neighbouring flops
+  shift paths between neighbouring flops, and hold at FF is only +6.8 ps
 - the Murphi pipeline model checks the plan's buffer and ready rules with two
   buffer entries; the RTL's own variants (six entries, two drains a cycle, the
   lane count) are covered by assertions and the testbench only

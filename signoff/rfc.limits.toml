@@ -108,3 +108,9 @@ min = 1.0
 [[goal]]
 figure = "bench_issue_to_operand_cycles"
 max = 8
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 48% starting utilization of the frozen netlist at 1.2:1: die 234.306 x 280.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 65800

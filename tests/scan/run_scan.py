@@ -11,6 +11,9 @@ HERE = Path(__file__).resolve().parent
 ROOT = HERE.parents[1]
 
 
+PROBES = 32
+
+
 def fail(message):
     print(f"SCAN FAIL: {message}")
     sys.exit(1)
@@ -89,7 +92,28 @@ def main():
         f"localparam bit CHAIN_INVERTS [CHAINS] = '{{{', '.join(str(int(inverting and length % 2)) for length in lengths)}}};",
         f"localparam bit CHAIN_PCLK [CHAINS] = '{{{', '.join(str(int(chain['clock'] == 'pclk')) for chain in chains)}}};",
     ]
+
+    # POSITION PROBES
+    # Shifting through a chain passes every bit through every flop, so it
+    # shows the length and polarity but not the order. The listed order is
+    # what test patterns are built from, so sampled flops are also read at
+    # their positions after every shift.
     (work / "scan_chains.svh").write_text("\n".join(svh) + "\n")
+    svh = ["task automatic probe_positions(int domain, int t);"]
+    for domain in (0, 1):
+        svh.append(f"  if (domain == {domain}) begin")
+        for position_chain, chain in enumerate(chains):
+            if int(chain["clock"] == "pclk") != domain:
+                continue
+            length = chain["length"]
+            step = max(1, length // PROBES)
+            positions = sorted(set(range(0, length, step)) | {length - 1})
+            for position in positions:
+                name = chain["flops"][position].replace("\\", "")
+                svh.append(f"    probe({position_chain}, {position}, t, dut.\\{name} .QN);")
+        svh.append("  end")
+    svh.append("endtask")
+    (work / "scan_probes.svh").write_text("\n".join(svh) + "\n")
 
     # FILE LIST
     subprocess.run([sys.executable, str(HERE / "netlist_models.py"), "--netlist", str(netlist_path),

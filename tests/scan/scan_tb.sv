@@ -65,8 +65,8 @@ module scan_tb;
 
   // PATTERNS
   // Bit t enters the chain before the rising edge t. A walking one pins
-  // the length, the alternating run the polarity, and the random run
-  // catches reordered flops. Chains of one clock end together.
+  // the length, the alternating run the polarity, and the random run feeds
+  // the position probes. Chains of one clock end together.
   function automatic logic pattern_bit(int chain, int t, int longest);
     int position;
     int state;
@@ -94,15 +94,36 @@ module scan_tb;
   // wrong clock breaks its chain.
   int errors [CHAINS];
   int checked [CHAINS];
+  int probed [CHAINS];
+  int longest;
+
+  // After edge t the flop at position p holds the bit that entered at edge
+  // t - p, inverted once by each flop ahead of it, and shows it inverted.
+  task automatic probe(int chain, int position, int t, logic qn);
+    logic expected;
+    if (t < position || t - position < longest - CHAIN_LENGTH[chain]) begin
+      return;
+    end
+    expected = pattern_bit(chain, t - position, longest) ^ !position[0];
+    probed[chain]++;
+    if (qn !== expected) begin
+      if (errors[chain] < 3) begin
+        $display("chain %0d: flop %0d after shift %0d shows %b, expected %b", chain, position, t, qn, expected);
+      end
+      errors[chain]++;
+    end
+  endtask
+
+  `include "scan_probes.svh"
 
   initial begin
     foreach (errors[chain]) begin
       errors[chain] = 0;
       checked[chain] = 0;
+      probed[chain] = 0;
     end
 
     for (int domain = 0; domain < 2; domain++) begin
-      int longest;
       int shifts;
       longest = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
@@ -125,6 +146,7 @@ module scan_tb;
         #(PERIOD / 2);
         clk = 1'b0;
         pclk = 1'b0;
+        probe_positions(domain, t);
 
         // After edge t a chain of length L shows the bit that entered at
         // edge t - L + 1, inverted once for every inverting flop.
@@ -155,10 +177,11 @@ module scan_tb;
       failed = 0;
       flops = 0;
       for (int chain = 0; chain < CHAINS; chain++) begin
-        $display("chain %0d (%s): %0d flops, %0d bits checked, %0d errors", chain,
-                 CHAIN_PCLK[chain] ? "pclk" : "clk", CHAIN_LENGTH[chain], checked[chain], errors[chain]);
+        $display("chain %0d (%s): %0d flops, %0d bits checked, %0d flop positions read, %0d errors", chain,
+                 CHAIN_PCLK[chain] ? "pclk" : "clk", CHAIN_LENGTH[chain], checked[chain], probed[chain],
+                 errors[chain]);
         flops += CHAIN_LENGTH[chain];
-        if (errors[chain] != 0 || checked[chain] != PATTERN_BITS) begin
+        if (errors[chain] != 0 || checked[chain] != PATTERN_BITS || probed[chain] == 0) begin
           failed++;
         end
       end

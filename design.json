@@ -58,7 +58,8 @@
       "+test=model",
       "+test=lanes",
       "+test=drain",
-      "+test=corereset"
+      "+test=corereset",
+      "+test=apbreset"
     ]
   },
   "spec": "doc/specification.rst",

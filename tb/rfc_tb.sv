@@ -217,6 +217,7 @@ module rfc_tb;
   int rst_high = 0;
   int prst_low = 0;
   int prst_high = 0;
+  int pclk_count = 0;
   bit reset_seen = 0;
   bit reset_open = 0;
 
@@ -260,6 +261,9 @@ module rfc_tb;
   int      load_run_max;
   int      lane_before_load_max;
   int      held_after_third;    // cycles held by the lane wait rule
+  bit [2:0] idle_edges;         // bit i: neither result valid at edge e - 1 - i
+  int      alone_ready;         // the port ready alone at edge e - 1, or PORT_NONE
+  int      turn_checks;
   int      stall_run;           // consecutive cycles with iss_ready 0
   int      last_conflict_edge;
 
@@ -345,8 +349,11 @@ module rfc_tb;
     $display("BENCH FAIL t=%0.3f ns edge=%0d test=%s: %s", $realtime, edge_count, test_name, msg);
   endfunction
 
+  // Stop one APB cycle after the first failure, so that an assertion of the design on a nearby edge is still
+  // reported.
   initial begin
     wait (errors != 0 && errors >= max_errors);
+    #(pclk_period);
     finish_bench();
   end
 
@@ -356,8 +363,8 @@ module rfc_tb;
     finished = 1;
     $display("SUMMARY test=%s seed=%0d edges=%0d issued=%0d operands_checked=%0d data_checks=%0d results=%0d apb=%0d",
              test_name, seed, edge_count, tot_issued, tot_checked, tot_data_checks, tot_results, tot_apb);
-    $display("SUMMARY cover: conflicts k1=%0d k2=%0d exact_k=%0d result_holdoffs=%0d stall_edges=%0d",
-             cov_conflict_k[1], cov_conflict_k[2], k_exact_checks, cov_holdoff, cov_stall);
+    $display("SUMMARY cover: conflicts k1=%0d k2=%0d exact_k=%0d result_holdoffs=%0d stall_edges=%0d turns=%0d",
+             cov_conflict_k[1], cov_conflict_k[2], k_exact_checks, cov_holdoff, cov_stall, turn_checks);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -382,6 +389,7 @@ module rfc_tb;
   end
 
   always @(posedge pclk) begin
+    pclk_count <= pclk_count + 1;
     if (!presetn) begin
       prst_low  <= prst_low + 1;
       prst_high <= 0;
@@ -838,6 +846,7 @@ module rfc_tb;
   // valids driven now decide edge e.
   task automatic port_rules(input int e, input bit issue_ready, input bit lane_handshake, input bit load_handshake);
     bit active;
+    int alone;
     bit lane_wait;
     bit load_wait;
     bit explained;
@@ -893,6 +902,20 @@ module rfc_tb;
       if (load_handshake)
         low_edge_transfers[2]++;
     end
+
+    // alternating turn of idle ports
+    // A ready for edge e is set in the cycle after edge e - 2 from the valids seen there. With no result offered
+    // at edges e - 3 and e - 2, the ports alternate, so a port ready alone at edge e - 1 is not ready alone at e.
+    alone = (lres_ready === 1'b1 && ldr_ready !== 1'b1) ? PORT_LANE :
+            (ldr_ready === 1'b1 && lres_ready !== 1'b1) ? PORT_LOAD : PORT_NONE;
+    if (active && rst_high > 8 && idle_edges[2:1] == 2'b11 && alone != PORT_NONE && alone_ready != PORT_NONE) begin
+      turn_checks++;
+      if (alone == alone_ready)
+        fail($sformatf("%s port ready alone at two edges in a row while no result was offered",
+                       (alone == PORT_LANE) ? "lane" : "load"));
+    end
+    alone_ready = rst_n ? alone : PORT_NONE;
+    idle_edges = {idle_edges[1:0], lres_valid !== 1'b1 && ldr_valid !== 1'b1};
 
     // waits at edge e
     lane_wait = lres_valid === 1'b1 && lres_ready !== 1'b1;
@@ -1109,6 +1132,8 @@ module rfc_tb;
   int  apb_results_start;
   bit  apb_busy = 0;
   bit  core_held = 0;           // STATUS.CORE_RESET is known to be 1
+  bit  apb_through_reset = 0;   // hold the access until the fifth edge of an APB reset
+  int  apb_done_pclk;           // pclk edge that ends the access
 
   always @(negedge pclk) begin
     presetn = prst_drive;
@@ -1174,11 +1199,12 @@ module rfc_tb;
       @(negedge pclk);
       apb_penable = 1'b1;
       waited = 0;
-      while (apb_pready !== 1'b1 && presetn && waited <= 600) begin
+      while (apb_pready !== 1'b1 && (presetn || (apb_through_reset && prst_low < 5)) && waited <= 600) begin
         @(negedge pclk);
         waited++;
       end
-      if (apb_pready === 1'b1 && presetn) begin
+      if (apb_pready === 1'b1 && (presetn || apb_through_reset)) begin
+        apb_done_pclk = pclk_count + 1;
         apb_rsp_rdata = apb_prdata;
         apb_rsp_err = apb_pslverr;
         apb_rsp_done = 1;
@@ -1752,6 +1778,22 @@ module rfc_tb;
       wait_idle();
     end
 
+    // two results while the instructions in flight hit every entry between them (R4)
+    for (int d = 0; d < 4; d++) begin
+      load_entries(25, 12'hFFF);
+      offer(mk(25, 0, 0, 0, 3'b000, 40, 0, PORT_LANE, HOLD, 0));
+      offer(mk(25, 0, 0, 0, 3'b000, 41, 0, PORT_LOAD, HOLD, 0));
+      wait_operands();
+      t = now() + 4;
+      for (int i = 0; i < 16; i++)
+        offer(mk(25, (3 * i) % entries, (3 * i + 1) % entries, (3 * i + 2) % entries, 3'b111, 63, 0, PORT_NONE, 0, t));
+      release_result(25, 40, t + 4 + d);
+      release_result(25, 41, t + 4 + d);
+      wait_idle();
+      read3(25, 40, 41, 0, 0);
+      wait_idle();
+    end
+
     // flush with a stream held at the port and results held at the lanes
     write_range(1, 0, 11);
     for (int i = 0; i < 4; i++)
@@ -2017,6 +2059,114 @@ module rfc_tb;
     wait_ready();
     wait_core_status(0);
     check_counters();
+    final_check();
+  endtask
+
+  // APB RESET EDGES
+  // A local access ends two edges after edge A. The port closes at the third edge that samples presetn low and the
+  // APB logic is reset at the fourth, so an access due at one of the first three edges ends there and a later one
+  // is dropped. After the reset the logic runs from the fourth edge that samples presetn high and decodes from the
+  // sixth, so no access ends before the seventh.
+  task automatic apb_access_kind(input int kind, input logic [31:0] scratch, output bit done, output bit wrong);
+    logic [31:0] rdata;
+    bit err;
+    case (kind)
+      0: begin
+        apb_access(0, A_SCRATCH, '0, rdata, err, done);
+        wrong = done && (err || rdata !== scratch);
+      end
+      1: begin
+        apb_access(0, A_ID, '0, rdata, err, done);
+        wrong = done && (err || rdata !== {16'h5246, 8'(entries), 8'h01});
+      end
+      default: begin
+        apb_access(1, A_SCRATCH, ~scratch, rdata, err, done);
+        wrong = done && (err || rdata !== 32'h0);
+      end
+    endcase
+  endtask
+
+  int apb_reset_ends [5];       // before the reset, at its edges 1 to 3, dropped
+
+  // The request goes out at pclk edge start + offset, so edge A is start + offset + 2, and presetn falls after
+  // edge start + 6. The master holds the access into the reset.
+  task automatic apb_fall_round(input int offset, input int kind);
+    int start;
+    int low_first;
+    int due;
+    int ended;
+    bit done;
+    bit wrong;
+    logic [31:0] scratch = 32'h5EED_0000 + 32'(offset);
+    expect_write(A_SCRATCH, scratch, 0);
+    @(posedge pclk);
+    start = pclk_count + 1;
+    low_first = start + 7;
+    apb_through_reset = 1;
+    fork
+      begin
+        repeat (offset) @(posedge pclk);
+        apb_access_kind(kind, scratch, done, wrong);
+      end
+      begin
+        repeat (6) @(posedge pclk);
+        prst_drive = 1'b0;
+        repeat (8) @(posedge pclk);
+        prst_drive = 1'b1;
+      end
+    join
+    apb_through_reset = 0;
+
+    // edges counted from the first that samples presetn low
+    due = start + offset + 4 - low_first + 1;
+    ended = apb_done_pclk - low_first + 1;
+    if (done && ended >= 1 && ended <= 3)
+      apb_reset_ends[ended]++;
+    else
+      apb_reset_ends[done ? 0 : 4]++;
+    if (due <= 3 && (!done || wrong || ended != due))
+      fail($sformatf("access of kind %0d due at edge %0d of an APB reset: done %b at edge %0d, response %s", kind,
+                     due, done, ended, wrong ? "wrong" : "right"));
+    else if (due > 3 && done)
+      fail($sformatf("access of kind %0d due at edge %0d of an APB reset ended at edge %0d", kind, due, ended));
+    expect_read(A_SCRATCH, 32'h0, 0);
+  endtask
+
+  // presetn rises at the falling edge after pclk edge start, and the request goes out at start + offset.
+  task automatic apb_rise_round(input int offset, input int kind);
+    int start;
+    int expected;
+    bit done;
+    bit wrong;
+    @(posedge pclk);
+    prst_drive = 1'b0;
+    repeat (6) @(posedge pclk);
+    start = pclk_count + 1;
+    prst_drive = 1'b1;
+    repeat (offset) @(posedge pclk);
+    expected = start + offset + 4;
+    if (expected < start + 7)
+      expected = start + 7;
+    apb_access_kind(kind, 32'h0, done, wrong);
+    if (!done || wrong || apb_done_pclk != expected)
+      fail($sformatf("access of kind %0d started %0d edges after presetn rose: done %b at edge %0d, expected %0d, %s",
+                     kind, offset, done, apb_done_pclk - start, expected - start, wrong ? "wrong response" : "right"));
+  endtask
+
+  task automatic test_apbreset();
+    mode = MODE_IDLE;
+    for (int i = 0; i < 5; i++)
+      apb_reset_ends[i] = 0;
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 1; offset <= 8; offset++)
+        apb_fall_round(offset, kind);
+      for (int offset = 0; offset <= 5; offset++)
+        apb_rise_round(offset, kind);
+    end
+    $display("apbreset: accesses ended before the reset %0d, at its edges 1 to 3: %0d %0d %0d, dropped %0d",
+             apb_reset_ends[0], apb_reset_ends[1], apb_reset_ends[2], apb_reset_ends[3], apb_reset_ends[4]);
+    expect_write(A_SCRATCH, 32'h0BAD_CAFE, 0);
+    expect_read(A_SCRATCH, 32'h0BAD_CAFE, 0);
     final_check();
   endtask
 
@@ -2617,8 +2767,60 @@ module rfc_tb;
     lane_rate = real'(lane_taken_count) / real'(last_accept_edge - t + 1);
     $display("drain: %s, issue rate %0.4f over %0d cycles, lane results %0.4f per cycle, lane queue max %0d, outstanding max %0d",
              name, rate, last_accept_edge - t + 1, lane_rate, lane_queue_max, lane_count_max);
+    if (rate < 0.99)
+      fail($sformatf("issue rate %0.4f with %s and a dirty victim every cycle, below 0.99", rate, name));
     wait_idle();
     lane_fixed = 0;
+  endtask
+
+  // BUFFER RELEASE
+  // Every cache entry holds a dirty register and a stream of readers keeps the victims' bank closed, so the buffer
+  // fills while one victim is read back through a forward. A result port may only be made ready against an entry
+  // that really leaves, so a wrong count loses a write-back and the register reads stale from its bank.
+  // With conflict set, the forwarded victim lies in the other bank row, which the stream closes only up to the
+  // forward, and a reader with three sources in one bank follows it.
+  task automatic release_round(input int bank, input int victim, input int position, input bit conflict);
+    int t;
+    int other = (bank + 4) % 8;
+    int victims [$];
+    flush_cache();
+    for (int i = 0; i < entries; i++) begin
+      int warp = 24 + i / 8;
+      int r = (((conflict && i == victim) ? other : bank) - warp + 64) % 8 + 8 * (i % 8);
+      write_reg(warp, r, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, 0);
+      victims.push_back(idx_of(warp, r));
+    end
+    wait_idle();
+    for (int i = 0; i < 8; i++)
+      offer(mk(26, 0, 0, 0, 3'b000, i, 0, (i % 2 == 0) ? PORT_LANE : PORT_LOAD, HOLD, 0));
+    wait_operands();
+
+    t = now() + 4;
+    for (int i = 0; i < 40; i++) begin
+      int warp = 28 + (i % 4);
+      int r = (bank - warp + 64 + 8 * (i % 8)) % 64;
+      int c = (other - warp + 64 + 8 * (i % 8)) % 64;
+      if (i == position)
+        offer(mk(victims[victim] / 64, victims[victim] % 64, 0, 0, 3'b001, 63, 3'b000, PORT_NONE, 0, t));
+      if (conflict && i == position + 1)
+        offer(mk(warp, r, (r + 8) % 64, (r + 16) % 64, 3'b111, 63, 3'b000, PORT_NONE, 0, t));
+      else if (conflict && i < position)
+        offer(mk(warp, r, c, (r + 1) % 64, 3'b111, 63, 3'b000, PORT_NONE, 0, t));
+      else
+        offer(mk(warp, r, (r + 1) % 64, (r + 2) % 64, 3'b111, 63, 3'b000, PORT_NONE, 0, t));
+    end
+    for (int i = 0; i < 8; i++)
+      release_result(26, i, t + 6 + i);
+    wait_idle();
+
+    // every victim and every result, after the buffer has drained
+    wait_edges(20);
+    foreach (victims[i])
+      offer(mk(victims[i] / 64, victims[i] % 64, 0, 0, 3'b001, 63, 3'b000, PORT_NONE, 0, 0));
+    read3(26, 0, 1, 2, 0);
+    read3(26, 3, 4, 5, 0);
+    read3(26, 6, 7, 0, 0);
+    wait_idle();
   endtask
 
   task automatic test_drain();
@@ -2645,6 +2847,16 @@ module rfc_tb;
       plain_runs = 0;
     if (plain_runs == 0 || skid_runs == 0)
       fail($sformatf("full write-back buffer not reached (%0d and %0d bubbles)", plain_runs, skid_runs));
+
+    // forward in its last read cycle while the buffer is one entry short
+    for (int victim = 0; victim < 5; victim++)
+      for (int position = 9; position <= 12; position++)
+        release_round((victim + position) % 8, victim, position, 0);
+
+    // forward of a drained entry while a conflict starts its second round
+    for (int victim = 0; victim < 6; victim++)
+      for (int position = 11; position <= 13; position++)
+        release_round((victim + position) % 8, victim, position, 1);
 
     // one dirty victim per cycle
     throughput_phase("sources hit", 1);
@@ -2829,6 +3041,9 @@ module rfc_tb;
     load_wait_run = 0;
     lane_before_load = 0;
     held_after_third = 0;
+    idle_edges = '0;
+    alone_ready = PORT_NONE;
+    turn_checks = 0;
     lane_count = 0;
     lane_count_prev = 0;
     stall_run = 0;
@@ -2913,7 +3128,7 @@ module rfc_tb;
     read_id();
     if (test_name != "workload" && test_name != "stalls" && test_name != "bypass" && test_name != "apb" &&
         test_name != "resets" && test_name != "random" && test_name != "model" && test_name != "lanes" &&
-        test_name != "drain" && test_name != "corereset") begin
+        test_name != "drain" && test_name != "corereset" && test_name != "apbreset") begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2997,6 +3212,14 @@ module rfc_tb;
     wait (started);
     if (test_name == "corereset") begin
       test_corereset();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "apbreset") begin
+      test_apbreset();
       finish_bench();
     end
   end

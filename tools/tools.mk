@@ -21,6 +21,11 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(SYNTH_DIR)/.inputs
 # reports run in it too, since only it reads the databases that it writes.
 PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
 
+# Every file that the layout tool writes starts with a line naming the tool
+# and its version. The hand-off views leave it out, so that they rebuild
+# equal.
+PNR_STAMP_LINE = *generated-by:*
+
 # The tree builder's skew bound and slew aim, the balancing after the SRAM
 # branches join the tree, and the repair on extracted routes are options and
 # commands of the router's own.

@@ -137,7 +137,7 @@ $(RESULTS)/.floorplan: $(RESULTS)/.synth $(RESULTS)/.floorplan.inputs
 	touch $@
 
 $(RESULTS)/.place.inputs: FORCE
-	$(call stamp,flow/scan_stitch.tcl flow/global_place_post.tcl,)
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/global_place_post.tcl,)
 
 $(RESULTS)/.place: $(RESULTS)/.floorplan $(RESULTS)/.place.inputs
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
@@ -164,7 +164,8 @@ ci-flow: place
 # for the tree build and joined to the register tree afterwards.
 $(RESULTS)/.cts.inputs: FORCE
 	$(call stamp,flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/stage_report.tcl \
-		flow/clock_report.tcl $(SHIFT_SDC) $(PNR_CTS_PRE_TCL) $(PNR_CTS_POST_TCL),)
+		flow/clock_report.tcl flow/scan_procs.tcl flow/scan_restitch.tcl flow/hold_classes.tcl \
+		$(SHIFT_SDC) $(PNR_CTS_PRE_TCL) $(PNR_CTS_POST_TCL),)
 
 $(RESULTS)/.cts: $(RESULTS)/.repair $(RESULTS)/.cts.inputs
 	rm -f $(RESULTS)/4_1_cts.odb
@@ -178,7 +179,7 @@ $(RESULTS)/.route: $(RESULTS)/.cts $(RESULTS)/.route.inputs
 	touch $@
 
 $(RESULTS)/.final.inputs: FORCE
-	$(call stamp,flow/final_report_post.tcl,)
+	$(call stamp,flow/final_report_post.tcl flow/hold_buffers.tcl,)
 
 $(RESULTS)/.final: $(RESULTS)/.route $(RESULTS)/.final.inputs
 	rm -f $(RESULTS)/6_1_fill.odb

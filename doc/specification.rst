@@ -487,6 +487,13 @@ their test enable on ``scan_en`` sit on every cache entry, bank read register,
 staging register and buffer entry, on both bank write data registers, on the
 two result data registers of R2 and on the operand registers.
 
+The chains are stitched twice. After the first placement they follow the
+location of the flops. Once the clock tree stands they are stitched again, so
+that consecutive flops share a leaf net of the tree, or at least a clock gate,
+and the chains keep their count and balance. A shift path between flops on
+different branches sees the whole non-common tree path with its derates at
+the hold check, and needs hold buffers that a path within one leaf does not.
+
 Cells and area
 --------------
 
@@ -910,17 +917,29 @@ inherit the set-up unchanged.
   analysis runs.
 - The dont-use list adds to the kit's own: ``DFFHQx4`` and ``DFFLQx4``, which
   have no scan twin, ``DFFASRHQNx1`` and the latches.
-- Clock buffers are the LVT ``BUFx4`` to ``BUFx12``, the hold buffer is the LVT
+- Two cells stay on the kit's dont-use list although the layout holds them,
+  because they are placed by name and no tool should choose them. The clock
+  gate ``ICGx1_ASAP7_75t_L`` is instantiated in the RTL, and a resized or added
+  gate would move the balance points of the tree. The scan flop
+  ``SDFHx1_ASAP7_75t_L`` is swapped in for every flop after the floorplan.
+  Synthesis warns about the barred clock gate, and the set-up script stops if
+  either cell is missing or no longer barred.
+- Clock buffers are the SLVT ``BUFx4`` to ``BUFx12``. With the SRAM clock pins
+  on the register tree, an LVT tree reached about 370 ps of insertion against
+  the 350 ps cap, and the SLVT tree about 305 ps. The hold buffer is the LVT
   ``BUFx2``, and the fillers are a subset of the kit's LVT fill and decap cells.
 
 The stage margins are the setup slack we expect to lose from the end of each
 stage to the routed, extracted result, and are used as that stage's repair
-margin. They were fitted to the routed layout of the frozen RTL with four
-buffer entries (placement 206.1 ps, tree 201.9 ps, global route 154.7 ps,
-routed 170.3 ps) and held on the layout with six (``make check-margins``).
-Global route estimates its detours pessimistically. Its margin stays at 0
-rather than negative, because the margin is also the repair target and a
-negative one would loosen it.
+margin. They were first fitted to the routed layout of the frozen RTL with four
+buffer entries and held on the layout with six (``make check-margins``). Once
+the chains were stitched again after the tree and the pre-route capacitance was
+fitted again to that layout, the placement estimate came within a few
+picoseconds of the routed result, and the placement margin of 35 ps missed by
+30.8 ps. It was refitted on that layout (placement 184.9 ps, tree 203.3 ps,
+global route 156.7 ps, routed 180.7 ps). Global route estimates its detours
+pessimistically. Its margin stays at 0 rather than negative, because the margin
+is also the repair target and a negative one would loosen it.
 
 .. list-table::
    :header-rows: 1
@@ -929,13 +948,17 @@ negative one would loosen it.
    * - stage
      - setup margin (ps)
    * - placement
-     - 35
+     - 5
    * - clock tree
      - 10
    * - global routing
      - 0
 
-The hold margin is 10 ps at every stage.
+The hold margin is 10 ps at every stage. It must cover the difference between
+the flow's routed hold slack and the sign-off figure, which was 4.0 ps on the
+frozen layout (+10.8 ps in the flow against +6.8 ps at sign-off, both at FF).
+The remaining 6 ps are kept for the chip, whose flat timing reads hold inside a
+block a few picoseconds worse than the block alone.
 
 Model checking
 --------------

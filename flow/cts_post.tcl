@@ -114,6 +114,17 @@ detailed_placement
 # The joined branches load the tree unevenly, so it is evened out again.
 source $::env(PNR_CTS_POST_TCL)
 
+# HOLD CLASSES OF THE BUILT TREE
+source $::env(PROJECT_ROOT)/flow/modes.tcl
+source $::env(STAGE_MARGINS_FILE)
+source $::env(PROJECT_ROOT)/flow/hold_classes.tcl
+file delete $::env(REPORTS_DIR)/4_hold_classes.rpt
+estimate_parasitics -placement
+hold_class_report "chains by location" $hold_margin
+
+# SCAN CHAINS BY CLOCK BRANCH
+source $::env(PROJECT_ROOT)/flow/scan_restitch.tcl
+
 # SCAN INPUT BUFFERS
 # Placement buffered the ports while the functional constraints held the
 # scan inputs constant, so it passed them by. A scan input that still meets
@@ -138,15 +149,13 @@ foreach bterm [$block getBTerms] {
   }
 }
 detailed_placement
-
-source $::env(PROJECT_ROOT)/flow/modes.tcl
 estimate_parasitics -placement
+hold_class_report "chains by clock branch" $hold_margin
 
 set report_stage 4_1_cts_tree
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 
 # TIMING REPAIR
-source $::env(STAGE_MARGINS_FILE)
 set ::env(SETUP_SLACK_MARGIN) $setup_margin_cts
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
 repair_timing_helper

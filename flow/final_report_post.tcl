@@ -9,3 +9,9 @@ foreach scene {slow fast shift_slow shift_fast} {
 
 set report_stage 6_final
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
+
+# HOLD BUFFERS
+source $::env(PROJECT_ROOT)/flow/hold_buffers.tcl
+set report [open $::env(REPORTS_DIR)/6_hold_buffers.rpt w]
+puts $report [join $hold_lines "\n"]
+close $report

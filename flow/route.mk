@@ -1,9 +1,8 @@
 # CLOCK TREE
-# The tree takes the SLVT flavour of the technology set-up's clock buffers,
-# because the LVT tree reached about 370 ps of insertion against the 350 ps
-# cap. The skew bound leaves part of the 80 ps budget to the SRAM branches,
-# which join after the build, and to routing.
-CLOCK_BUFFERS            = $(subst _ASAP7_75t_L,_ASAP7_75t_SL,$(CTS_BUF_LIST))
+# The clock buffers come from the technology set-up. The skew bound leaves
+# part of the 80 ps budget to the SRAM branches, which join after the
+# build, and to routing.
+CLOCK_BUFFERS            = $(CTS_BUF_LIST)
 export CLOCK_ROOT_BUFFER = $(lastword $(CLOCK_BUFFERS))
 export CLOCK_MAX_SKEW    = 40
 export CTS_ARGS          = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_ROOT_BUFFER)
@@ -11,6 +10,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/rfc_func.sdc
 export SHIFT_SDC_FILE         = $(PROJECT_ROOT)/constraints/rfc_shift.sdc
 export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/cts_pre.tcl
+export SCAN_CHAINS_TREE_FILE  = $(RESULTS_DIR)/4_scan_chains.json
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 
 # GLOBAL ROUTING

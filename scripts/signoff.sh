@@ -32,10 +32,11 @@ clean_build() {
 signoff_run() {
     local log=$BUILD/signoff/run.log
     mkdir -p "$(dirname "$log")"
-    local record=()
-    [ "${RECORD:-0}" = 1 ] && record=(--record)
+    local options=()
+    [ "${RECORD:-0}" = 1 ] && options+=(--record)
+    [ "${RELEASE:-0}" = 1 ] && options+=(--release)
     signoff run signoff/rfc.toml -j "${SIGNOFF_JOBS:-$THREADS}" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR" --out "$SIGNOFF_OUT" \
-        "${record[@]}" 2>&1 | tee "$log"
+        "${options[@]}" 2>&1 | tee "$log"
     local status=$?
     [ "$status" -eq 0 ] && [ "$(grep '^SIGNOFF ' "$log" | tail -n 1 | cut -d ' ' -f 2)" = PASS ]
 }
@@ -47,18 +48,11 @@ else
     step "clean build from the technology set-up to GDS" clean_build
 fi
 
-# SIGN-OFF COMMAND
-if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
-    skip "whole sign-off run" SIGNOFF_SKIP_RUN
-else
-    step "whole sign-off run" signoff_run
-fi
-
 # OWN CHECKS
-step "scan shift through every chain of the final netlist" "${project_make[@]}" scan-sim SCAN_NETLIST="$RESULTS/6_final.v"
+step "scan shift through every chain of the final netlist" "${project_make[@]}" scan-sim SCAN_NETLIST="$RESULTS/6_final.v" SCAN_CHAINS="$RESULTS/4_scan_chains.json"
 step "four-state reset of the RTL and the final netlist" "${project_make[@]}" xprop XPROP_NETLIST="$RESULTS/6_final.v"
 # The instance count target is for the placed design, and the final layout
-# adds about 12,000 tree and hold buffers, so the counts are taken after
+# adds the tree and the hold buffers, so the counts are taken after
 # placement. The SLVT cap is held on the final layout as well.
 step "placed counts, utilization, aspect and SLVT share" "${project_make[@]}" check-counts CHECK_STAGE=3_place
 step "SLVT share of the final layout" python3 scripts/techsetup.py --vt-share "$RESULTS/6_final.def"
@@ -67,7 +61,17 @@ step "RC correlation and global-route WNS against extraction" "${project_make[@]
 step "stage margins against the routed result" "${project_make[@]}" check-margins
 
 # HAND-OFF
+# The views are built ahead of the sign-off run, which holds the committed
+# ones equal to them.
 step "hand-off views" "${project_make[@]}" handoff
+step "timing views against flat timing" "${project_make[@]}" check-model
+
+# SIGN-OFF COMMAND
+if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
+    skip "whole sign-off run" SIGNOFF_SKIP_RUN
+else
+    step "whole sign-off run" signoff_run
+fi
 
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

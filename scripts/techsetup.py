@@ -16,6 +16,18 @@ HERE = Path(__file__).resolve().parent / "techsetup"
 
 PRIMARY_VT = "L"
 REPAIR_VT = "SL"
+
+# The clock tree takes the SLVT flavour. With the SRAM clock pins on the register tree, an LVT tree reached
+# about 370 ps of insertion against the 350 ps cap, and the SLVT one about 305 ps.
+CLOCK_VT = "SL"
+
+# Cells that the kit bars but the design places by name. They stay barred, so that synthesis infers none and
+# repair neither resizes nor adds them.
+PLACED_BY_NAME = {
+    "ICGx1_ASAP7_75t_L": "the clock gate that the RTL instantiates in its clock gate module; a resized or added "
+                         "gate would move the balance points of the tree",
+    "SDFHx1_ASAP7_75t_L": "the scan flop that the floorplan stage swaps in for every flop",
+}
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 RC_TOLERANCE = 0.05
 MARGIN_TOLERANCE_PS = 25
@@ -25,12 +37,13 @@ SLVT_LIMIT = 0.25
 PATTERN_SIZE_UM = 40.0
 PATTERN_SEED = 7
 
-# Setup slack (ps) that each stage is expected to lose before the routed, extracted result, fitted to the
-# frozen design's layout (placement 275.4, tree 251.6, global route 221.3, routed 240.8 ps). Placement loses
-# clock skew, tree derates and hold buffers, and the tree stage the detours of real routes. Global route
-# estimates its own detours pessimistically and gains 19.5 ps at extraction; its margin stays at 0, since a
-# negative margin would loosen the repair.
-SETUP_MARGIN_PS = {"place": 35, "cts": 10, "grt": 0}
+# Setup slack (ps) that each stage is expected to lose before the routed, extracted result. The margins of the
+# frozen design's first layouts (placement 35) missed the layout closure-2 at placement by 30.8 ps, once the
+# pre-route capacitance had been fitted again: its estimate then lost only 4.2 ps to the routed result
+# (placement 184.9, tree 203.3, global route 156.7, routed 180.7 ps). Placement is refitted to that, and the
+# tree keeps 10. Global route estimates its own detours pessimistically and gains 24 ps at extraction; its
+# margin stays at 0, since a negative margin would loosen the repair.
+SETUP_MARGIN_PS = {"place": 5, "cts": 10, "grt": 0}
 HOLD_MARGIN_PS = 10
 
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]
@@ -244,8 +257,13 @@ def choose_cells(cells, classes, config):
 
     primary = {name: cell for name, cell in cells.items() if vt_of(name) == PRIMARY_VT}
 
+    for name in PLACED_BY_NAME:
+        if name not in cells or not barred(kit_dont_use, name):
+            raise KitError(f"{name} is placed by name but is missing from the Liberty or not barred by the kit")
+
     # The f buffers carry about twice the input capacitance for their drive, which a tree level pays for.
-    clock_buffers = sorted((name for name, cell in primary.items()
+    clock_flavour = {name: cell for name, cell in cells.items() if vt_of(name) == CLOCK_VT}
+    clock_buffers = sorted((name for name, cell in clock_flavour.items()
                             if cell["buffer"] and re.fullmatch(r"BUFx(\d+)_ASAP7_75t_\w+", name)
                             and 4 <= int(re.fullmatch(r"BUFx(\d+)_.*", name)[1]) <= 12
                             and not barred(dont_use, name)),
@@ -264,6 +282,7 @@ def choose_cells(cells, classes, config):
         "dont_use": dont_use,
         "dont_use_rules": [{"pattern": pattern, "reason": reason} for pattern, reason in rules],
         "dont_use_kit": kit_dont_use,
+        "placed_by_name": [{"cell": name, "reason": reason} for name, reason in PLACED_BY_NAME.items()],
         "dont_use_synthesis": dont_use + synthesis_only,
         "clock_buffers": clock_buffers,
         "hold_buffers": hold_buffers,
@@ -428,7 +447,7 @@ def write_outputs(out, platform, openroad, threads):
         "rc.tcl": (rc_text, ["tech_lef", "rcx_rules", "set_rc", "scripts/techsetup/occupancy.json"]),
         "dont_use.txt": ("\n".join(chosen["dont_use"]) + "\n", ["config"] + [key for key in files if key.startswith("liberty_")]),
         "dont_use_synthesis.txt": ("\n".join(chosen["dont_use_synthesis"]) + "\n", ["config"]),
-        "clock_buffers.txt": ("\n".join(chosen["clock_buffers"]) + "\n", [f"liberty_INVBUF_{PRIMARY_VT}", "config"]),
+        "clock_buffers.txt": ("\n".join(chosen["clock_buffers"]) + "\n", [f"liberty_INVBUF_{CLOCK_VT}", "config"]),
         "hold_buffers.txt": ("\n".join(chosen["hold_buffers"]) + "\n", ["config", f"liberty_INVBUF_{PRIMARY_VT}"]),
         "fillers.txt": ("\n".join(chosen["fillers"]) + "\n", ["config", f"cell_lef_{PRIMARY_VT}"]),
         "margins.tcl": (margins_tcl(), ["judgement in scripts/techsetup.py"]),
@@ -485,7 +504,9 @@ def write_outputs(out, platform, openroad, threads):
                              "site height; the kit's make_tracks.tcl is read for comparison only",
                    "layers": track_record},
         "cells": chosen | {"vt_policy": f"{PRIMARY_VT}VT everywhere; {REPAIR_VT}VT barred in synthesis and allowed "
-                                          "in timing repair only (at most 25% of cells, counted after each stage)"},
+                                          "in timing repair only (at most 25% of cells, counted after each stage); "
+                                          f"clock buffers {CLOCK_VT}VT (insertion cap with the SRAM clock pins on "
+                                          "the register tree)"},
         "rc": {"method": "OpenRCX extraction, with the kit's rules, of a test pattern of straight wires at minimum "
                          "width on every routing layer; per-unit-length values are the extracted resistance and total "
                          "capacitance (ground and coupling) over wire length, inner wires only",

@@ -292,7 +292,7 @@ at which ``apb_penable`` is first sampled high (edge A):
 
 - An access to ``SCRATCH``, ``STATUS`` or ``ID``, a read of ``CTRL``, a write of
   0 to ``CTRL``, and every error that needs no answer from the core, end at edge
-  A + 3 (two wait states).
+  A + 2 (two wait states).
 - A counter read crosses to the core and back and ends five or six edges after
   A, depending on the phase of the two clocks.
 - A ``CTRL`` write with ``FLUSH`` set ends when the flush has finished, which

@@ -64,7 +64,9 @@ help:
 	@echo "make check-rc    pre-route RC and global-route WNS against the extraction of the final layout"
 	@echo "make check-margins  stage slack less its margin against the routed, extracted WNS"
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and set-up in $(HANDOFF_DIR)"
-	@echo "make signoff     clean build to GDS, the whole sign-off run, the own checks and the hand-off"
+	@echo "make handoff-views  the hand-off, and a copy of the views that integration reads in handoff/"
+	@echo "make check-model the timing views against flat timing of the netlist, per port group"
+	@echo "make signoff     clean build to GDS, the own checks, the hand-off and the whole sign-off run (RECORD=1, RELEASE=1)"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
 
@@ -278,8 +280,8 @@ check-margins:
 HANDOFF_DIR  ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
 HANDOFF_FILES = $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.def \
-	$(RESULTS)/6_final.odb $(RESULTS)/scan_chains.json
-HANDOFF_RUN = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
+	$(RESULTS)/6_final.odb $(RESULTS)/4_scan_chains.json
+HANDOFF_RUN = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_STAMP_LINE='$(PNR_STAMP_LINE)' HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
 	$(PNR_RUN) flow/handoff.tcl
 HANDOFF_VIEWS = $(addprefix $(DESIGN_NAME),.gds .v .spef .lef _pins.txt _func.sdc _shift.sdc _slow.lib _fast.lib \
 	_scan_chains.json)
@@ -299,7 +301,7 @@ $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS)/scan_chains.json $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.json
+	cp $(RESULTS)/4_scan_chains.json $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.json
 	python3 scripts/pin_order.py --def $(RESULTS)/6_final.def --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt
 
 	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
@@ -308,11 +310,10 @@ $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(SHIFT_SDC) HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(DESIGN_NAME)_shift.sdc \
 	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/shift.log
 
-	sed '/^set_driving_cell/d' $(FUNC_SDC) > $(HANDOFF_WORK)/func_undriven.sdc
-	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(HANDOFF_WORK)/func_undriven.sdc \
+	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_SDC=$(FUNC_SDC) \
 	HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib HANDOFF_LIBRARY=$(DESIGN_NAME)_slow \
 	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_slow.log
-	HANDOFF_LIBS="$(FAST_LIBS)" HANDOFF_SDC=$(HANDOFF_WORK)/func_undriven.sdc \
+	HANDOFF_LIBS="$(FAST_LIBS)" HANDOFF_SDC=$(FUNC_SDC) \
 	HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib HANDOFF_LIBRARY=$(DESIGN_NAME)_fast \
 	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_fast.log
 
@@ -327,6 +328,56 @@ $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 		[ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
 	touch $@
+
+# COMMITTED VIEWS
+# The views that chip integration reads are kept in handoff/, and the
+# sign-off run holds them equal to a fresh build. make handoff-views copies
+# the built ones there for a commit.
+.PHONY: handoff-views check-model
+HANDOFF_COMMITTED = $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _pins.txt)
+
+handoff-views: handoff
+	mkdir -p handoff
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+
+# TIMING MODEL CHECK
+# The hand-off netlist is timed flat with its extraction, and each timing
+# view in a wrapper of one instance, under the functional constraints: setup
+# at the slow corner, hold at the fast one, each corner in sessions of its
+# own. The typical corner gives the clock insertion alone. A view can be
+# swapped for a damaged copy through MODEL_CHECK_SLOW_LIB or
+# MODEL_CHECK_FAST_LIB.
+MODEL_CHECK_DIR          ?= $(BUILD)/model_check
+MODEL_CHECK_SLOW_LIB     ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_slow.lib
+MODEL_CHECK_FAST_LIB     ?= $(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib
+MODEL_CHECK_TYPICAL_LIBS  = $(subst _SS_nldm_,_TT_nldm_,$(call slow_libs,LVT) $(call slow_libs,SLVT)) $(SRAM_LIB)
+MODEL_CHECK_RESULTS       = wrapper.v model_check.rpt $(addsuffix .txt,flat_slow view_slow flat_fast view_fast flat_typical)
+
+model_check_session = MODEL_SDC=$(FUNC_SDC) MODEL_CELL=$(DESIGN_NAME) MODEL_CLOCK_REPORT=flow/clock_report.tcl \
+	MODEL_OUT=$(MODEL_CHECK_DIR)/$(1).txt $(PNR_RUN) flow/model_check.tcl > $(MODEL_CHECK_DIR)/$(1).log 2>&1 \
+	|| { tail -n 3 $(MODEL_CHECK_DIR)/$(1).log; exit 1; }
+model_check_flat = MODEL_LEFS="$(TECH_LEF) $(call cell_lef,LVT) $(call cell_lef,SLVT) $(SRAM_LEF)" \
+	MODEL_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v MODEL_TOP=$(DESIGN_NAME) \
+	MODEL_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME).spef MODEL_LATENCY= $(call model_check_session,flat_$(1))
+model_check_view = MODEL_LEFS="$(TECH_LEF) $(HANDOFF_DIR)/$(DESIGN_NAME).lef" \
+	MODEL_NETLIST=$(MODEL_CHECK_DIR)/wrapper.v MODEL_TOP=$(DESIGN_NAME)_wrapper \
+	MODEL_SPEF= MODEL_LATENCY=$(MODEL_CHECK_DIR)/flat_$(1).txt $(call model_check_session,view_$(1))
+
+check-model:
+	mkdir -p $(MODEL_CHECK_DIR)
+	rm -f $(addprefix $(MODEL_CHECK_DIR)/,$(MODEL_CHECK_RESULTS))
+	python3 scripts/model_check.py wrapper --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --top $(DESIGN_NAME) \
+		--cell $(DESIGN_NAME) --out $(MODEL_CHECK_DIR)/wrapper.v
+	MODEL_LIBS="$(SLOW_LIBS)" MODEL_SIDE=setup $(call model_check_flat,slow)
+	MODEL_LIBS="$(SLOW_LIBS) $(MODEL_CHECK_SLOW_LIB)" MODEL_SIDE=setup $(call model_check_view,slow)
+	MODEL_LIBS="$(FAST_LIBS)" MODEL_SIDE=hold $(call model_check_flat,fast)
+	MODEL_LIBS="$(FAST_LIBS) $(MODEL_CHECK_FAST_LIB)" MODEL_SIDE=hold $(call model_check_view,fast)
+	MODEL_LIBS="$(MODEL_CHECK_TYPICAL_LIBS)" MODEL_SIDE= $(call model_check_flat,typical)
+	python3 scripts/model_check.py compare --report $(MODEL_CHECK_DIR)/model_check.rpt \
+		--slow-flat $(MODEL_CHECK_DIR)/flat_slow.txt --slow-view $(MODEL_CHECK_DIR)/view_slow.txt \
+		--slow-lib $(MODEL_CHECK_SLOW_LIB) --fast-flat $(MODEL_CHECK_DIR)/flat_fast.txt \
+		--fast-view $(MODEL_CHECK_DIR)/view_fast.txt --fast-lib $(MODEL_CHECK_FAST_LIB) \
+		--typical-flat $(MODEL_CHECK_DIR)/flat_typical.txt
 
 # SIGN-OFF
 signoff:

@@ -53,3 +53,29 @@ reason = "command and snapshot are held by the four-phase handshake and loaded o
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are word-aligned, so the APB slave decodes paddr[11:2] and ignores the byte offset"
+
+# HAND-OFF VIEWS
+# make handoff-views copies the views that chip integration reads into handoff/.
+[[rebuilt]]
+committed = "handoff/rfc.lef"
+built = "build/handoff/rfc.lef"
+
+[[rebuilt]]
+committed = "handoff/rfc_slow.lib"
+built = "build/handoff/rfc_slow.lib"
+
+[[rebuilt]]
+committed = "handoff/rfc_fast.lib"
+built = "build/handoff/rfc_fast.lib"
+
+[[rebuilt]]
+committed = "handoff/rfc_func.sdc"
+built = "build/handoff/rfc_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/rfc_shift.sdc"
+built = "build/handoff/rfc_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/rfc_pins.txt"
+built = "build/handoff/rfc_pins.txt"

@@ -79,3 +79,52 @@ built = "build/handoff/rfc_shift.sdc"
 [[rebuilt]]
 committed = "handoff/rfc_pins.txt"
 built = "build/handoff/rfc_pins.txt"
+
+# PLANTED REVIEW FAULTS
+[[fault]]
+patch = "tests/faults/r01_result_write_in_r1.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r02_fill_ignores_results.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r03_dirty_victim_per_requester.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r04_hits_pinned_to_crossbar.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r05_no_skid_register.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r06_drain_before_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r07_forward_held_counted_free.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r08_snapshot_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r15_lane_results_unbounded.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r16_four_buffer_entries.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/r17_ports_reset_with_logic.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/apb_reset_edge.patch"
+fails = "bench"

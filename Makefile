@@ -66,6 +66,7 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC, pin order and set-up in $(HANDOFF_DIR)"
 	@echo "make handoff-views  the hand-off, and a copy of the views that integration reads in handoff/"
 	@echo "make check-model the timing views against flat timing of the netlist, per port group"
+	@echo "make triage      worst setup (SS) and hold (FF) paths by class and unit pair, flow and sign-off"
 	@echo "make signoff     clean build to GDS, the own checks, the hand-off and the whole sign-off run (RECORD=1, RELEASE=1)"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
@@ -329,11 +330,26 @@ $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 	done
 	touch $@
 
+# TIMING TRIAGE
+# The flow's path reports of the final layout, every endpoint of each scene,
+# grouped with the sign-off run's by path class and unit pair.
+TRIAGE_SIGNOFF ?= $(BUILD)/signoff/run
+TRIAGE_ROWS    ?= 12
+
+triage:
+	PROJECT_ROOT=$(CURDIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) TRIAGE_ODB=$(RESULTS)/6_final.odb \
+	TRIAGE_SPEF=$(RESULTS)/6_final.spef TRIAGE_DIR=$(REPORTS)/triage TRIAGE_PATH_COUNT=100000 \
+	$(PNR_RUN) flow/triage_paths.tcl > $(REPORTS)/triage.log 2>&1 || { tail -n 3 $(REPORTS)/triage.log; exit 1; }
+	python3 scripts/timing_triage.py --flow $(addprefix $(REPORTS)/triage/,slow_max.rpt shift_slow_max.rpt \
+		fast_min.rpt shift_fast_min.rpt) --signoff $(TRIAGE_SIGNOFF) --rows $(TRIAGE_ROWS) \
+		--csv $(REPORTS)/triage.csv | tee $(REPORTS)/triage.txt
+
 # COMMITTED VIEWS
 # The views that chip integration reads are kept in handoff/, and the
 # sign-off run holds them equal to a fresh build. make handoff-views copies
 # the built ones there for a commit.
-.PHONY: handoff-views check-model
+.PHONY: handoff-views check-model triage
 HANDOFF_COMMITTED = $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _pins.txt)
 
 handoff-views: handoff

@@ -282,3 +282,64 @@ They have directed runs all the same (``test=drain``, ``test=corereset``).
      - ``test=corereset`` and ``test=resets``, with valid held at every
        reset edge. Assertions in ``rfc`` that no transfer coincides with the
        reset of the logic behind its port.
+
+Planted faults
+--------------
+
+Every finding whose fix lives in the RTL is also planted as a patch that
+undoes the fix (``tests/faults``), and the sign-off run's ``faults`` check
+holds that the testbench fails with each one. A patch brings back the case of
+its finding, not just any fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - id
+     - patch
+     - runs that fail
+   * - R1
+     - ``r01_result_write_in_r1``
+     - every run: the evicted register holds the data of the result that
+       evicted it
+   * - R2
+     - ``r02_fill_ignores_results``
+     - workload, bypass, resets, random, model (``a_victims_apart``)
+   * - R3
+     - ``r03_dirty_victim_per_requester``
+     - workload, stalls, resets, random, model, lanes, drain
+       (``a_one_victim_read``)
+   * - R4
+     - ``r04_hits_pinned_to_crossbar``
+     - stalls, in its hit stream with four instructions hitting every entry
+   * - R5
+     - ``r05_no_skid_register``
+     - stalls, bypass, resets, random, model, drain
+   * - R6
+     - ``r06_drain_before_data``
+     - every run: a bank is written with the old contents of a slot
+   * - R7
+     - ``r07_forward_held_counted_free``
+     - drain, in its buffer release rounds (``a_buffer_entry``)
+   * - R8
+     - ``r08_snapshot_reset``
+     - resets, corereset
+   * - R15
+     - ``r15_lane_results_unbounded``
+     - stalls, lanes: issue after 15 lane results outstanding
+   * - R16
+     - ``r16_four_buffer_entries``
+     - drain: issue rate 0.944 against the bound of 0.99
+   * - R17
+     - ``r17_ports_reset_with_logic``, and ``apb_reset_edge`` for the APB port
+     - resets, corereset (``a_no_transfer_in_reset``); resets, apbreset
+       (``a_no_access_in_reset``)
+
+The other findings have no fix in the logic to undo. R9 and R14 were fixed in
+the floorplan scripts (the read data register at the channel mouth, the
+channel width, the clock pin gap and the macro orientation). R10 was rejected.
+R11 changed a size estimate and the rule for choosing ``ENTRIES``. R12 left
+the limits as they were, and the clock and count scripts measure them. R13 is
+a rule of the scheduler contract, which the bench's issue generator keeps; the
+one piece of logic it names, the fill yielding the victim port, is undone by
+the R3 patch. The pipeline model findings M1 to M4 are not planted.

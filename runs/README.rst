@@ -18,6 +18,9 @@ overflow and DRC are the router's.
    final-1, commit be2e506, 12, GDS (extracted), "41,427", "62,618", +240.8, 0, +11.2, 0, 0, --
    final-2, commit c729646, 12, GDS (extracted), "41,427", "60,480", +170.3, 0, +11.6, 0, 0, 48.7% placed
    final-3, commit 114b357, 12, GDS (extracted), "42,126", "63,802", +172.7, 0, +10.8, 0, 0, 48.7% placed
+   closure-1, chains stitched after the tree (before a56c581), 12, GDS (extracted), "42,126", "54,097", +164.5, 0, +10.3, 0, 0, --
+   closure-2, capacitance fitted again (before a56c581), 12, GDS (extracted), "42,126", "54,169", +180.7, 0, +10.5, 0, 0, 48.8% placed
+   closure-3, commit a56c581, 12, GDS (extracted), "42,126", "54,003", +183.1, 0, +10.3, 0, 0, 48.8% placed
 
 Records:
 
@@ -32,8 +35,11 @@ Records:
 - ``freeze.rst``: the fixes for crossings and DRC, the second review's
   cases, the frozen RTL and outline, and the whole sign-off run ``whole-4``
   on ``final-3``.
+- ``closure.rst``: the hold classes and their fix, the chains stitched again
+  after the tree, the refitted capacitance and placement margin, the timing
+  triage, and the recorded runs on ``closure-3``.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.
-- ``layout_final.png``: the routed layout of ``final-3``, drawn by ``make
+- ``layout_final.png``: the routed layout of ``closure-3``, drawn by ``make
   picture CHECK_STAGE=6_final`` without metal and fill, and
   ``layout_final_small.png``, the same at 600 pixels from the same target.

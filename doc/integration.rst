@@ -1,19 +1,42 @@
 Crailsheim-RFC integration notes
 ================================
 
-Crailsheim-RFC (level ``rfc``) is delivered as one hardened flat block on ASAP7,
-timed for 800 MHz. The application processor's GPU uses it twenty times, two
-blocks in each of ten shader cores, all from one layout. These notes give what
-chip integration needs to place, connect, clock, power and test it. The
-behaviour at the ports is fixed in the interface document (Crailsheim-RFC
+Crailsheim-RFC (level ``rfc``) is one flat hardened block on ASAP7, timed for
+800 MHz. The GPU of the application processor uses it twenty times, two copies
+in each of ten shader cores, all from one layout. These notes give what chip
+integration needs to place, connect, clock, power and test the copies. The
+behaviour at the ports is given in the interface document (Crailsheim-RFC
 interface).
+
+Figures from the layout name their run, and each is given once. They come from
+these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it is
+   * - ``closure-3``
+     - The closed layout of the frozen RTL, with the scan chains stitched
+       again after the clock tree (commit a56c581, run record Closure). Its
+       final DEF has the SHA-256 ``fff23d71734b...``. The flow gives setup
+       WNS +183.1 ps at SS and hold WNS +10.3 ps at FF, with 54,003 standard
+       cells. ``make check-model`` was run on its hand-off views.
+   * - ``record-1``
+     - ``make signoff RECORD=1`` from a clean checkout of commit e3bd4dc. It
+       rebuilt ``closure-3`` bit for bit (the same final DEF), ran the own
+       checks and the timing model check with the same figures, and then the
+       whole sign-off run on it. That run ended in SIGNOFF PASS with 30 checks
+       passed (``frozen``, ``antenna``, ``levels`` and ``record`` not
+       applicable).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout in ``FLOW_DIR`` to
-``build/handoff`` (``HANDOFF_DIR``), and ``make signoff`` builds them as its
-last step from a clean checkout. None of them is kept in the repository.
+``build/handoff`` (``HANDOFF_DIR``), and ``make signoff`` builds them from a
+clean checkout before its sign-off run.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +49,8 @@ last step from a clean checkout. None of them is kept in the repository.
      - The final layout, standard cells and the 16 SRAM macros merged.
      - The flow's GDS merge, copied.
    * - ``rfc.lef``
-     - Abstract with the outline, the signal pins, the supply pins on M8 and
-       M9, and blockages on every layer in use over the whole block.
+     - Abstract with the outline, the signal pins, the supply pins and
+       obstructions over the whole block on the layers in use.
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database.
    * - ``rfc_slow.lib``, ``rfc_fast.lib``
      - Timing views in the functional mode at the slow corner (SS, 0.63 V,
@@ -52,78 +75,226 @@ last step from a clean checkout. None of them is kept in the repository.
    * - ``rfc_scan_chains.json``
      - The flops of each chain in shift order, with its clock, ports and
        length, for the chip's test generation.
-     - Written by scan stitching, copied.
+     - Written when the chains are stitched again after the clock tree,
+       copied.
    * - ``tech/``
-     - The generated layer tracks, cell lists, pre-route RC and stage margins
-       with their record (``record.json``), the RC correlation
-       (``correlation.json``) and the stage margins against the routed result
-       (``stage_check.json``, with the slacks read in ``stage_slack.json``).
+     - The technology set-up with its correlation and margin records.
      - ``scripts/techsetup.py``, then ``make check-rc`` and
        ``make check-margins`` on the same layout.
 
 The port delays in the written constraints count from the register clock pin
 that sits nearest the mean arrival of the block's tree (``-reference_pin``).
-The pin is named in the file, so the constraints need no helper script at the
-chip, but the comments of the source files are not carried over.
-
-The timing views leave the input driving cell out because the model would
-otherwise count its delay into every arc. The chip's own drivers take its place.
-Scan shift has no timing view, and is timed flat with ``rfc.v``, ``rfc.spef``
-and ``rfc_shift.sdc``.
-
-In the pin order, pins on the north and south edges run from west to east, and
-pins on the west and east edges from south to north. Positions count from the
-south-west corner of the die in orientation R0. The supply pins are the M8 and
-M9 mesh of the abstract and are not listed.
+The pin is named in the file, so the chip needs none of the block's Tcl
+procedures to read the constraints, but the comments of the source files are
+not carried over. Scan shift
+has no timing view and is timed flat with ``rfc.v``, ``rfc.spef`` and
+``rfc_shift.sdc``.
 
 The set-up folder goes out only with the correlation and margin records of the
 same layout, and the hand-off stops when either is missing or comes from
 another layout. The records are copied whether they pass or not, so their
-``passed`` field must be read. ``techsetup.mk`` names the other files by their
-path in the build, so a block that inherits the set-up points it at its own
-copy.
+``passed`` field must be read. The flow notes (Crailsheim-RFC flow notes)
+describe the set-up and its records.
 
-Figures that rest on the SRAM view are estimates, because the macro has a
-typical-only timing view and no power model. Its delays are derated by 10 % in
-every corner.
+Committed views
+~~~~~~~~~~~~~~~
 
-Placement and pins
+The views that the chip reads first are kept in the repository, in
+``handoff/``: ``rfc.lef``, ``rfc_slow.lib``, ``rfc_fast.lib``,
+``rfc_func.sdc``, ``rfc_shift.sdc`` and ``rfc_pins.txt``, written from
+``closure-3``. ``make handoff-views`` builds the views and copies these six
+there for a commit. The GDS, the netlist, the extraction, the chain list and
+the set-up are not kept, and ``make handoff`` makes them.
+
+The sign-off run holds each committed view equal to the one that it builds
+from the same checkout, so a view that no longer matches the layout stops the
+sign-off. The writers' first line, which names the tool and its version, is
+left out, and the constraints are written without a date, so two hand-off runs
+on one layout give equal files. In ``record-1`` all six were equal.
+
+The timing views are written without the input driving cell of the
+constraints, because the model writer would otherwise count its delay into
+every arc. The chip's own drivers take its place.
+
+The views carry the insertion of ``clk`` as clock tree paths on their clock
+pin, minimum and maximum, without derates. The chip applies its own derates
+to them.
+
+``make check-model`` holds the timing views against flat timing. It times the
+hand-off netlist flat with its extraction, and each view in a wrapper of one
+instance, both under the functional constraints, with setup at SS and hold at
+FF. It compares the worst slack of every port group and the clock insertion,
+and fails on a difference of more than 10 ps that it does not list as known,
+or on anything that it cannot read. On ``closure-3`` it passed, with a largest
+unlisted difference of 8.8 ps (``apb_*`` outputs, setup). The insertion in the
+views is within 0.1 ps of flat timing without derates at SS and FF. These
+differences are known:
+
+.. list-table:: Known differences of the views, ``make check-model`` on ``closure-3``
+   :header-rows: 1
+   :widths: 22 14 14 12 38
+
+   * - ports, check
+     - flat (ps)
+     - view (ps)
+     - view less flat
+     - cause
+   * - ``opnd_*``, ``iss_ready``, ``lres_ready``, ``ldr_ready``, setup at SS
+     - 274.7 (``opnd_*``)
+     - 262.9
+     - -11.7 to -11.9 ps
+     - The view hides the tree, so the timer cannot credit the trunk that the
+       launching register shares with the reference pin. The view is
+       pessimistic by at most the derate spread of the whole tree.
+   * - ``rst_n``, ``presetn``, setup at SS
+     - 1,194.7
+     - 1,290.5
+     - +95.8 ps
+     - The bound ignores clock latency in flat timing, but the view's setup
+       arc has the synchronizer's latency subtracted. The view is optimistic
+       by that latency, and the path meets its 1,250 ps bound by more than
+       1 ns.
+   * - ``scan_out``, setup at SS, functional mode
+     - 698.9
+     - 432.6
+     - -266.4 ps
+     - The bound ignores clock latency in flat timing, but the view's
+       clock-to-output arc holds the latency of the last flop of the chain.
+       The view is pessimistic, and the chains carry no data in this mode.
+
+Hold at FF differs by at most 8.0 ps on any port group (``apb_*`` outputs).
+
+Placing the copies
 ------------------
 
-The block is a rectangle, taller than wide at about 1.2 to 1. The die is
-234.306 um by 280.80 um, with the core 1.08 um inside it on every side, fixed
-at RTL freeze. The views are for orientation
-R0. The block's edges face fixed neighbours, so a mirrored copy must be checked
-against the pin order of its neighbours.
+The block is a rectangle, taller than wide. The die is 234.306 um by
+280.80 um, exactly 4,339 sites and 1,040 rows, with the core 1.08 um inside it
+on every side. The outline was fixed at RTL freeze. All views are drawn in
+orientation R0.
+
+Orientations
+~~~~~~~~~~~~
+
+The signal pins lie on M4 at the west and east edges and on M5 at the north and
+south edges, each on its layer's preferred direction. The supply pins are M8
+straps (horizontal) and M9 straps (vertical). A quarter turn would put the
+pins and straps across its layer's direction and the rows on end, so R90, R270,
+MXR90 and MYR90 are not allowed. The four other orientations are legal. The
+core holds an even number of rows (1,032) with VSS on both outer rails, so a
+copy mirrored about the x-axis keeps the rails in the same order as one in R0.
+
+A copy must stand with its pins on the chip's tracks, which are those of the
+technology set-up (M4 tracks at 0.012 um plus multiples of 0.048 um in y, M5
+the same in x). In R0 each pin lies on such a track. A mirrored copy moves its
+pins off that phase, because the tracks do not sit at the middle of their pitch
+and the die width is not a whole number of pitches. The lower-left corner of
+each placed copy must therefore lie at these offsets, modulo 0.048 um, from the
+chip's origin:
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 15 65
+   :widths: 14 36 25 25
+
+   * - orientation
+     - edges
+     - x offset (um)
+     - y offset (um)
+   * - R0
+     - as drawn
+     - 0
+     - 0
+   * - MX
+     - north and south swap
+     - 0
+     - 0.024
+   * - MY
+     - west and east swap
+     - 0.006
+     - 0
+   * - R180
+     - both pairs swap
+     - 0.006
+     - 0.024
+
+A copy that also stands on the chip's site and row grid (0.054 um, 0.270 um)
+meets both conditions at x = 0.432 um x n (R0, MX) or 0.054 + 0.432 um x n
+(MY, R180), and at y = 2.16 um x n (R0, MY) or 1.08 + 2.16 um x n (MX, R180).
+
+Keep-out and routing over the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The chip must keep its standard cells at least 2 um from the outline on all
+sides, the halo that the block keeps around its SRAMs. The rows of the chip
+then end in their end caps clear of the block, and the pins at the die edge can
+be reached on their layer. Two copies never abut, since their pins sit on
+the die edge.
+
+The abstract obstructs M1 to M9 (and the threshold implant layers) over the
+whole outline, so the chip routes nothing over the block. The block routes its
+signals on M2 to M7, and M8 and M9 carry only its supply mesh. Only the Pad
+layer above M9 is left free.
+
+Mirrored copies
+~~~~~~~~~~~~~~~
+
+Every copy comes from the same layout and pin order, so a mirrored copy changes
+the edge and order of its pins, not their names. The pin order file lists pins
+west to east along the north and south edges and south to north along the west
+and east edges, in R0, with positions from the south-west corner.
+
+- MX (mirrored about the x-axis) puts the load returns on the south edge and
+  APB, resets, test and clocks on the north. The lanes on the east edge run
+  from lane 0 at the south, and the issue pins reverse along the west edge.
+- MY (mirrored about the y-axis) puts the issue port on the east edge, facing
+  away from the scheduler, and the operands and lane results on the west. The
+  north and south pins then sit over the west strip of the block instead of
+  the east.
+- R180 does both.
+
+For a copy in MX, a pin at height y in the file lies at 280.80 - y. For MY, a
+pin at x lies at 234.306 - x. The index along the edge counts from the other
+end. The neighbours' pin orders must follow, or the chip must route across
+each other's lanes. MX keeps the issue port on the west and the lanes on the
+east, so two copies in R0 and MX can stand north and south of each other
+between one scheduler and one set of lanes.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 12 54
 
    * - interface
      - edge
-     - neighbour and order
-   * - issue
+     - layer
+     - neighbour and order (R0)
+   * - issue (``iss_*``)
      - west
-     - warp scheduler, within the logic band
-   * - operands, lane results
+     - M4
+     - warp scheduler, 38 pins within the logic band (y from 96.0 to
+       184.8 um)
+   * - operands, lane results (``opnd_*``, ``lres_*``)
      - east
-     - execution lanes, in lane order with lane 0 at the north. Each lane's
-       32 bits of ``opnd_data0``, ``opnd_data1``, ``opnd_data2`` and
-       ``lres_data`` stand together.
-   * - load returns
+     - M4
+     - execution lanes, 1,049 pins at a pitch of 0.240 um from y = 14.7 to
+       266.2 um. Lane 0 is at the north, and each lane's 32 bits of
+       ``opnd_data0``, ``opnd_data1``, ``opnd_data2`` and ``lres_data`` stand
+       together. The control pins sit between lanes 3 and 4.
+   * - load returns (``ldr_*``)
      - north
-     - load unit (far neighbour), over the east strip
-   * - APB, resets, test
+     - M5
+     - load unit (far neighbour), 269 pins over the east strip (x from 191.9
+       to 230.5 um)
+   * - APB, resets, test, scan
      - south
-     - 
+     - M5
+     - 119 pins over the east strip
    * - ``clk``, ``pclk``
      - south
-     - near the middle of the edge, in the 6 um gap between the south banks 5
+     - M5
+     - at x = 94.140 and 96.156 um, in the 6 um gap between the south banks 5
        and 6
-
-Signals route on M1 to M7, and M8 and M9 carry the block's supply mesh. The
-chip routes no signals over the block.
 
 Clocks
 ------
@@ -137,55 +308,130 @@ Clocks
      - notes
    * - ``clk``
      - 1.25 ns
-     - Core clock. The block's own tree has an insertion delay of at most
-       350 ps and a skew of at most 80 ps, SRAM clock pins included. The
-       scheduler and the lanes balance their trees to the same insertion, so
-       no skew can be borrowed across either boundary. In ``shift`` mode it
-       runs at 10 ns.
+     - Core clock. The block's tree must stay within an insertion delay of
+       350 ps and a skew of 80 ps, SRAM clock pins included. The scheduler and
+       the lanes balance their trees to the same insertion, so no skew can be
+       borrowed across either boundary. In ``shift`` mode it runs at 10 ns.
    * - ``pclk``
      - 10 ns
      - APB clock, asynchronous to ``clk``. Every crossing is handled inside
        the block.
 
+Insertion is the latest arrival of ``clk`` at any register or SRAM clock pin,
+from the pin, and skew is the latest less the earliest arrival, both taken at
+the late derate. The tree has 11,951 such sinks, 16 of them SRAM clock pins.
+The own clock check of ``record-1`` gives 302.3 ps of insertion and 51.4 ps of
+skew at SS, with the SRAM clock pins between 255.3 and 286.5 ps.
+The sign-off run of ``record-1`` reports a mean arrival of 259.1 ps and a
+skew of 44.3 ps at SS.
+
+For the chip's own timing, the table gives the window of arrivals over all
+sinks at each corner. With derates the earliest arrival is timed early (0.95)
+and the latest late (1.05), as a hold or setup check at the boundary sees them.
+Without derates the figures are those that the timing views carry.
+
+.. list-table:: Arrival of ``clk`` at its sinks, ``make check-model`` on ``closure-3``
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - corner
+     - earliest, derated (ps)
+     - latest, derated (ps)
+     - window, derated (ps)
+     - earliest, nominal (ps)
+     - latest, nominal (ps)
+     - window, nominal (ps)
+   * - SS, 0.63 V, 100 C
+     - 220.3
+     - 302.3
+     - 82.0
+     - 231.9
+     - 287.9
+     - 56.0
+   * - TT, 0.70 V, 25 C
+     - 172.2
+     - 233.3
+     - 61.1
+     - 181.3
+     - 222.2
+     - 40.9
+   * - FF
+     - 143.2
+     - 198.6
+     - 55.4
+     - 150.8
+     - 189.1
+     - 38.3
+
+The derated window at SS is wider than the 80 ps skew limit because it times
+the earliest sink early and the latest late, without credit for their common
+tree path. The limit is held at one derate, as above.
+
+Port budgets
+------------
+
 The port budgets count from the mean clock arrival at the block's registers.
-The chip must meet them at the pins:
+The chip must meet them at the pins, with its neighbours clocked at the
+same insertion. The block's share is what remains of the 1,250 ps period after
+the external delay, 38 ps of setup uncertainty and, at an input, the register's
+setup time.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 30 20 20 30
 
    * - ports
      - input delay (max)
      - output delay (max)
+     - block's share
    * - ``iss_*``
      - 563 ps
      - 500 ps (``iss_ready``)
+     - 634 ps in, 712 ps out
    * - ``lres_*``
      - 625 ps
      - 500 ps (``lres_ready``)
+     - 572 ps in, 712 ps out
    * - ``ldr_*``
      - 688 ps
      - 500 ps (``ldr_ready``)
+     - 509 ps in, 712 ps out
    * - ``opnd_*``
      - 
      - 500 ps
-   * - ``apb_*``
+     - 712 ps
+   * - ``apb_*`` (against ``pclk``)
      - 5 ns
      - 5 ns
+     - about 4.9 ns
 
-Minimum delays are 0 on every port. Each input is driven by the equivalent of
-a ``BUFx2`` cell and each output sees 10 fF. Every input is registered at its
-pin and every output comes from a flop, so the block's own share of each port
-path is short and the rest belongs to the chip.
+Minimum delays are 0 on all ports, so the chip must cover the hold time of
+its receiving registers and any skew between its trees and the block's.
+Each input is driven by the equivalent of a ``BUFx2`` cell and each output sees
+10 fF. Each input is registered at its pin and each output comes from a
+flop. The port registers lie within 30 ps of the mean clock arrival.
+In ``record-1`` sign-off measured at most 21.2 ps between a port register and
+the mean at SS, 18.2 ps at TT and 17.2 ps at FF.
+
+Modes and exceptions
+~~~~~~~~~~~~~~~~~~~~
 
 The block's constraints have two modes. ``func`` runs ``clk`` at 1.25 ns and
-``pclk`` at 10 ns with ``scan_en`` and ``test_mode`` at 0, and ``scan_in`` held
-at 0. ``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at
-1, and gives the scan ports 5 ns each way. The only exceptions are the crossings
-between ``clk`` and ``pclk`` and the two reset pins, each bounded by a maximum
-delay of 1.25 ns without clock latency and with no hold check. No clock groups
-or full false paths are used, so the chip's own constraints can keep these
-bounds when the block is timed flat.
+``pclk`` at 10 ns with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0.
+``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1,
+and gives the scan ports 5 ns each way. Both modes derate cells and nets by
+5 %, and the SRAM by more (Known limitations).
+
+The exceptions are bounds, never full false paths, so the chip's own
+constraints can keep them when the block is timed flat:
+
+- ``rst_n`` and ``presetn`` to their synchronizers, at most 1.25 ns without
+  clock latency and with no hold check
+- the crossings between ``clk`` and ``pclk`` (request and command into the
+  core, acknowledge, reset status and snapshot into the APB side), each at
+  most 1.25 ns without clock latency and with no hold check
+- ``scan_out`` in ``func``, at most 1.25 ns, so that no endpoint is left
+  unconstrained
 
 Resets
 ------
@@ -194,49 +440,214 @@ Resets
 active low, pass a two-flop synchronizer inside the block, and may be driven
 asynchronously. Each must be held low for at least four cycles of its own clock
 with that clock running, and both must be applied at power-up. Either may be
-applied alone, with the results given in the interface document. The banks keep
-their contents through a core reset, but dirty registers held in the cache are
-lost, so software flushes through ``CTRL.FLUSH`` before a core reset that must
-keep register contents.
+applied alone, with the results given in the interface document. The banks
+keep their contents through a core reset, but dirty registers held in the
+cache are lost, so software flushes through ``CTRL.FLUSH`` before a core reset
+that must keep register contents.
 
 Power
 -----
 
-The block has one supply, ``VDD`` and ``VSS`` (0.70 V typical, 0.63 V at the
-slow corner). Its supply pins are the M8 and M9 mesh at a pitch of 16.2 um,
-which the chip grid must join from above over the whole block. The estimated
-load is 4 mW for each of the 16 SRAM macros and about 20 mW for the standard
-cells, about 120 mA in all, most of it under the two macro rows.
+The block has one supply, ``VDD`` and ``VSS``, at 0.70 V typical and 0.63 V
+at the slow corner. Power is that of the sustained workload (``test=workload``,
+9,439 ns with ``clk`` at 1.25 ns) on the final netlist with its extracted
+parasitics at TT, 0.70 V, 25 C. The activity comes from a simulation without
+cell delays, so glitches are not counted.
 
-The limit is a static drop of 3 % per rail, and the drops of the block and of
-the chip grid above it add. The block takes 1.5 % (10.5 mV at 0.70 V), counted
-from its M9 pins, and its grid is estimated at 0.6 %. The chip grid must keep
-its own drop to the block's pins within the other 1.5 %.
+.. list-table:: Power of the sustained workload, run ``record-1``
+   :header-rows: 1
+   :widths: 60 20
+
+   * - part
+     - mW
+   * - SRAM macros, from their Liberty view (16 x 2.32 mW)
+     - 37.08
+   * - SRAM macros, 4 mW each added by sign-off
+     - 64.00
+   * - registers
+     - 6.25
+   * - clock tree and clock gates
+     - 2.62
+   * - logic
+     - 7.33
+   * - total
+     - 117.27
+   * - leakage, counted in the parts above (2.06 in the macros)
+     - 2.18
+
+The requirements assume 4 mW for each SRAM macro at full load, because the
+macro has no power model. With about 20 mW for the standard cells, the plan
+expected about 84 mW, or 120 mA. Sign-off reports 101.08 mW for the macros
+because it counts each macro twice. It first takes the macro's typical Liberty
+view, whose clock pin draws 1.345 pJ on each edge. The SRAM clock pins are not
+gated, so at 800 MHz this is 2.15 mW a macro, and with 0.13 mW of leakage and
+a little data-pin energy the view gives 2.32 mW. Sign-off then adds the 4 mW
+of the configuration (``power.macro_mw``) to every macro instance, which makes
+16 x (2.32 + 4.00) = 101.1 mW. The standard cells draw 16.20 mW, below the
+plan's 20 mW.
+
+At 0.70 V the sign-off total is 167.5 mA. Taking each macro at the assumed
+4 mW alone gives 80.2 mW, or 114.6 mA. Since both macro figures are estimates,
+we keep the larger one. The chip grid must carry 168 mA for each copy at
+0.70 V, which is 3.35 A for the twenty copies. This current and the drops
+below rest on the typical-only SRAM view and the assumed macro power, and are
+estimates.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is a static drop of 3 % per rail at 0.70 V (21 mV). The drops of
+the block and of the chip grid above it add, so the block takes 1.5 %
+(10.5 mV), counted from its M9 pins, and leaves the other 1.5 % to the chip.
+Sign-off holds the M9 pins at the supply along their whole length and loads
+the grid with the power above.
+
+.. list-table:: Static drop, run ``record-1``
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - rail
+     - worst drop
+     - where
+   * - ``VDD``
+     - 7.15 mV (1.02 %)
+     - SRAM clock buffer at the mouth of the channel of bank 0 (20.4 um,
+       196.3 um)
+   * - ``VSS``
+     - 6.52 mV (0.93 %)
+     - SRAM clock buffer at the mouth of the channel of bank 7 (169.8 um,
+       84.8 um)
+
+The chip grid must keep its drop to the block's M9 pins within 1.5 %
+(10.5 mV) on each rail at 168 mA per copy.
+
+Supply mesh
+~~~~~~~~~~~
+
+The block's supply pins are its top straps on M8 and M9. Below them, pairs of
+M6 (0.288 um) and M5 (0.12 um) straps at 5.4 um feed the M1 and M2 rails and
+the macros' M4 stripes, and M7 carries no straps. The positions are the
+centres of the straps in R0, from the south-west corner of the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 14 26 24
+
+   * - layer
+     - direction
+     - width
+     - pitch per net
+     - first strap
+     - straps and extent
+   * - M9
+     - vertical
+     - 1.6 um
+     - 16.2 um
+     - ``VSS`` at x = 5.13 um, ``VDD`` at x = 13.23 um
+     - 15 ``VSS`` and 14 ``VDD``, y from about 0.8 to 279.7 um
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 16.2 um
+     - ``VSS`` at y = 1.593 um, ``VDD`` at y = 7.377 um
+     - 18 ``VSS`` and 17 ``VDD``, x from 1.08 to 233.226 um
+
+In the abstract, each of these straps is a pin shape of its net, inside
+the obstruction on M8 and M9. The straps end at the core edge, 1.08 um inside
+the die, so the chip cannot join them at the edge of the block. The chip grid
+must join the M9 straps from above over the whole block, through V9 from the
+Pad layer or with chip M9 straps laid on the block's. A copy in MX keeps its
+M9 straps at the same x, so a column of copies in R0 and MX can share one chip
+grid. MY and R180 move the straps to x = 234.306 - x, and their copies need a
+grid of that phase.
 
 Scan
 ----
 
-Scan replaces every flop of the block. There are 17 chains:
+Scan replaces every flop of the block. Chain ``i`` runs from ``scan_in[i]`` to
+``scan_out[i]``, and all scan ports are on the south edge.
 
-.. list-table::
+.. list-table:: Scan chains, ``4_scan_chains.json`` of ``closure-3``
    :header-rows: 1
-   :widths: 20 20 60
+   :widths: 25 15 20 40
 
    * - chains
      - clock
-     - notes
-   * - 0 to 15
+     - flops each
+     - polarity at ``scan_out``
+   * - 0 to 7, 9 to 15
      - ``clk``
-     - core domain, balanced in length
+     - 746
+     - as shifted in
+   * - 8
+     - ``clk``
+     - 745
+     - inverted
    * - 16
      - ``pclk``
-     - APB domain
+     - 126
+     - as shifted in
 
-Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. Shift runs at 10 ns on
-both clock pins with ``scan_en`` and ``test_mode`` at 1. The kit's scan flop has
-only an inverted output, so a chain may invert, and the chip's test set must be
-generated from the delivered netlist. ``test_mode`` replaces the synchronized
-resets by the raw reset pins, so that scan controls them. While ``scan_en`` is
-1 the SRAMs are neither enabled nor written, and the clock gates pass the clock.
-The SRAM macros themselves are not tested by scan. In functional use
-``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0.
+The chains hold 12,061 scan flops. The kit's scan flop has only an inverted
+output, and each flop drives the next scan input from it, so every stage
+inverts and a chain of odd length inverts as a whole.
+
+The chains are stitched a second time once the clock tree stands, so that
+consecutive flops share a leaf net of the tree or at least a clock gate. The
+order of the flops in a chain therefore follows the tree, not the function or
+the first placement. The chain file of the hand-off lists the flops of each
+chain in shift order, and the chip's test set must be generated from it and
+the delivered netlist, never from a chain list of an earlier stage. In
+``record-1`` the scan simulation shifted 256 bits through every chain of the
+final netlist and read about 32 flops of each chain at their listed
+positions after every shift, without error.
+
+The chip's test joins the chains as follows:
+
+- Shift runs at 10 ns on both clock pins with ``scan_en`` and ``test_mode`` at
+  1, and the scan ports have 5 ns each way against the clock of their chain.
+- Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. No chain mixes
+  clocks inside the block. A chip that concatenates chains of different clocks,
+  or of different copies, should put a lockup latch at each join.
+- ``test_mode`` replaces the synchronized resets by the raw reset pins, so the
+  tester controls ``rst_n`` and ``presetn`` directly and holds them high
+  (inactive) through a shift.
+- While ``scan_en`` is 1 the SRAMs are neither enabled nor written, and the
+  clock gates pass the clock. The SRAM macros themselves are not tested by
+  scan.
+- In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0.
+  The functional constraints assume these values.
+
+Known limitations
+-----------------
+
+- The SRAM has a typical view only, and the same view stands at SS and FF.
+  Its cell delays are derated by 10 % (0.90 early, 1.10 late) and its setup
+  and hold checks grow by 10 % in all corners. Paths through the macros in
+  the timing views and in flat timing are estimates.
+- The SRAM has no power model. Sign-off adds the assumed 4 mW to the power of
+  its Liberty view for each macro, so the power, the current and the IR drop
+  above are estimates.
+- The timing views cannot carry the exceptions of the constraints. The bounds
+  on ``rst_n`` and ``presetn`` (1.25 ns without clock latency, no hold check)
+  appear in the slow view as plain setup checks against ``clk`` and ``pclk``.
+  The functional bound on ``scan_out`` appears as plain clock-to-output arcs,
+  and the bounds on the crossings between ``clk`` and ``pclk`` lie inside the
+  model. The chip must set these exceptions on the pins when it times with
+  the views, or time the block flat with ``rfc_func.sdc``.
+- Hold at FF is +8.6 ps at sign-off in ``record-1``, against +10.3 ps in the
+  flow. The worst hold path in either mode is a shift path between two flops
+  of bank 4. Hold buffers are 3,796 of the 54,003 routed cells, most of them
+  on input ports and short functional paths.
+- One mutant of the sign-off draw survives (``rtl/rfc_arb.sv:54``). It forces
+  an idle read of bank 5, which reloads a read register that nothing uses
+  before the next real read, and no port shows it.
+- The order of the flops in each chain is checked by the scan simulation at
+  about 32 positions a chain, not at every flop. The restitch relies on the
+  leaf clusters of the tree builder.
+- The placement margin of the technology set-up was refitted on one layout and
+  checked on one further layout only, and the global route stage lies close
+  to its bound (Crailsheim-RFC flow notes, Correlation and margin records).
+- The Murphi pipeline model checks the buffer and ready rules with two buffer
+  entries. The RTL's six entries, two drains a cycle and the lane count are
+  covered by assertions and the testbench only.

@@ -1,0 +1,389 @@
+Crailsheim-RFC flow notes
+=========================
+
+Level ``rfc`` is the first block that we close on ASAP7, and the blocks after
+it take its flow. The flow is OpenROAD-flow-scripts driven by our Makefile,
+with our own hooks in ``flow/``, a technology set-up that a script generates
+from the installed kit, and a floorplan that a second script generates from the
+synthesized netlist. The parts that name a particular synthesis, layout or
+simulation tool stand in ``tools/``, whose note also lists the tool behind each
+step. The make targets are listed in the README. Layouts are named as in the
+table of runs (Runs), and ``closure-3`` is the closed one.
+
+Technology set-up
+-----------------
+
+``make tech`` runs ``scripts/techsetup.py`` on the kit in
+``$FLOW_HOME/platforms/asap7`` and writes the set-up to ``build/tech``. The
+script reads the technology LEF, the LVT and SLVT cell LEFs, the SS Liberty
+files, and the kit's ``config.mk``, ``setRC.tcl`` and extraction rules. It
+records the SHA-256 of each input and the method behind each output in
+``record.json``. The set-up only tightens or removes. It adds to the kit's
+dont-use list and replaces the flow's wire estimates, and the kit's DRC, LVS
+and extraction decks apply unchanged. The specification (Technology set-up)
+gives the reasons behind the cell lists and the values of the stage margins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file
+     - content
+   * - ``tracks.tcl``
+     - Routing tracks from the pitch and width of each layer in the
+       technology LEF. M2 repeats seven tracks in every 0.270 um row, from the
+       LEF's first-last pitch rule. M1 to M7 equal the kit's tracks. M8,
+       M9 and Pad lie on the LEF's 0.080 um grid at half a wire width
+       (0.020 um), where the kit's script starts them at 0.116 um.
+   * - ``dont_use.txt``
+     - The kit's list (``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``) and five
+       patterns of our own. ``DFFHQx4`` and ``DFFLQx4`` have no scan twin with
+       a Q output, ``DFFASRHQNx1`` has an asynchronous clear and preset, and
+       the latches ``DHLx*`` and ``DLLx*`` are barred so that an inferred
+       latch stops synthesis. The clock gate ``ICGx1_ASAP7_75t_L`` and the
+       scan flop ``SDFHx1_ASAP7_75t_L`` stay barred although the layout holds
+       them.
+   * - ``dont_use_synthesis.txt``
+     - The same list with every SLVT cell added, because SLVT is used only in
+       timing repair.
+   * - ``clock_buffers.txt``
+     - The SLVT ``BUFx4`` to ``BUFx12``. With the SRAM clock pins on the
+       register tree, an LVT tree does not stay under the insertion cap.
+   * - ``hold_buffers.txt``
+     - The LVT ``BUFx2`` for hold repair.
+   * - ``fillers.txt``
+     - The kit's LVT filler and decap cells.
+   * - ``rc.tcl``
+     - Per-layer resistance and capacitance for estimates before routing,
+       the kit's via resistances, and the wire values for placement (signal
+       wires as M4 across and M3 up, clock wires as M4 and M5).
+   * - ``margins.tcl``, ``margins.json``
+     - The setup margin of each stage and the hold margin.
+   * - ``techsetup.mk``
+     - The make variables that the flow configuration includes.
+
+The clock gate and the scan flop are placed by name, so that no tool chooses,
+resizes or adds them. The clock gate comes only from the clock gate wrapper of
+the RTL, since a resized or added gate would move the balance points of the
+tree, and the flow swaps every flop for the scan flop after the floorplan.
+``record.json`` lists both cells with their reasons, and the script stops when
+either is missing from the kit or no longer barred.
+
+Resistance and capacitance
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The per-layer values come from an extraction with the kit's rules, not from
+``setRC.tcl``. The script draws a 40 um square of straight minimum-width wires
+on every routing layer, taking each track at random with the occupancy of that
+layer in ``scripts/techsetup/occupancy.json``, and extracts it. Resistance and
+total capacitance (ground and coupling) are divided by the drawn length, over
+the inner wires only. Capacitance rises almost linearly with the share of
+neighbouring tracks in use, so the occupancies are fitted to a routed layout of
+``rfc`` (``--calibrate``), and the occupancy file names that layout. The
+current fit is to ``closure-1``, the first layout with the chains stitched
+again after the tree, on which M3 and M7 had drifted beyond 5 %. M8 and M9
+get the resistance of the extraction rules, because the kit gives them none and
+the power analysis stops without it. The kit's estimate for clock wires
+(51.4 ohm/um) is almost three times the M5 value, so the clock wires are
+estimated from M4 and M5 instead.
+
+.. list-table:: Pre-route RC of the set-up of ``closure-3``
+   :header-rows: 1
+   :widths: 16 16 16 16 16 20
+
+   * - layer
+     - R (ohm/um)
+     - C (fF/um)
+     - kit R (ohm/um)
+     - kit C (fF/um)
+     - occupancy
+   * - M1
+     - 31.29
+     - 0.1826
+     - 70.42
+     - 0
+     - 0.50
+   * - M2
+     - 29.71
+     - 0.1745
+     - 46.23
+     - 0.1845
+     - 0.492
+   * - M3
+     - 31.29
+     - 0.1508
+     - 36.33
+     - 0.1540
+     - 0.313
+   * - M4
+     - 18.04
+     - 0.1813
+     - 20.31
+     - 0.1894
+     - 0.346
+   * - M5
+     - 18.99
+     - 0.1710
+     - 19.30
+     - 0.1716
+     - 0.295
+   * - M6
+     - 11.88
+     - 0.1899
+     - 11.86
+     - 0.1761
+     - 0.384
+   * - M7
+     - 12.51
+     - 0.1924
+     - 12.53
+     - 0.1470
+     - 0.428
+   * - M8
+     - 8.45
+     - 0.1957
+     - 
+     - 
+     - 0.50
+   * - M9
+     - 8.89
+     - 0.1917
+     - 
+     - 
+     - 0.50
+
+Stage margins
+~~~~~~~~~~~~~
+
+A stage margin is the setup slack that we expect to lose from the end of a
+stage to the routed, extracted result. The flow also uses it as the repair
+margin of that stage, so the repair works towards the final figure. A margin is
+fitted as the setup WNS of the stage less the routed WNS of the same layout.
+Global routing estimates its detours pessimistically and gains slack
+at extraction, but its margin stays at 0, because a negative margin would
+loosen the repair.
+
+The set-up now gives 5 ps after placement, 10 ps after the clock tree and 0 ps
+after global routing, and a hold margin of 10 ps at every stage. The placement
+margin was 35 ps until the chains were stitched again after the tree and the
+capacitance was fitted to ``closure-1``. The placement estimate then came
+within a few picoseconds of the routed result, and the old margin missed the
+25 ps bound on ``closure-2``. We refitted it on ``closure-2`` and checked it on
+``closure-3``, whose placement repair differs. The tree and global route
+margins were kept. The specification (Technology set-up) gives the fit and the
+reason for the hold margin, and the run record Closure the failing figures.
+
+Scan chains
+-----------
+
+The chains are stitched twice, and a next block inherits both steps.
+
+- ``flow/scan_stitch.tcl`` runs after the first global placement. It cuts the
+  flops of each clock domain into chains by location and writes
+  ``scan_chains.json``.
+- ``flow/scan_restitch.tcl`` runs in the clock tree stage, after the tree is
+  built and the SRAM branches are joined, and before any timing repair. It
+  orders the flops within each leaf net, the leaves within each clock gate and
+  the gates across the die, cuts the order into chains of equal length, and
+  removes the buffers that placement had put on the old chains. It writes
+  ``4_scan_chains.json``, which the scan simulation and the hand-off read.
+
+Both steps keep synchronizer pairs together and never mix clocks in one chain.
+The chain count of each clock is set at the head of ``flow/scan_procs.tcl``
+(``clk`` 16, ``pclk`` 1). The restitch matters for hold. A shift path between
+flops on different branches sees the whole non-common tree path with its
+derates, and on ``final-3``, stitched by location only, such paths took 9,895
+of its 14,189 hold buffers.
+
+Two reports show whether the restitch holds on a new layout:
+
+- ``flow/hold_classes.tcl`` writes ``4_hold_classes.rpt`` in the tree stage,
+  once before and once after the restitch. It counts the endpoints below the
+  hold margin at the fast corner by class, and splits the shift paths by
+  whether launch and capture flop share a leaf net or a clock gate.
+- ``flow/hold_buffers.tcl`` writes ``6_hold_buffers.rpt`` with the final
+  report. It counts the routed hold buffers by the sink that each chain of
+  buffers ends on.
+
+On ``closure-3`` the shift endpoints below the margin fell from 5,290 to 9
+across the restitch, and 28 of its 3,796 hold buffers are on shift paths.
+
+Correlation and margin records
+------------------------------
+
+The requirements hold the set-up to three figures on the final layout:
+
+- the pre-route RC within 5 % of the extracted per-unit-length values on M2 to
+  M7 (``make check-rc``, record ``correlation.json``)
+- setup WNS after global routing within 30 ps of the routed, extracted WNS
+  (``make check-rc``)
+- each stage's setup WNS less its margin within 25 ps of the routed, extracted
+  WNS, after placement, clock tree and global routing (``make check-margins``,
+  records ``stage_slack.json`` and ``stage_check.json``)
+
+Both targets read the layout in ``FLOW_DIR`` and leave their records in
+``build/tech``. ``make handoff`` copies the set-up only with records of the
+same layout. The records below are those of ``closure-3``. The recorded run
+``record-1`` rebuilt that layout from a clean checkout and gave the same
+figures.
+
+.. list-table:: Records of ``closure-3``
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - limit
+     - ``closure-3``
+   * - RC, worst layer of M2 to M7
+     - within 5 %
+     - R equal, C within 0.9 % (M7)
+   * - setup WNS, global route against routed (159.6 against 183.1 ps)
+     - within 30 ps
+     - -23.5 ps
+   * - placement, 183.7 - 5 ps against 183.1 ps
+     - within 25 ps
+     - -4.4 ps
+   * - clock tree, 203.2 - 10 ps against 183.1 ps
+     - within 25 ps
+     - +10.1 ps
+   * - global route, 159.6 - 0 ps against 183.1 ps
+     - within 25 ps
+     - -23.5 ps
+
+Global routing is now the closest to its limits. Its estimate lies 23.5 ps
+below the extracted result, 1.5 ps inside the margin bound and 6.5 ps inside
+the correlation bound. A margin cannot take this up, because it would have to
+be negative.
+
+What a next block fits again
+----------------------------
+
+A next block takes the set-up as it is. Two parts of it are fitted to
+``rfc``, the track occupancy behind the capacitance and the stage margins, so
+the next block must show on its first routed layout that they still hold:
+
+- ``make check-rc`` extracts the routed DEF with the kit's rules and compares
+  each layer of M2 to M7 with the set-up. It also holds the global-route WNS
+  against the routed one.
+- ``make check-margins`` reads the setup WNS of each stage from the flow's
+  reports and logs and holds it, less its margin, against the routed WNS.
+
+Both only compare, and change nothing. If a layer misses 5 %, ``python3
+scripts/techsetup.py --calibrate ROUTED_DEF`` fits the occupancies to that
+layout and writes them to ``occupancy_fitted.json``. If a stage misses 25 ps,
+its margin is fitted again on that layout as above. Either change goes into
+``scripts/techsetup.py`` or its occupancy file, which changes the set-up of
+every block, so the records of ``rfc`` are then made again on the new set-up
+before it is handed on. A change in the flow itself can move both fits, as
+the second scan stitch did on ``rfc``.
+
+A block with another macro, other Vt flavours or another supply must also
+check the cell lists. The script stops when a dont-use pattern matches no cell
+or a clock or hold buffer is missing or barred. The clock buffer flavour
+(``CLOCK_VT`` in the script) was chosen for the insertion cap of ``rfc``.
+
+Floorplan generator
+-------------------
+
+``floorplan/floorplan.py`` writes the floorplan of ``rfc`` from the
+synthesized netlist: the outline, the macro places and orientations, the pin
+places, the tap distance and the power grid. Its outputs are
+``floorplan.json`` (all figures, read by the floorplan check in CI),
+``pin_order.txt``, ``settings.tcl`` with the hooks that source the scripts in
+``floorplan/``, and ``floorplan.mk`` for the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - input
+     - ``rfc``
+     - use
+   * - ``--netlist``, ``--top``
+     - synthesized ``rfc``
+     - cell area, with each flop counted as its scan twin, the 16 macros
+       and the ports
+   * - ``--lef``, ``--platform``
+     - ``fakeram_256x128``, the kit
+     - macro size and pins, cell and tap sizes, sites, layer widths
+   * - ``--tracks``
+     - the set-up's ``tracks.tcl``
+     - pins and macro pin edges on track
+   * - ``--utilization``, ``--aspect``
+     - 0.48, 1.2
+     - starting utilization over the core, height over width
+   * - ``--outline``
+     - 232.146 x 278.64 um
+     - core fixed at RTL freeze, or ``none`` to size it from the netlist
+   * - ``--channel``
+     - 12 um
+     - between the two macros of a bank, 10 to 14 um
+   * - ``--clock-gap``
+     - 6 um
+     - between banks 5 and 6, for the clock pins and the trunk
+   * - ``--east-strip``
+     - 30 um
+     - least macro-free width at the east edge
+   * - ``--core-margin``
+     - 1.08 um
+     - die edge to core edge (20 sites, 4 rows)
+   * - ``--tap-distance``
+     - 25 um
+     - tap spacing along a row
+   * - ``--pin-layer-h``, ``--pin-layer-v``, ``--pin-length``
+     - M4, M5, 0.24 um
+     - pin layers on the west and east edges and on the north and south
+       edges, and pin length
+
+The power grid is sized in the same run. The constants at the head of the
+script give the supply (0.70 V), the load (4 mW a macro, 3 mW per 1,000 um2
+of cells), the block's share of the drop (1.5 %, designed to half of it) and
+the strap widths. The script computes the drop of each grid level from the
+sheet resistances of the kit's extraction rules and the via resistances of
+``setRC.tcl``, and takes the widest M8 and M9 pitch that meets the budget
+(16.2 um for ``rfc``). The derivation is in the specification (Power grid).
+
+The bank and edge layout (``place_macros``, ``order_pins``) is written for
+``rfc``. A next block keeps the method (outline from the netlist, macros found
+by name, pins on track, grid sized by its drop) and writes those two functions
+for its own data flow.
+
+Timing triage
+-------------
+
+``make triage`` groups the worst paths of the final layout before a repair is
+chosen. It needs the layout in ``FLOW_DIR`` and the output folder of a
+sign-off run that includes the slack check on the same layout
+(``TRIAGE_SIGNOFF``, by default ``build/signoff/run``). The target fails when
+that folder, its ``report.json`` or a complete ``sta.tsv`` of each mode and
+corner is missing.
+
+The target first times ``6_final.odb`` with its extraction in both modes, and
+writes a path report for every endpoint at the slow corner (setup) and at the
+fast corner (hold) to ``triage/`` in the flow's reports. Then
+``scripts/timing_triage.py`` reads those reports and the sign-off folder
+(``timing/MODE/CORNER``). Each endpoint is given a class and a unit pair:
+
+- the class is scan shift, recovery and removal, reset, crossing or clock
+  gate enable, and otherwise names the kinds of start and end (register,
+  SRAM, input or output port, as in input to register)
+- the units are the top-level instances (``u_tag``, ``u_data``, ...) at the
+  start and end of the worst path, or the port group for a port
+
+The script prints, for the flow and for the sign-off run, one table of setup
+at SS and one of hold at FF. Each row is a group with its endpoint count, its
+worst slack and the modes in which that slack occurs, followed by the worst
+path and what limits it. For setup this is the stage count, the data delay,
+the three largest arcs, the clock skew and the setup time. For hold it is the
+launch and capture clock, the data delay and the hold time. Then come the
+sign-off slack verdict and a comparison of each group between the flow and
+the sign-off run. ``TRIAGE_ROWS`` (default 12) limits the rows of each table.
+The printout goes to ``triage.txt``, and every group to ``triage.csv``, both in
+the flow's reports.
+
+The script fails when either source has no setup path at the slow corner or no
+hold path at the fast one, because an empty table would read as clean. We
+choose a repair by group rather than by path, since one cause usually shows
+as many endpoints of one class and unit pair. A large difference between the
+flow and the sign-off run in one group is settled before either figure is
+trusted.

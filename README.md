@@ -95,6 +95,33 @@ Open:
   top of the SRAM view's own 2.3 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
 
+Release 1.0
+-----------
+
+Release 1.0 hands the block to chip integration. Its figures come from the
+layout `closure-3`, which commit e3bd4dc and every later commit rebuild bit
+for bit, and from the recorded run `record-1` on it. What is closed and what
+is open is listed under Status above; nothing of the sign-off is open.
+
+| view | file | made by |
+|---|---|---|
+| abstract | `handoff/rfc.lef` (committed) | `make handoff-views`, from the routed database |
+| timing view, SS | `handoff/rfc_slow.lib` (committed) | `make handoff-views`, SS libraries alone, from the netlist and extraction |
+| timing view, FF | `handoff/rfc_fast.lib` (committed) | `make handoff-views`, FF libraries alone |
+| constraints, functional and shift | `handoff/rfc_func.sdc`, `handoff/rfc_shift.sdc` (committed) | `make handoff-views`, written from the constraints on the routed layout |
+| pin order | `handoff/rfc_pins.txt` (committed) | `make handoff-views`, from the final DEF |
+| layout | `build/handoff/rfc.gds` | `make handoff`, the merged GDS of `make gds` |
+| netlist | `build/handoff/rfc.v` | `make handoff`, the routed netlist |
+| extraction | `build/handoff/rfc.spef` | `make handoff`, the extraction of the routed layout |
+| scan chains | `build/handoff/rfc_scan_chains.json` | `make handoff`, the chain list written after the tree |
+| technology set-up | `build/handoff/tech/` | `make handoff`, with the correlation and margin records |
+
+The sign-off run holds the committed views equal to those just built
+(`rebuilt`). The integration notes (`doc/integration.rst`) say how the chip
+places, powers, clocks, tests and times the twenty copies, and list the known
+limitations; the flow note (`doc/flow.rst`) gives the set-up that the next
+blocks inherit.
+
 Building and checking
 ---------------------
 

@@ -212,6 +212,35 @@ Layouts
      - 3.1%
      - 3.2%
 
+Verification misses
+-------------------
+
+Three of the four surviving mutants of ``final-3`` now fail the bench, each
+through a test written from the interface: the turn order of the two result
+ports after a quiet spell (``rtl/rfc_tag.sv:979``), and buffer release rounds
+in ``test=drain``, where every entry is dirty, readers hold the victims' bank
+and one victim is read back from the buffer (``rtl/rfc_wbb.sv:126`` and
+``rtl/rfc_tag.sv:870``, which then lose an evicted register). The fourth,
+``rtl/rfc_arb.sv:54``, forces an idle read of bank 5, which only reloads a
+read register that nothing uses before the next real read; a simulation with
+it planted gave port traces equal to the original in every run. The mutants
+check of ``record-1`` caught 30 of 30 in all and 19 of 20 in control.
+
+The assertion that the APB port closes before the APB logic is reset
+(``a_no_access_in_reset``) had never fired. The new run ``test=apbreset``
+ends APB accesses at every edge around an APB reset, and with
+``tests/faults/apb_reset_edge.patch``, which resets the ready and response
+flops with the APB logic, the bench failed at it::
+
+    BENCH FAIL t=1599.453 ns edge=1280 test=apbreset: apb_pready 1 or apb_pslverr 0 after 3 edges of APB reset
+    [1604000] %Error: rfc.sv:433: Assertion failed in rfc_tb.dut.a_no_access_in_reset: APB access ends at an edge that resets the APB side
+
+Each review finding whose fix the RTL carries is now a planted fault (the
+design review, Planted faults), and ``faults`` caught all twelve in
+``record-1``. R4, R7 and R16 were caught only once the bench gained a hit
+stream in ``test=stalls``, the release rounds and a rate bound of 0.99 in
+``test=drain``.
+
 Timing triage
 -------------
 

@@ -38,6 +38,8 @@ Records:
 - ``closure.rst``: the hold classes and their fix, the chains stitched again
   after the tree, the refitted capacitance and placement margin, the timing
   triage, and the recorded runs on ``closure-3``.
+- ``release.rst``: release 1.0, the clean run under the release bars
+  (``release-1``), the timing model check of the views, and CI.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.
 - ``layout_final.png``: the routed layout of ``closure-3``, drawn by ``make

@@ -98,10 +98,14 @@ Open:
 Release 1.0
 -----------
 
-Release 1.0 hands the block to chip integration. Its figures come from the
-layout `closure-3`, which commit e3bd4dc and every later commit rebuild bit
-for bit, and from the recorded run `record-1` on it. What is closed and what
-is open is listed under Status above; nothing of the sign-off is open.
+Release 1.0 is commit 16d9c22, which hands the block to chip integration.
+Its figures come from the layout `closure-3` and the recorded run `record-1`
+at commit e3bd4dc. `make signoff RELEASE=1` from a clean checkout of 16d9c22
+with an empty build folder (`release-1`, 79 min) rebuilt `closure-3` bit for
+bit, passed every own check, wrote the views equal to the committed ones, and
+ended in SIGNOFF PASS under the release bars, with 31 checks passed and
+`record` within 2% on all 17 figures (`runs/release.rst`). What is closed and
+what is open is listed under Status above; nothing of the sign-off is open.
 
 | view | file | made by |
 |---|---|---|

@@ -343,3 +343,171 @@ the limits as they were, and the clock and count scripts measure them. R13 is
 a rule of the scheduler contract, which the bench's issue generator keeps; the
 one piece of logic it names, the fill yielding the victim port, is undone by
 the R3 patch. The pipeline model findings M1 to M4 are not planted.
+
+Write-back buffer as built
+--------------------------
+
+The second plan review added six buffer entries (R16) and the count of lane
+results outstanding (R15). The RTL as built also drains the buffer once per
+macro row, so up to two entries leave in one cycle, each row through its own
+write data register. No review had seen these in the RTL, so we worked cases
+through the tag unit, the buffer, the bank arbiter and the top level against
+the interface and the specification. The evidence is the bench runs of the
+design description and a few directed runs outside the testbench that watch
+the buffer and the lane count from inside. No case needs a change to the RTL.
+Two corrected the documents, and one (R18) is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R18
+     - Sixteen lane results are outstanding when ``rst_n`` is held low for
+       four cycles. The reset clears the lane count while the lanes still owe
+       those results, and the block then takes sixteen more lane instructions.
+       With 64 load returns contending, the lane queue held 32 results against
+       the interface's bound of 16.
+     - moderate
+     - Open. The block cannot tell the results still owed from those of the
+       instructions that the reset dropped, so the RTL stays as it is. The
+       interface must either require the lanes to empty their queue on a core
+       reset, or give 32 as the bound until every result from before the reset
+       has returned.
+     - A directed run outside the testbench: lane results held across a core
+       reset of four cycles, then a lane stream behind 64 load returns (lane
+       queue 32, bound 16). The testbench has no such run yet.
+   * - R19
+     - The specification bounds a forward's hold on a buffer entry at three
+       cycles. An instruction with two extra rounds holds its entry for five.
+       A register that every instruction reads is forwarded again at each
+       lookup, and each lookup closes its bank to that entry's drain, so the
+       entry stays as long as the reads go on (196 cycles in a directed run,
+       every operand correct).
+     - minor
+     - No RTL change. Such a register costs one buffer entry while the reads
+       last, and a buffer full at two edges stops issue, which opens the bank.
+       With five entries the drain throughput stays at 0.999, so six leave one
+       entry for this case. The specification now says so.
+     - A directed run outside the testbench (a register evicted while readers
+       keep its bank closed, then read by 160 instructions in a row).
+       ``test=drain`` rebuilt with five entries.
+   * - R20
+     - The interface says that a buffer full at two consecutive edges gives up
+       one cycle of issue. The hold is taken from the buffer state of the
+       cycle before, and a drain that only the empty lookup cycle allows leaves
+       an edge later, so such a bubble holds ``iss_ready`` low for three
+       cycles.
+     - minor
+     - No RTL change, since the bubble is rare (once per round of 48 readers
+       in ``test=drain``, never in ``test=workload``). The interface and the
+       specification now say one to three cycles.
+     - ``test=drain``: longest stall from a full buffer 3 cycles. The directed
+       run with both rows blocked: 3 cycles.
+
+None of the three has a fix in the logic, so none is planted as a fault.
+
+These cases held:
+
+- A dirty eviction moves its tag into the lowest free entry at the end of the
+  choice cycle, and the data can drain straight from the victim read port in
+  the next. ``a_buffer_entry`` and ``a_one_victim_read`` held in every run.
+- A source found in a live entry is forwarded. The lookup cycle closes the
+  banks of all its misses, so that entry cannot drain and leave before the
+  crossbar reads it, and later forward holds keep a drained entry.
+  ``a_no_lost_forward`` held in every run, and ``test=bypass`` covers the
+  forward at every offset from its eviction.
+- Two drains in one cycle go to different rows, since each row picks its own
+  oldest candidate. ``a_one_drain_per_group`` held in every run, and both
+  rows drained in one cycle at 487 edges of ``test=workload``.
+- A drain never takes a bank that is read in its cycle (``a_read_or_write``).
+  In a directed run whose readers missed in a north bank and the south bank
+  below it in every cycle, both rows had a blocked candidate and drained
+  nothing in 154 cycles. One bubble per round freed them, and every register
+  read back correctly.
+- A result that misses retires the live entry of its register. A drain
+  granted in that cycle still writes the older value, which the newer copy in
+  the cache overwrites when it is evicted. Retires came 35 times in
+  ``test=random``, ``test=model`` and ``test=resets``, 17 of them in the cycle
+  of the entry's drain. The pipeline model checks the rule (at most one live
+  entry per register, the first copy found is the newest).
+- With every entry dirty, a result port is ready only with the victim port
+  token, which needs one entry plus one for each allocation already promised.
+  ``a_buffer_entry``, ``a_lres_served`` and ``a_ldr_served`` held in
+  ``test=stalls`` and ``test=drain``, which fill the buffer.
+- Issue stops in the cycle after the lane count reaches 15, and one more
+  instruction is taken at that edge. ``test=lanes`` held issue for 52 cycles
+  at 15. The count reached 16 in the directed run of R18, before its reset.
+- After seven waits a load return takes the turn and holds issue. Load waits
+  reached seven in ``test=resets``, ``test=random`` and ``test=lanes``, and the
+  bench's bound of eight lane results ahead of a waiting load held in every
+  run.
+- A flush that starts with entries in the buffer waits for the buffer to
+  empty. One or two entries were waiting at flushes in ``test=resets``,
+  ``test=random`` and ``test=lanes``, and every register read back after them.
+- A core reset empties the buffer. Two entries and twelve dirty lines were
+  lost at a reset in ``test=corereset``. The bank enable registers share the
+  reset, so a drain granted just before it is dropped or written whole. No run
+  tells which, since the bench treats every dirty register as lost.
+- ``test=workload`` ran at 1.000000 with a latency of 5 cycles. The drain
+  throughput with every source missing ran at 0.999 with six entries, 0.999
+  with five and 0.944 with four, which matches R16.
+- Each row drains its oldest candidate, except that a new entry can go first
+  in the cycle its data arrives, because the allocation order is recorded a
+  cycle late. This is harmless, since the buffer never holds two live copies
+  of one register.
+
+The pipeline model now follows the buffer as built: three buffer entries, one
+drain for each of its two banks, drains straight from the victim read port,
+drained and retired entries hidden from lookups, the retire on a result miss,
+the banks of all misses closed in the lookup cycle, the ready flops with the
+victim port token and the turn order, the stall after two full edges, and the
+lane count. It runs at two sizes. The base size keeps the earlier cuts. The
+buffer size has five registers, so that two live entries can wait at once,
+accepts one instruction, and may start with either uncached register in a
+live buffer entry, with or without its result outstanding. Reads of
+instructions beyond the budget may close a bank for two cycles of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - model
+     - states
+     - result
+   * - pipeline, base size
+     - 12,409,979
+     - no error, 438 s on four threads
+   * - pipeline, buffer size
+     - 10,545,088
+     - no error, 502 s on four threads
+
+Both run past the five minutes that a model is otherwise cut to. The base size
+needs a lane limit of three, the smallest at which a lane acceptance and a lane
+handshake can meet at one edge, and the buffer size never fills its buffer
+with only one cycle of closed banks.
+
+The buffer size reaches two drains in one cycle, a full buffer, a withheld
+token, a retired entry and a drained entry held by a forward. It fails when
+the lookup cycle leaves the banks of its forwards open, and when a result miss
+leaves the older entry live. The base size fails when a lane acceptance and a
+lane handshake at one edge count up. The model leaves out these cases, which
+the RTL assertions and the bench cover:
+
+- At three cache entries the ready thresholds never make both result ports
+  ready, so two results never meet in R1 and the second result's victim is
+  not exercised (``a_victims_apart``, ``test=stalls``).
+- A buffer full at two consecutive edges is not reached, so the issue bubble
+  is not checked (``test=drain``).
+- With the R1 and ready terms left out of the clean count, or the token given
+  on one available entry, neither size finds an error, so the model does not
+  show these terms to be needed (``a_buffer_entry``, ``a_lres_served``).
+- The lane bound itself follows from the scheduler contract at this size. The
+  model checks that the count is exact and that no waiting result is stuck
+  while the count holds issue (``test=lanes``).
+- A load return holds issue after three waits rather than seven, and the drain
+  order is the exact allocation order.

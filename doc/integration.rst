@@ -648,6 +648,9 @@ Known limitations
 - The placement margin of the technology set-up was refitted on one layout and
   checked on one further layout only, and the global route stage lies close
   to its bound (Crailsheim-RFC flow notes, Correlation and margin records).
-- The Murphi pipeline model checks the buffer and ready rules with two buffer
-  entries. The RTL's six entries, two drains a cycle and the lane count are
-  covered by assertions and the testbench only.
+- The pipeline model checks three buffer entries, two drains a cycle and the
+  lane count at a reduced size. What its cut leaves out is listed in the
+  design review, with the assertions and runs that cover it.
+- A core reset clears the count of lane results outstanding while the lanes
+  may still owe up to 16 (review finding R18). Until the chip's lanes empty
+  their queues on a core reset, a lane queue must hold 32 results after one.

@@ -352,8 +352,8 @@ Issue is held off (``iss_ready`` = 0) only for these reasons:
 
 - the instruction's own bank conflict (the one-entry skid register behind the
   issue register is full),
-- a write-back buffer that has been full at two consecutive edges (one cycle of
-  issue is given up so that an entry can drain),
+- a write-back buffer that has been full at two consecutive edges (one to
+  three cycles of issue are given up so that an entry can drain),
 - 15 or more lane results outstanding, counted from the acceptance of an
   instruction with ``iss_lane`` at 1 to the handshake of a lane result,
 - a lane result that has waited (``lres_valid`` at 1 and ``lres_ready`` at 0)
@@ -477,8 +477,8 @@ ports show no difference.
    * - A drain and a read on one bank
      - A drain takes only a bank that no read uses in that cycle, so no
        accepted instruction is delayed. When the buffer has been full at two
-       consecutive edges issue gives up a cycle, and the bubble lets entries
-       drain.
+       consecutive edges issue gives up one to three cycles, and the bubble
+       lets entries drain.
    * - The same register in two or three slots
      - Looked up and read once, delivered to each slot, and counted once.
    * - A flush with results outstanding

@@ -338,7 +338,10 @@ Write-back buffer
   the timing path. In its later rounds exactly the banks of that round are
   closed.
 - A source found in the buffer takes a forward hold at TG, released when its XB
-  cycle has read the entry. A forward holds an entry for at most three cycles.
+  cycle has read the entry. A forward holds an entry for three cycles, five
+  with two extra rounds, and a register that every instruction reads is
+  forwarded again at each lookup, so its entry stays while the reads go on
+  (R19).
 - A result that misses the cache while its register has a live entry in the
   buffer retires that entry. The entry is no longer seen by lookups, never
   drains, and still serves the forwards taken before. The register then lives
@@ -347,7 +350,7 @@ Write-back buffer
 - An entry is freed when its data has arrived or is arriving, it has drained,
   is draining or has been retired, and no forward still needs it.
 - When the buffer is full at two consecutive edges, ``iss_ready`` is held low
-  for one cycle, and again for as long as it stays full. The bubble leaves a
+  for one to three cycles, and again for as long as it stays full (R20). The bubble leaves a
   cycle with no bank reads, so an entry can drain, and no accepted instruction
   is delayed.
 
@@ -367,7 +370,7 @@ it can drain straight into its row's write data register. The token for a
 result port is only given when ``1 + use(c) + token(c + 1)`` entries are free
 or certain to leave, which at one victim per cycle is three. A drain waits when
 a read takes its bank, which has a chance of up to 3/8 with three reads in the
-cycle, and a forward can hold an entry for up to three cycles. With the four
+cycle, and a forward can hold an entry for three cycles or more (R19). With the four
 entries of the first plan, one blocked drain left only two entries available,
 the token was withheld and the result port waited. With every entry dirty,
 every instruction writing a new register and the sources missing in distinct
@@ -1019,43 +1022,21 @@ that a lookup in the cycle before a fill lands needs no bypass, and that at
 most one dirty victim is read per cycle.
 
 With every input free (four registers, three entries, two buffer entries, two
-source slots, both result ports free) it had not finished after 25 minutes
-(over 60 million states, no error), past the five-minute limit, so it is cut
-down. The cut model keeps four registers, three entries, two buffer entries
-and two source slots (so at most one extra bank round), accepts at most three
-instructions from a full cache, gives every source its reuse hint, lets an
-instruction write its first source, serves fixed registers on each result port
-and holds result valid until the handshake. Rumur's liveness check did not
-finish at this size, so a bounded deadlock watch stands in for it.
+source slots, both result ports free) the first version of the model had not
+finished after 25 minutes (over 60 million states, no error), so it is cut
+down. It fails without the fill cancel and without the fill bypass. The model
+also showed that a result master that drops valid in exactly the cycles where
+its ready is 1 can be starved when both result ports contend, which is why the
+interface requires held result valid. Reset, APB, the counters and the
+crossing are not modelled.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - model
-     - states
-     - result
-   * - pipeline, cut
-     - 6,587,204
-     - no error, 130 s on four threads
-
-It fails without the fill cancel, without the fill bypass, and with the first
-version of the result-ready rule, which left out the results in R1 between the
-ready and the handshake. The model also showed that a result master that drops
-valid in exactly the cycles where its ready is 1 can be starved when both
-result ports contend, which is why the interface requires held result valid.
-Reset, APB, the counters and the crossing are not modelled.
-
-The RTL differs from the modelled rules in these points, and none of them was
-model-checked. The RTL's own assertions and the testbench cover them:
-
-- hit data is read in the last round's BA cycle rather than the first,
-- a fill is identified by its entry number,
-- the result-ready rule uses a victim-port token and gives the turn to the port
-  that has waited longer,
-- a result that misses the cache retires the register's buffer entry, so there
-  is no in-place overwrite,
-- the buffer has one drain for each half of the banks, and victim data can
-  drain straight from the victim read port,
-- drained buffer entries are hidden from lookups,
-- fill victims avoid the cases that the model showed to be unsafe.
+The model now follows the write-back buffer as built: three buffer entries,
+one drain for each of its two banks, drains straight from the victim read
+port, drained and retired entries hidden from lookups, the retire on a result
+miss, the ready rule with the victim port token and the turn order, and the
+lane count. It runs at two sizes, each past the five-minute limit (about 8
+minutes on four threads). Its sizes, results and what its cut leaves out,
+with the assertions and runs that cover that, are in the design review
+(Write-back buffer as built). Hit data read in the last round's BA cycle and
+the fill identified by its entry number are not modelled; the RTL's own
+assertions and the testbench cover them.

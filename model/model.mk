@@ -4,8 +4,12 @@ RUMUR ?= rumur
 MODEL_CC ?= gcc
 MODEL_CFLAGS := -O2 -mcx16 -std=c11
 MODEL_THREADS ?= 4
-MODEL_TIMEOUT ?= 300
+MODEL_TIMEOUT ?= 1200
 PYTHON ?= python3
+
+# The pipeline model runs again at a second size for the write-back buffer,
+# from a copy with BUFFER_CASES set.
+MODEL_BUFFER_SRC := $(MODEL_BUILD)/rfc_buffer.m
 
 # Each fault switch must make its model fail.
 MODEL_FAULTS := \
@@ -14,13 +18,15 @@ MODEL_FAULTS := \
   rfc_msg:BUG_FREE_HELD_ENTRY \
   rfc_pipe:BUG_NO_FILL_CANCEL \
   rfc_pipe:BUG_NO_BYPASS \
-  rfc_pipe:BUG_FIRST_READY
+  rfc_pipe:BUG_LANE_COUNT \
+  rfc_buffer:BUG_OPEN_FORWARD_BANK \
+  rfc_buffer:BUG_NO_RETIRE
 
-.PHONY: model model-msg model-pipe model-ref model-faults
+.PHONY: model model-msg model-pipe model-buffer model-ref model-faults
 
-model: model-msg model-pipe model-ref
+model: model-msg model-pipe model-buffer model-ref
 
-model-msg model-pipe: model-%: $(MODEL_BUILD)/rfc_%
+model-msg model-pipe model-buffer: model-%: $(MODEL_BUILD)/rfc_%
 	timeout $(MODEL_TIMEOUT) $< > $(MODEL_BUILD)/rfc_$*.log 2>&1; \
 	  status=$$?; grep -a -A2 "^Status" $(MODEL_BUILD)/rfc_$*.log; \
 	  grep -a "states, " $(MODEL_BUILD)/rfc_$*.log; \
@@ -29,16 +35,26 @@ model-msg model-pipe: model-%: $(MODEL_BUILD)/rfc_%
 model-ref:
 	$(PYTHON) $(MODEL_DIR)/rfc_ref.py --selftest
 
+$(MODEL_BUFFER_SRC): $(MODEL_DIR)/rfc_pipe.m
+	mkdir -p $(MODEL_BUILD)
+	sed "s/^\(  BUFFER_CASES:\) false;/\1 true;/" $< > $@
+	grep -q "^  BUFFER_CASES: true;" $@
+
+$(MODEL_BUILD)/rfc_buffer: $(MODEL_BUFFER_SRC)
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@.c $<
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $@.c -lpthread
+
 $(MODEL_BUILD)/rfc_%: $(MODEL_DIR)/rfc_%.m
 	mkdir -p $(MODEL_BUILD)
 	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@.c $<
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ $@.c -lpthread
 
-model-faults:
+model-faults: $(MODEL_BUFFER_SRC)
 	mkdir -p $(MODEL_BUILD)/faults
 	@for fault in $(MODEL_FAULTS); do \
 	  name=$${fault%%:*}; switch=$${fault##*:}; base=$(MODEL_BUILD)/faults/$$name.$$switch; \
-	  sed "s/^\(  $$switch:\) false;/\1 true;/" $(MODEL_DIR)/$$name.m > $$base.m; \
+	  source=$(MODEL_DIR)/$$name.m; [ -f $$source ] || source=$(MODEL_BUILD)/$$name.m; \
+	  sed "s/^\(  $$switch:\) false;/\1 true;/" $$source > $$base.m; \
 	  grep -q "^  $$switch: true;" $$base.m || { echo "$$fault: switch not found"; exit 1; }; \
 	  $(RUMUR) --quiet --threads $(MODEL_THREADS) --deadlock-detection stuck --output $$base.c $$base.m || exit 1; \
 	  $(MODEL_CC) $(MODEL_CFLAGS) -o $$base $$base.c -lpthread || exit 1; \

@@ -1,22 +1,29 @@
 -- SIZES AND SWITCHES
 
 const
-  REGS: 4;                  -- one warp, registers 0 and 2 in bank 0, 1 and 3 in bank 1
-  BANKS: 2;
+  BUFFER_CASES: false;      -- the second size of the model, for the write-back buffer
+  REGS: BUFFER_CASES ? 5 : 4;  -- one warp, even registers in bank 0, odd ones in bank 1
+  BANKS: 2;                 -- each bank stands for a macro row with its own drain
   ENTRIES: 3;
-  BUFFERS: 2;
+  BUFFERS: 3;
   SLOTS: 2;
   FLIGHT: 3;                -- instructions between BA and XB
   NONE: REGS;
   ENABLE_FLUSH: true;
   MAX_RESULTS: 2;           -- results outstanding at once
-  BUDGET: 3;                -- instructions accepted in one run
+  BUDGET: BUFFER_CASES ? 1 : 3;  -- instructions accepted in one run
+  BLOCKS: BUFFER_CASES ? 2 : 0;  -- cycles in which other traffic closes a bank
   PATIENCE: 4;              -- idle cycles with a request waiting that count as a deadlock
+  LANE_LIMIT: BUFFER_CASES ? 2 : 3;  -- lane results outstanding at most (16 in the block)
+  LANE_WAITS: 3;            -- waits after which a lane result holds issue
+  LOAD_WAITS: 3;            -- the same for a load return (7 in the block)
 
-  -- Injected faults, all false for the specified pipeline
+  -- Injected faults, all false for the pipeline as built
   BUG_NO_FILL_CANCEL: false;
   BUG_NO_BYPASS: false;
-  BUG_FIRST_READY: false;   -- result ready without the R1 and spare-entry terms
+  BUG_OPEN_FORWARD_BANK: false;  -- the lookup cycle closes only the banks that it reads
+  BUG_NO_RETIRE: false;     -- a result that misses leaves the buffer entry of its register live
+  BUG_LANE_COUNT: false;    -- a lane acceptance and a lane handshake at one edge count up
 
 type
   reg_t: 0..REGS-1;
@@ -31,6 +38,7 @@ type
   round_t: 0..SLOTS-1;
   age_t: 0..SLOTS+3;
   rank_t: 0..ENTRIES-1;
+  count_t: 0..BUFFERS;
 
   instr_t: record
     valid: boolean;
@@ -43,7 +51,7 @@ type
 
   source_t: record
     kind: kind_t;
-    reg: reg_t;
+    reg: reg_t;             -- FORWARD and BANK
     entry: entry_t;         -- HIT
     waiting: boolean;       -- HIT on a fill-pending entry
     fill: flight_t;         -- the fill waited on
@@ -78,9 +86,9 @@ type
     tag: reg_t;
     data_valid: boolean;
     data: data_t;
-    drained: boolean;
-    holds: 0..FLIGHT*SLOTS;
-    age: 0..BUFFERS-1;      -- 0 is oldest
+    drained: boolean;       -- drain granted, no longer found by a lookup
+    dead: boolean;          -- retired by a result, no longer found, never drains
+    age: 0..BUFFERS-1;      -- allocation order, 0 is oldest
   end;
 
   bank_op_t: record
@@ -93,7 +101,6 @@ type
   result_rec_t: record
     valid: boolean;
     reg: reg_t;
-    port: boolean;          -- holds the victim port
     entry: entry_t;         -- R2
   end;
 
@@ -116,7 +123,7 @@ var
   bank_read: array [bank_t] of data_t;
   line: array [entry_t] of line_t;
   wbb: array [buffer_t] of wbb_t;
-  wbb_full: 0..2;
+  buf_full_q: boolean;      -- buffer full at the last edge
   victim_rd: victim_rd_t;
   issue: instr_t;
   skid: instr_t;
@@ -128,14 +135,19 @@ var
   r1: array [port_t] of result_rec_t;
   r2: array [port_t] of result_rec_t;
   res_ready: array [port_t] of boolean;
-  res_port: array [port_t] of boolean;
+  tok: array [port_t] of boolean;       -- victim port token for this cycle
+  tok_next: array [port_t] of boolean;  -- token for the next cycle
   res_wait: array [port_t] of 0..3;
+  seen: array [port_t] of boolean;      -- valid at the last edge
   turn: port_t;
+  lanes_out: 0..LANE_LIMIT+1;
   flush: flush_t;
   inputs_set: boolean;
   in_lr: opt_reg_t;
   in_dr: opt_reg_t;
   in_fl: boolean;
+  in_cl: 0..BANKS;
+  blocks: 0..BLOCKS;
   budget: 0..BUDGET;
   offer: array [port_t] of opt_reg_t;
   held: 0..PATIENCE;        -- cycles in which a request waited and nothing moved
@@ -166,9 +178,15 @@ begin
   return exists e: entry_t do line[e].valid & line[e].tag = r endexists;
 end;
 
+-- Lookups see only live entries: not drained and not retired.
+function live(b: buffer_t): boolean;
+begin
+  return wbb[b].busy & !wbb[b].drained & !wbb[b].dead;
+end;
+
 function in_buffer(r: reg_t): boolean;
 begin
-  return exists b: buffer_t do wbb[b].busy & wbb[b].tag = r endexists;
+  return exists b: buffer_t do live(b) & wbb[b].tag = r endexists;
 end;
 
 function buffer_of(r: reg_t): buffer_t;
@@ -176,7 +194,7 @@ var hit: buffer_t;
 begin
   undefine hit;
   for b: buffer_t do
-    if wbb[b].busy then
+    if live(b) then
       if wbb[b].tag = r then
         hit := b;
       endif;
@@ -185,8 +203,8 @@ begin
   return hit;
 end;
 
-function free_buffers(): 0..BUFFERS;
-var n: 0..BUFFERS;
+function free_buffers(): count_t;
+var n: count_t;
 begin
   n := 0;
   for b: buffer_t do
@@ -226,6 +244,41 @@ begin
   return n;
 end;
 
+-- Lane results outstanding, from acceptance to the lane handshake
+function lane_results(): 0..REGS;
+var n: 0..REGS;
+begin
+  n := 0;
+  for r: reg_t do
+    if outstanding[r] != FREE & bank_of(r) = 0 then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- Forwards from entry b that read after this edge, or with later set, after
+-- the next one. A flight reads its forwards in XB, at age last + 3.
+function forward_held(b: buffer_t; later: boolean): boolean;
+begin
+  return exists f: flight_t do
+           flight[f].valid
+           & (exists s: slot_t do
+                flight[f].source[s].kind = FORWARD & flight[f].source[s].buffer = b
+              endexists)
+           & ((!later & flight[f].age < flight[f].last + 3)
+              | (later & flight[f].age < flight[f].last + 2))
+         endexists;
+end;
+
+-- A fill is in flight on e until it lands, cancelled or not.
+function fill_inflight(e: entry_t): boolean;
+begin
+  return exists f: flight_t do
+           flight[f].valid & flight[f].fill_slot != SLOTS & flight[f].fill_entry = e
+         endexists;
+end;
+
 procedure clear_instr(var i: instr_t);
 begin
   i.valid := false;
@@ -250,7 +303,6 @@ procedure clear_result(var x: result_rec_t);
 begin
   x.valid := false;
   undefine x.reg;
-  undefine x.port;
   undefine x.entry;
 end;
 
@@ -261,7 +313,7 @@ begin
   undefine wbb[b].data_valid;
   undefine wbb[b].data;
   undefine wbb[b].drained;
-  wbb[b].holds := 0;
+  undefine wbb[b].dead;
   undefine wbb[b].age;
 end;
 
@@ -288,34 +340,16 @@ begin
   line[e].rank := ENTRIES-1;
 end;
 
--- The buffer's age field keeps the entries in allocation order.
-procedure buffer_allocate(r: reg_t; var b: buffer_t);
-var n: 0..BUFFERS;
-    found: boolean;
+-- Invalid lines come first, then the least recently used.
+function older_line(e: entry_t; than: entry_t): boolean;
 begin
-  if in_buffer(r) then
-    b := buffer_of(r);
-    assert wbb[b].data_valid "in-place overwrite before the previous victim data arrived";
+  if line[e].valid & !line[than].valid then
+    return false;
+  elsif !line[e].valid & line[than].valid then
+    return true;
   else
-    n := 0;
-    found := false;
-    for x: buffer_t do
-      if wbb[x].busy then
-        n := n + 1;
-      elsif !found then
-        b := x;
-        found := true;
-      endif;
-    endfor;
-    assert found "dirty victim without a buffer entry";
-    wbb[b].busy := true;
-    wbb[b].tag := r;
-    wbb[b].holds := 0;
-    wbb[b].age := n;
+    return line[e].rank < line[than].rank;
   endif;
-  wbb[b].data_valid := false;
-  undefine wbb[b].data;
-  wbb[b].drained := false;
 end;
 
 procedure buffer_free(b: buffer_t);
@@ -374,7 +408,9 @@ end;
 -- A clock cycle takes two rules: the first picks the result and flush inputs,
 -- the second the issue input, and then evaluates the cycle. Splitting the
 -- choice keeps the number of rule instances per state small.
-ruleset lr: opt_reg_t; dr: opt_reg_t; fl: boolean do
+-- The first rule also picks a bank that reads of instructions beyond the
+-- budget keep closed to drains in this cycle, at most BLOCKS times in a run.
+ruleset lr: opt_reg_t; dr: opt_reg_t; fl: boolean; cl: 0..BANKS do
   rule "result inputs"
     !inputs_set
     & (lr = NONE | (outstanding[lr] = RETURNABLE & bank_of(lr) = 0))
@@ -382,17 +418,23 @@ ruleset lr: opt_reg_t; dr: opt_reg_t; fl: boolean do
     & (offer[0] = NONE | lr = offer[0])
     & (offer[1] = NONE | dr = offer[1])
     & (!fl | (ENABLE_FLUSH & flush = RUN))
+    & (cl = BANKS | blocks > 0)
   ==>
   begin
     inputs_set := true;
     in_lr := lr;
     in_dr := dr;
     in_fl := fl;
+    in_cl := cl;
+    if cl != BANKS then
+      blocks := blocks - 1;
+    endif;
   end;
 end;
 
 -- Every source carries the reuse hint, and an instruction that writes a
--- register writes its first source register.
+-- register writes its first source register. Its result returns on the lane
+-- port when that register is in bank 0.
 ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
   rule "cycle"
     inputs_set
@@ -409,8 +451,21 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     new_id: flight_t;
     have_id: boolean;
     excluded: array [entry_t] of boolean;
+    taken: array [entry_t] of boolean;
     hit_p: array [port_t] of boolean;
     entry_p: array [port_t] of entry_t;
+    killed: array [buffer_t] of boolean;
+    o1: entry_t;
+    k1: entry_t;
+    k2: entry_t;
+    have_o1: boolean;
+    have_k1: boolean;
+    have_k2: boolean;
+    first: port_t;
+    p: port_t;
+    owner_active: boolean;
+    reserve: boolean;
+    result_in_r1: boolean;
     victim_dirty: boolean;
     victim_entry: entry_t;
     victim_buffer: buffer_t;
@@ -422,9 +477,17 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     count: array [bank_t] of 0..SLOTS;
     k: round_t;
     fill_slot: 0..SLOTS;
+    fill_dirty_ok: boolean;
+    flush_dirty_ok: boolean;
     read_op: array [bank_t] of bank_op_t;
-    drain: buffer_t;
+    closed: array [bank_t] of boolean;
+    draining: array [buffer_t] of boolean;
+    drain_op: array [bank_t] of bank_op_t;
+    drain_b: buffer_t;
     have_drain: boolean;
+    any_drain: boolean;
+    releasing: array [buffer_t] of boolean;
+    leaving_next: array [buffer_t] of boolean;
     xb: flight_t;
     have_xb: boolean;
     out_data: array [slot_t] of data_t;
@@ -437,23 +500,37 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     r2_next: array [port_t] of result_rec_t;
     is_leaves: boolean;
     accept: boolean;
-    skid_next_valid: boolean;
-    tg_term: 0..SLOTS;
-    slack: -SLOTS-2..ENTRIES;
-    spare: 0..BUFFERS;
-    iss_next: boolean;
-    pipe_empty: boolean;
     accept_r: array [port_t] of boolean;
     rin: array [port_t] of opt_reg_t;
     xb_writes: boolean;
     flush_entry: entry_t;
     have_flush_entry: boolean;
     fl: boolean;
+    third: 0..BANKS;
     pushed: boolean;
-    chosen: port_t;
-    flush_before: flush_t;
     reuse: boolean;
     dst: opt_reg_t;
+    pre_clean: 0..ENTRIES;
+    pre_free: count_t;
+    clean_floor: -4..ENTRIES;
+    both_clean: boolean;
+    one_clean: boolean;
+    port_use: boolean;
+    avail: count_t;
+    grant_ok: boolean;
+    pipe_empty: boolean;
+    flush_next: flush_t;
+    flush_clear: boolean;
+    flush_moved: boolean;
+    hold_results: boolean;
+    starved: array [port_t] of boolean;
+    due: array [port_t] of boolean;
+    contested: boolean;
+    pick: port_t;
+    ready_next: array [port_t] of boolean;
+    token_next: array [port_t] of boolean;
+    issue_hold: boolean;
+    lane_accept: boolean;
   begin
     reuse := true;
     if writes then
@@ -468,6 +545,10 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     undefine in_lr;
     undefine in_dr;
     undefine in_fl;
+    third := in_cl;
+    undefine in_cl;
+    pre_clean := clean_lines();
+    pre_free := free_buffers();
 
     -- TG admission
     ba_busy := exists f: flight_t do flight[f].valid & flight[f].age <= flight[f].last endexists;
@@ -525,7 +606,6 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
           elsif in_buffer(tg.src[s]) then
             src.kind := FORWARD;
             src.buffer := buffer_of(tg.src[s]);
-            undefine src.reg;
           else
             src.kind := BANK;
             src.round := count[bank_of(tg.src[s])];
@@ -543,43 +623,104 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     endif;
 
     -- R1 LOOKUP
-    for p: port_t do
-      hit_p[p] := false;
-      undefine entry_p[p];
-      if r1[p].valid then
-        if in_cache(r1[p].reg) then
-          hit_p[p] := true;
-          entry_p[p] := line_of(r1[p].reg);
-          excluded[entry_p[p]] := true;
+    for q: port_t do
+      hit_p[q] := false;
+      undefine entry_p[q];
+      if r1[q].valid then
+        if in_cache(r1[q].reg) then
+          hit_p[q] := true;
+          entry_p[q] := line_of(r1[q].reg);
+          excluded[entry_p[q]] := true;
+        endif;
+      endif;
+    endfor;
+    result_in_r1 := r1[0].valid | r1[1].valid;
+    owner_active := exists q: port_t do tok[q] & r1[q].valid & !hit_p[q] endexists;
+    reserve := tok_next[0] | tok_next[1];
+
+    -- A result that misses retires the live buffer entry of its register
+    for b: buffer_t do
+      killed[b] := false;
+      if live(b) & !BUG_NO_RETIRE then
+        for q: port_t do
+          if r1[q].valid & !hit_p[q] then
+            if wbb[b].tag = r1[q].reg then
+              killed[b] := true;
+            endif;
+          endif;
+        endfor;
+      endif;
+    endfor;
+
+    -- O1, K1 AND K2 over the entries that neither TG nor a result hits
+    have_o1 := false;
+    have_k1 := false;
+    have_k2 := false;
+    undefine o1;
+    undefine k1;
+    undefine k2;
+    for e: entry_t do
+      if !excluded[e] then
+        if !have_o1 then
+          o1 := e;
+          have_o1 := true;
+        elsif older_line(e, o1) then
+          o1 := e;
+        endif;
+        if !line[e].valid | !line[e].dirty then
+          if !have_k1 then
+            k1 := e;
+            have_k1 := true;
+          elsif older_line(e, k1) then
+            k2 := k1;
+            have_k2 := true;
+            k1 := e;
+          elsif !have_k2 then
+            k2 := e;
+            have_k2 := true;
+          elsif older_line(e, k2) then
+            k2 := e;
+          endif;
         endif;
       endif;
     endfor;
 
     -- R1 VICTIMS
-    -- Lane result first, then load return. A dirty line is a candidate only
-    -- for a result that was given the victim port with its ready.
-    for p: port_t do
+    -- The token holder chooses first, else the lane result. A dirty line is a
+    -- candidate only for the holder.
+    if tok[1] then
+      first := 1;
+    else
+      first := 0;
+    endif;
+    for e: entry_t do
+      taken[e] := excluded[e];
+    endfor;
+    for i: port_t do
+      if i = 0 then
+        p := first;
+      else
+        p := 1 - first;
+      endif;
       if r1[p].valid & !hit_p[p] then
         have_best := false;
         undefine best;
         for e: entry_t do
-          candidate := !excluded[e] & (!line[e].valid | !line[e].dirty | (r1[p].port & !port_used));
+          candidate := !taken[e] & (!line[e].valid | !line[e].dirty | (tok[p] & !port_used));
           if candidate then
             if !have_best then
               best := e;
               have_best := true;
-            elsif line[e].valid & !line[best].valid then
-              -- an invalid line wins
-            elsif !line[e].valid & line[best].valid then
-              best := e;
-            elsif line[e].rank < line[best].rank then
+            elsif older_line(e, best) then
               best := e;
             endif;
           endif;
         endfor;
         assert have_best "accepted result has no entry in R1";
+        assert (have_o1 & best = o1) | (have_k1 & best = k1) | (have_k2 & best = k2)
+          "result victim outside O1, K1 and K2";
         entry_p[p] := best;
-        excluded[best] := true;
+        taken[best] := true;
         if line[best].valid & line[best].dirty then
           assert !port_used "second dirty victim in one cycle";
           port_used := true;
@@ -591,6 +732,8 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     endfor;
 
     -- FILL GRANT
+    -- The fill keeps clear of O1, K1 and K2 while a result is in R1, and of
+    -- entries whose earlier fill is still in flight.
     fill_slot := SLOTS;
     if do_tg & tg.reuse then
       for s: slot_t do
@@ -599,21 +742,19 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
         endif;
       endfor;
     endif;
+    fill_dirty_ok := !owner_active & flush = RUN & pre_free >= 1 + (reserve ? 1 : 0);
     if fill_slot != SLOTS then
       have_best := false;
       undefine best;
       for e: entry_t do
-        candidate := !excluded[e] & !line[e].pending
-                     & (!line[e].valid | !line[e].dirty
-                        | (!port_used & (free_buffers() > 0 | in_buffer(line[e].tag))));
+        candidate := !excluded[e] & !fill_inflight(e)
+                     & !(result_in_r1 & ((have_o1 & e = o1) | (have_k1 & e = k1) | (have_k2 & e = k2)))
+                     & (!line[e].valid | !line[e].dirty | fill_dirty_ok);
         if candidate then
           if !have_best then
             best := e;
             have_best := true;
-          elsif line[e].valid & !line[best].valid then
-          elsif !line[e].valid & line[best].valid then
-            best := e;
-          elsif line[e].rank < line[best].rank then
+          elsif older_line(e, best) then
             best := e;
           endif;
         endif;
@@ -621,8 +762,8 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
       if have_best then
         new_rec.fill_slot := fill_slot;
         new_rec.fill_entry := best;
-        excluded[best] := true;
         if line[best].valid & line[best].dirty then
+          assert !port_used "second dirty victim in one cycle";
           port_used := true;
           victim_dirty := true;
           victim_entry := best;
@@ -632,18 +773,18 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     endif;
 
     -- FLUSH WRITE-BACK
+    flush_dirty_ok := flush = FLUSH_EVICT & pre_free > 0;
     have_flush_entry := false;
     undefine flush_entry;
-    if flush = FLUSH_EVICT & !port_used & !victim_rd.valid then
+    if flush_dirty_ok then
       for e: entry_t do
         if !have_flush_entry & line[e].valid & line[e].dirty then
-          if free_buffers() > 0 | in_buffer(line[e].tag) then
-            flush_entry := e;
-            have_flush_entry := true;
-          endif;
+          flush_entry := e;
+          have_flush_entry := true;
         endif;
       endfor;
       if have_flush_entry then
+        assert !port_used "second dirty victim in one cycle";
         port_used := true;
         victim_dirty := true;
         victim_entry := flush_entry;
@@ -675,7 +816,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
             assert !src.waiting "operand still waits for its fill in XB";
             out_data[s] := src.staged;
           case FORWARD:
-            assert wbb[src.buffer].busy & wbb[src.buffer].data_valid
+            assert wbb[src.buffer].busy & wbb[src.buffer].tag = src.reg & wbb[src.buffer].data_valid
               "forward from an entry that lost its data";
             out_data[s] := wbb[src.buffer].data;
           case BANK:
@@ -706,7 +847,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
       victim_data := line[victim_rd.entry].data;
     endif;
 
-    -- BANK PORTS FOR THE NEXT CYCLE
+    -- BANK READS FOR THE NEXT CYCLE
     for b: bank_t do
       read_op[b].valid := false;
       undefine read_op[b].write;
@@ -736,31 +877,183 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
       endfor;
     endif;
 
+    -- Banks closed to drains: this cycle's reads, and in the lookup cycle also
+    -- the banks of the sources found in the buffer
+    for b: bank_t do
+      closed[b] := read_op[b].valid;
+    endfor;
+    if third != BANKS then
+      closed[third] := true;
+    endif;
+    if do_tg & !BUG_OPEN_FORWARD_BANK then
+      for s: slot_t do
+        if new_rec.source[s].kind = FORWARD then
+          closed[bank_of(new_rec.source[s].reg)] := true;
+        endif;
+      endfor;
+    endif;
+
     -- DRAIN SELECT
-    have_drain := false;
-    undefine drain;
+    -- Each bank drains its oldest candidate. Victim data can drain in the
+    -- cycle it arrives, straight from the victim read port.
+    any_drain := false;
     for b: buffer_t do
-      if wbb[b].busy then
-        if wbb[b].data_valid & !wbb[b].drained & !read_op[bank_of(wbb[b].tag)].valid then
-          if !have_drain then
-            drain := b;
-            have_drain := true;
-          elsif wbb[b].age < wbb[drain].age then
-            drain := b;
+      draining[b] := false;
+    endfor;
+    for c: bank_t do
+      drain_op[c].valid := false;
+      undefine drain_op[c].write;
+      undefine drain_op[c].reg;
+      undefine drain_op[c].data;
+      have_drain := false;
+      undefine drain_b;
+      if !closed[c] then
+        for b: buffer_t do
+          if wbb[b].busy then
+            if !wbb[b].drained & !wbb[b].dead & bank_of(wbb[b].tag) = c
+               & (wbb[b].data_valid | (victim_rd.valid & victim_rd.buffer = b)) then
+              if !have_drain then
+                drain_b := b;
+                have_drain := true;
+              elsif wbb[b].age < wbb[drain_b].age then
+                drain_b := b;
+              endif;
+            endif;
           endif;
+        endfor;
+      endif;
+      if have_drain then
+        any_drain := true;
+        draining[drain_b] := true;
+        drain_op[c].valid := true;
+        drain_op[c].write := true;
+        drain_op[c].reg := wbb[drain_b].tag;
+        if wbb[drain_b].data_valid then
+          drain_op[c].data := wbb[drain_b].data;
+        else
+          drain_op[c].data := victim_data;
         endif;
       endif;
     endfor;
 
-    -- RESULT R2 (data of R1 of the last cycle)
-    for p: port_t do
-      if r1[p].valid then
-        r2_next[p] := r1[p];
-        r2_next[p].entry := entry_p[p];
-      else
-        clear_result(r2_next[p]);
+    -- RELEASES
+    -- An entry leaves once its data is in and it is drained, draining or
+    -- retired, and no earlier forward still has to read it.
+    for b: buffer_t do
+      releasing[b] := false;
+      leaving_next[b] := false;
+      if wbb[b].busy then
+        if (wbb[b].data_valid | (victim_rd.valid & victim_rd.buffer = b))
+           & (wbb[b].drained | draining[b] | wbb[b].dead) then
+          if !forward_held(b, false) then
+            releasing[b] := true;
+          elsif !forward_held(b, true) then
+            leaving_next[b] := true;
+          endif;
+        endif;
       endif;
     endfor;
+    if do_tg then
+      for s: slot_t do
+        if new_rec.source[s].kind = FORWARD then
+          assert !releasing[new_rec.source[s].buffer] "lookup forwards from an entry that leaves at this edge";
+        endif;
+      endfor;
+    endif;
+
+    -- RESULT R2 (data of R1 of the last cycle)
+    for q: port_t do
+      if r1[q].valid then
+        r2_next[q] := r1[q];
+        r2_next[q].entry := entry_p[q];
+      else
+        clear_result(r2_next[q]);
+      endif;
+    endfor;
+
+    -- FLUSH SEQUENCE
+    pipe_empty := !issue.valid & !skid.valid & flight_empty() & !r1[0].valid & !r1[1].valid
+                  & !r2[0].valid & !r2[1].valid & !victim_rd.valid
+                  & !tok[0] & !tok[1] & !tok_next[0] & !tok_next[1] & !res_ready[0] & !res_ready[1];
+    flush_next := flush;
+    flush_clear := false;
+    switch flush
+    case RUN:
+      if fl then
+        flush_next := FLUSH_WAIT;
+      endif;
+    case FLUSH_WAIT:
+      if pipe_empty then
+        flush_next := FLUSH_EVICT;
+      endif;
+    case FLUSH_EVICT:
+      if !exists e: entry_t do line[e].valid & line[e].dirty endexists then
+        flush_next := FLUSH_DRAIN;
+      endif;
+    case FLUSH_DRAIN:
+      if pre_free = BUFFERS & !victim_rd.valid then
+        flush_next := RUN;
+        flush_clear := true;
+      endif;
+    endswitch;
+    hold_results := flush_next != RUN;
+    flush_moved := flush_next != flush;
+
+    -- READY FLOPS
+    -- Computed from this cycle's state for a handshake at the next edge but
+    -- one. Clean entries less the results in R1 and the readies already set
+    -- must cover the sources' pins and the new results, else one port gets
+    -- the victim port token, which needs 1 + use + reserve buffer entries
+    -- that are free or certain to leave by then.
+    clean_floor := pre_clean;
+    for q: port_t do
+      if r1[q].valid then
+        clean_floor := clean_floor - 1;
+      endif;
+      if res_ready[q] then
+        clean_floor := clean_floor - 1;
+      endif;
+    endfor;
+    both_clean := clean_floor >= SLOTS + 2;
+    one_clean := clean_floor >= SLOTS + 1;
+    port_use := owner_active | (fill_dirty_ok & fill_slot != SLOTS) | flush_dirty_ok;
+    avail := 0;
+    for b: buffer_t do
+      if !wbb[b].busy | releasing[b] | leaving_next[b] then
+        avail := avail + 1;
+      endif;
+    endfor;
+    grant_ok := avail >= 1 + (port_use ? 1 : 0) + (reserve ? 1 : 0);
+
+    -- Turn: a waiting lane result, a waiting load return, the port that was
+    -- active at the last edge (lanes first), else alternate. A starved load
+    -- return goes before everything.
+    starved[0] := res_wait[0] = LANE_WAITS;
+    starved[1] := res_wait[1] = LOAD_WAITS;
+    due[0] := !res_ready[0] & res_wait[0] != 0;
+    due[1] := !res_ready[1] & res_wait[1] != 0;
+    contested := !due[0] & !due[1] & seen[0] = seen[1];
+    if due[1] & starved[1] then
+      pick := 1;
+    elsif due[0] then
+      pick := 0;
+    elsif due[1] then
+      pick := 1;
+    elsif seen[0] then
+      pick := 0;
+    elsif seen[1] then
+      pick := 1;
+    else
+      pick := turn;
+    endif;
+    for q: port_t do
+      ready_next[q] := !hold_results & (both_clean | (pick = q & (grant_ok | one_clean)));
+      token_next[q] := !hold_results & grant_ok & pick = q;
+    endfor;
+
+    -- Issue hold, from this cycle's state
+    issue_hold := flush_next != RUN | (pre_free = 0 & buf_full_q) | lanes_out >= LANE_LIMIT - 1
+                  | (starved[0] & !res_ready[0]) | (starved[1] & !res_ready[1]);
 
     ------------------------------------------------------------------
     -- CLOSING EDGE
@@ -847,19 +1140,18 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
       endif;
     endfor;
     for b: bank_t do
-      bank_op[b] := read_op[b];
+      assert !(read_op[b].valid & drain_op[b].valid) "bank read and drain in one bank";
+      if drain_op[b].valid then
+        bank_op[b] := drain_op[b];
+      else
+        bank_op[b] := read_op[b];
+      endif;
     endfor;
-    if have_drain then
-      bank_op[bank_of(wbb[drain].tag)].valid := true;
-      bank_op[bank_of(wbb[drain].tag)].write := true;
-      bank_op[bank_of(wbb[drain].tag)].reg := wbb[drain].tag;
-      bank_op[bank_of(wbb[drain].tag)].data := wbb[drain].data;
-    endif;
 
-    -- Cache data: R2 writes, fill landing, victim read
-    for p: port_t do
-      if r2[p].valid then
-        line[r2[p].entry].data := 1;
+    -- Cache data: R2 writes, fill landing
+    for q: port_t do
+      if r2[q].valid then
+        line[r2[q].entry].data := 1;
       endif;
     endfor;
     if fill_lands then
@@ -871,54 +1163,50 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
         undefine line[flight[fill_id].fill_entry].fill;
       endif;
     endif;
+
+    -- Write-back buffer: victim data, drains, retires, releases, then the new victim
     if victim_rd.valid then
       assert wbb[victim_rd.buffer].busy & !wbb[victim_rd.buffer].data_valid "victim data without a waiting entry";
       wbb[victim_rd.buffer].data := victim_data;
       wbb[victim_rd.buffer].data_valid := true;
     endif;
-
-    -- Forward holds released by XB
-    if have_xb then
-      for s: slot_t do
-        if flight[xb].source[s].kind = FORWARD then
-          wbb[flight[xb].source[s].buffer].holds := wbb[flight[xb].source[s].buffer].holds - 1;
+    for b: buffer_t do
+      if draining[b] then
+        wbb[b].drained := true;
+      endif;
+      if killed[b] then
+        wbb[b].dead := true;
+      endif;
+    endfor;
+    for b: buffer_t do
+      if releasing[b] then
+        buffer_free(b);
+      endif;
+    endfor;
+    if victim_dirty then
+      assert pre_free > 0 "dirty victim without a free buffer entry";
+      assert !in_buffer(victim_tag) "dirty victim whose register has a live buffer entry";
+      have_best := false;
+      for b: buffer_t do
+        if !wbb[b].busy & !have_best then
+          victim_buffer := b;
+          have_best := true;
         endif;
       endfor;
-    endif;
-
-    -- Drain
-    if have_drain then
-      wbb[drain].drained := true;
-    endif;
-
-    -- Victim tag moves to the buffer
-    if victim_dirty then
-      buffer_allocate(victim_tag, victim_buffer);
+      wbb[victim_buffer].busy := true;
+      wbb[victim_buffer].tag := victim_tag;
+      wbb[victim_buffer].data_valid := false;
+      undefine wbb[victim_buffer].data;
+      wbb[victim_buffer].drained := false;
+      wbb[victim_buffer].dead := false;
+      wbb[victim_buffer].age := BUFFERS - 1 - free_buffers();
       vr_next.valid := true;
       vr_next.entry := victim_entry;
       vr_next.buffer := victim_buffer;
     endif;
     victim_rd := vr_next;
 
-    -- Forward holds taken by TG
-    if do_tg then
-      for s: slot_t do
-        if new_rec.source[s].kind = FORWARD then
-          wbb[new_rec.source[s].buffer].holds := wbb[new_rec.source[s].buffer].holds + 1;
-        endif;
-      endfor;
-    endif;
-
-    -- Free drained entries that no forward holds
-    for b: buffer_t do
-      if wbb[b].busy then
-        if wbb[b].drained & wbb[b].holds = 0 then
-          buffer_free(b);
-        endif;
-      endif;
-    endfor;
-
-    -- Tags: R1 results, then the fill
+    -- Tags: TG hits, R1 results, then the fill
     if do_tg then
       for s: slot_t do
         if new_rec.source[s].kind = HIT then
@@ -926,9 +1214,9 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
         endif;
       endfor;
     endif;
-    for p: port_t do
-      if r1[p].valid then
-        alias l: line[entry_p[p]] do
+    for q: port_t do
+      if r1[q].valid then
+        alias l: line[entry_p[q]] do
           if l.pending then
             if !BUG_NO_FILL_CANCEL then
               flight[l.fill].cancelled := true;
@@ -937,10 +1225,10 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
             undefine l.fill;
           endif;
           l.valid := true;
-          l.tag := r1[p].reg;
+          l.tag := r1[q].reg;
           l.dirty := true;
         endalias;
-        touch(entry_p[p]);
+        touch(entry_p[q]);
       endif;
     endfor;
     if do_tg then
@@ -1009,6 +1297,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
         clear_instr(issue);
       endif;
     endif;
+    lane_accept := false;
     if accept then
       budget := budget - 1;
       if !issue.valid then
@@ -1026,6 +1315,7 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
         skid.writes := dst != NONE;
       endif;
       if dst != NONE then
+        lane_accept := bank_of(dst) = 0;
         outstanding[dst] := WAIT_OPERANDS;
         pushed := false;
         for i: 0..MAX_RESULTS-1 do
@@ -1039,123 +1329,58 @@ ruleset iv: boolean; s0: reg_t; s1: reg_t; writes: boolean do
     endif;
 
     -- Result ports
-    for p: port_t do
-      accept_r[p] := rin[p] != NONE & res_ready[p];
-      if accept_r[p] then
-        mark_stale(rin[p]);
-        outstanding[rin[p]] := FREE;
-        r1[p].valid := true;
-        r1[p].reg := rin[p];
-        r1[p].port := res_port[p];
-        undefine r1[p].entry;
-        res_wait[p] := 0;
-        offer[p] := NONE;
+    for q: port_t do
+      accept_r[q] := rin[q] != NONE & res_ready[q];
+      if accept_r[q] then
+        mark_stale(rin[q]);
+        outstanding[rin[q]] := FREE;
+        r1[q].valid := true;
+        r1[q].reg := rin[q];
+        undefine r1[q].entry;
+        offer[q] := NONE;
       else
-        clear_result(r1[p]);
-        offer[p] := rin[p];
-        if rin[p] != NONE then
-          if res_wait[p] < 3 then
-            res_wait[p] := res_wait[p] + 1;
-          endif;
-        else
-          res_wait[p] := 0;
-        endif;
+        clear_result(r1[q]);
+        offer[q] := rin[q];
       endif;
+      if rin[q] = NONE | res_ready[q] then
+        res_wait[q] := 0;
+      elsif !starved[q] then
+        res_wait[q] := res_wait[q] + 1;
+      endif;
+      seen[q] := rin[q] != NONE;
     endfor;
 
-    -- Buffer full history
-    if free_buffers() = 0 then
-      if wbb_full < 2 then
-        wbb_full := wbb_full + 1;
-      endif;
-    else
-      wbb_full := 0;
+    -- Lane results outstanding
+    if lane_accept & !accept_r[0] then
+      lanes_out := lanes_out + 1;
+    elsif !lane_accept & accept_r[0] & lanes_out != 0 then
+      lanes_out := lanes_out - 1;
+    elsif lane_accept & accept_r[0] & BUG_LANE_COUNT then
+      lanes_out := lanes_out + 1;
     endif;
 
-    -- Flush sequence
-    flush_before := flush;
-    pipe_empty := !issue.valid & !skid.valid & flight_empty() & !r1[0].valid & !r1[1].valid
-                  & !r2[0].valid & !r2[1].valid & !victim_rd.valid;
-    switch flush
-    case RUN:
-      if fl then
-        flush := FLUSH_WAIT;
-      endif;
-    case FLUSH_WAIT:
-      if pipe_empty then
-        flush := FLUSH_EVICT;
-      endif;
-    case FLUSH_EVICT:
-      if pipe_empty & !exists e: entry_t do line[e].valid & line[e].dirty endexists then
-        flush := FLUSH_DRAIN;
-      endif;
-    case FLUSH_DRAIN:
-      if free_buffers() = BUFFERS then
-        for e: entry_t do
-          clear_line(e);
-        endfor;
-        flush := RUN;
-      endif;
-    endswitch;
-
-    -- Ready flops for the next edge
-    skid_next_valid := skid.valid;
-    iss_next := !skid_next_valid & wbb_full < 2 & res_wait[0] < 3 & res_wait[1] < 3 & flush = RUN;
-    if !issue.valid & !skid.valid & !iss_next then
-      tg_term := 0;
-    else
-      tg_term := SLOTS;
+    -- Ready flops, tokens and flush state
+    for q: port_t do
+      res_ready[q] := ready_next[q];
+      tok[q] := tok_next[q];
+      tok_next[q] := token_next[q];
+    endfor;
+    if contested & !both_clean then
+      turn := 1 - turn;
     endif;
-    -- Results accepted at the last edge make up to two clean lines dirty in the
-    -- next cycle, and that cycle may also take the last free buffer entry.
-    slack := clean_lines() - tg_term;
-    spare := free_buffers();
-    if !BUG_FIRST_READY then
-      for p: port_t do
-        if r1[p].valid then
-          slack := slack - 1;
-        endif;
+    buf_full_q := pre_free = 0;
+    flush := flush_next;
+    if flush_clear then
+      for e: entry_t do
+        clear_line(e);
       endfor;
-      if (r1[0].valid | r1[1].valid | tg_term > 0) & spare > 0 then
-        spare := spare - 1;
-      endif;
     endif;
-    res_port[0] := false;
-    res_port[1] := false;
-    if flush != RUN then
-      res_ready[0] := false;
-      res_ready[1] := false;
-    elsif slack >= 2 then
-      res_ready[0] := true;
-      res_ready[1] := true;
-    else
-      res_ready[0] := false;
-      res_ready[1] := false;
-      -- A port that was held off at the last edge goes first; the turn decides
-      -- only between two held-off ports and then passes on.
-      if res_wait[0] > 0 & res_wait[1] = 0 then
-        chosen := 0;
-      elsif res_wait[1] > 0 & res_wait[0] = 0 then
-        chosen := 1;
-      else
-        chosen := turn;
-        if res_wait[0] > 0 & res_wait[1] > 0 then
-          turn := 1 - turn;
-        endif;
-      endif;
-      if slack >= 1 then
-        res_ready[chosen] := true;
-      elsif spare >= 1 & ENTRIES - tg_term >= 1 then
-        res_ready[chosen] := true;
-        res_port[chosen] := true;
-      endif;
-    endif;
-    iss_ready := iss_next;
+    iss_ready := !skid.valid & !issue_hold;
 
     -- Deadlock watch: a request waits and nothing in the block moved
     if (issue.valid | rin[0] != NONE | rin[1] != NONE | flush != RUN | free_buffers() < BUFFERS)
-       & !(do_tg | have_xb | accept | accept_r[0] | accept_r[1] | have_drain | victim_dirty
-           | victim_rd.valid | r2[0].valid | r2[1].valid | !flight_empty() | flush != flush_before) then
+       & !(do_tg | have_xb | accept | accept_r[0] | accept_r[1] | any_drain | victim_dirty
+           | victim_rd.valid | r2[0].valid | r2[1].valid | !flight_empty() | flush_moved) then
       if held < PATIENCE then
         held := held + 1;
       endif;
@@ -1167,14 +1392,33 @@ end;
 
 -- START
 
--- Every run starts with all lines valid, holding three of the four registers,
--- each line clean or dirty, so that the first instructions already evict.
-ruleset absent: reg_t; dirty0: boolean; dirty1: boolean; dirty2: boolean do
+-- Every run starts with all lines valid, holding three of the registers, each
+-- line clean or dirty, so that the first instructions already evict. In the
+-- second size the two registers left out may start with a live buffer entry
+-- that holds their newest value, and with a result outstanding whose
+-- operands have left.
+ruleset absent0: reg_t; absent1: reg_t; dirty0: boolean; dirty1: boolean; dirty2: boolean;
+        buffered0: boolean; buffered1: boolean; returning0: boolean; returning1: boolean do
 startstate
 var rank: rank_t;
-    r: reg_t;
+    r: 0..REGS+2;
     dirty: array [rank_t] of boolean;
+    left: array [0..1] of reg_t;
+    buffered: array [0..1] of boolean;
+    returning: array [0..1] of boolean;
+    n: count_t;
+    placed: boolean;
 begin
+  left[0] := absent0;
+  if REGS - ENTRIES >= 2 then
+    left[1] := absent1;
+  else
+    left[1] := absent0;
+  endif;
+  buffered[0] := BUFFER_CASES & buffered0;
+  buffered[1] := BUFFER_CASES & buffered1 & left[1] != left[0];
+  returning[0] := BUFFER_CASES & returning0;
+  returning[1] := BUFFER_CASES & returning1 & left[1] != left[0];
   for x: reg_t do
     bank_data[x] := 1;
     outstanding[x] := FREE;
@@ -1196,7 +1440,10 @@ begin
   rank := 0;
   r := 0;
   for e: entry_t do
-    if r = absent then
+    if r = left[0] | r = left[1] then
+      r := r + 1;
+    endif;
+    if r = left[0] | r = left[1] then
       r := r + 1;
     endif;
     line[e].valid := true;
@@ -1209,13 +1456,40 @@ begin
     line[e].rank := rank;
     if rank < ENTRIES-1 then
       rank := rank + 1;
-      r := r + 1;
     endif;
+    r := r + 1;
   endfor;
   for b: buffer_t do
     clear_wbb(b);
   endfor;
-  wbb_full := 0;
+  n := 0;
+  lanes_out := 0;
+  for i: 0..1 do
+    if buffered[i] then
+      placed := false;
+      for b: buffer_t do
+        if !wbb[b].busy & !placed then
+          placed := true;
+          wbb[b].busy := true;
+          wbb[b].tag := left[i];
+          wbb[b].data_valid := true;
+          wbb[b].data := 1;
+          wbb[b].drained := false;
+          wbb[b].dead := false;
+          wbb[b].age := n;
+          bank_data[left[i]] := 0;
+        endif;
+      endfor;
+      n := n + 1;
+    endif;
+    if returning[i] then
+      outstanding[left[i]] := RETURNABLE;
+      if bank_of(left[i]) = 0 then
+        lanes_out := lanes_out + 1;
+      endif;
+    endif;
+  endfor;
+  buf_full_q := false;
   victim_rd.valid := false;
   undefine victim_rd.entry;
   undefine victim_rd.buffer;
@@ -1230,12 +1504,14 @@ begin
   for i: 0..MAX_RESULTS-1 do
     writers[i] := NONE;
   endfor;
-  for p: port_t do
-    clear_result(r1[p]);
-    clear_result(r2[p]);
-    res_ready[p] := false;
-    res_port[p] := false;
-    res_wait[p] := 0;
+  for q: port_t do
+    clear_result(r1[q]);
+    clear_result(r2[q]);
+    res_ready[q] := false;
+    tok[q] := false;
+    tok_next[q] := false;
+    res_wait[q] := 0;
+    seen[q] := false;
   endfor;
   turn := 0;
   flush := RUN;
@@ -1243,6 +1519,8 @@ begin
   undefine in_lr;
   undefine in_dr;
   undefine in_fl;
+  undefine in_cl;
+  blocks := BLOCKS;
   budget := BUDGET;
   held := 0;
   offer[0] := NONE;
@@ -1257,16 +1535,22 @@ invariant "at most one line per register"
     (e1 != e2 & line[e1].valid & line[e2].valid) -> line[e1].tag != line[e2].tag
   endforall endforall;
 
-invariant "at most one buffer entry per register"
+invariant "at most one live buffer entry per register"
   forall b1: buffer_t do forall b2: buffer_t do
-    (b1 != b2 & wbb[b1].busy & wbb[b2].busy) -> wbb[b1].tag != wbb[b2].tag
+    (b1 != b2 & live(b1) & live(b2)) -> wbb[b1].tag != wbb[b2].tag
   endforall endforall;
+
+invariant "a register with a live buffer entry is cached only as a clean line in a flush"
+  forall b: buffer_t do
+    (live(b) & in_cache(wbb[b].tag))
+      -> (flush != RUN & !line[line_of(wbb[b].tag)].dirty)
+  endforall;
 
 function newest_first(r: reg_t): boolean;
 var e: entry_t;
     b: buffer_t;
 begin
-  if exists p: port_t do r1[p].valid & r1[p].reg = r endexists then
+  if exists q: port_t do r1[q].valid & r1[q].reg = r endexists then
     return true;
   endif;
   if in_cache(r) then
@@ -1274,10 +1558,10 @@ begin
     if line[e].pending then
       return !line[e].dirty;
     endif;
-    for p: port_t do
-      if r2[p].valid then
-        if r2[p].entry = e then
-          return r2[p].reg = r;
+    for q: port_t do
+      if r2[q].valid then
+        if r2[q].entry = e then
+          return r2[q].reg = r;
         endif;
       endif;
     endfor;
@@ -1303,9 +1587,14 @@ invariant "the first copy found holds the newest value"
 
 invariant "the victim being read holds the newest value"
   victim_rd.valid
-    -> (!exists p: port_t do r1[p].valid & r1[p].reg = wbb[victim_rd.buffer].tag endexists
+    -> (!exists q: port_t do r1[q].valid & r1[q].reg = wbb[victim_rd.buffer].tag endexists
         -> line[victim_rd.entry].data = 1
            | in_cache(wbb[victim_rd.buffer].tag));
+
+-- LANE RESULTS
+
+invariant "the lane count equals the lane results outstanding"
+  lanes_out = lane_results();
 
 -- PROGRESS
 

@@ -64,7 +64,9 @@ to 28 (`runs/closure.rst`).
 Closed:
 
 - specification, interface, the plan review, the second review (R15 to R17)
-  and the review findings planted as faults, in `doc/`; the Murphi models and
+  the review findings planted as faults and the review of the write-back
+  buffer as built (R18 to R20), in `doc/`; the Murphi models, the pipeline
+  model with three buffer entries, two drains a cycle and the lane count, and
   the Python reference model in `model/`
 - the RTL, frozen, with its testbench of twelve runs passing in Verilator and
   in the simulator
@@ -85,6 +87,11 @@ Closed:
 
 Open:
 
+- review finding R18: a core reset clears the count of lane results
+  outstanding while the lanes may still owe up to 16, so the lane queue can
+  reach 32 against the interface's bound of 16 until those have returned; the
+  interface must either have the lanes empty their queue on a core reset or
+  state the larger bound (`doc/design_review.rst`)
 - the mutant at `rtl/rfc_arb.sv:54` survives: it forces an idle read of bank
   5, which reloads a read register that nothing uses before the next real
   read, so no port shows it

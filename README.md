@@ -113,6 +113,9 @@ bit, passed every own check, wrote the views equal to the committed ones, and
 ended in SIGNOFF PASS under the release bars, with 31 checks passed and
 `record` within 2% on all 17 figures (`runs/release.rst`). What is closed and
 what is open is listed under Status above; nothing of the sign-off is open.
+The review of the write-back buffer as built (R18 to R20) and the extended
+pipeline model landed after the release commit; they change no RTL,
+constraint or layout script, and R18 is open in the interface.
 
 | view | file | made by |
 |---|---|---|

@@ -141,7 +141,8 @@ Building and checking
 
 The project needs the sign-off command `signoff` (version 1.6d was used),
 OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, Verilator,
-ImageMagick for the small picture, and the synthesis, layout, simulation and
+ImageMagick for the small picture, the Rumur model checker for `make model`
+(the Debian package `rumur`), and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also says which tool runs
 each step. Everything that names those tools stands in `tools/`.
 

@@ -11,6 +11,7 @@ top_supply_layer = "M9"
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+workload = "test=workload"
 
 [timing]
 max_delay_ns = 1.25
@@ -114,3 +115,9 @@ max = 8
 [[goal]]
 figure = "die_area_um2"
 max = 65800
+
+# POWER OF THE SUSTAINED WORKLOAD
+# 15% below release 1.0 (117.3 mW), with the same workload and macro assumption
+[[goal]]
+figure = "power_mw"
+max = 100

@@ -87,6 +87,18 @@ done < $(BENCH_DIR)/runs.txt; \
 [ $$failed -eq 0 ]
 endef
 
+# BANK ACTIVITY
+# The sustained workload in the simulator with the bank activity monitor
+# bound into every bank (make activity).
+ACTIVITY_DIR = $(BUILD)/activity
+
+define ACTIVITY_SIMULATOR
+mkdir -p $(ACTIVITY_DIR)
+printf '%s\n' $(abspath $(BENCH_FILES) tests/activity/bank_activity.sv) > $(ACTIVITY_DIR)/files.f
+poppy sim -f $(ACTIVITY_DIR)/files.f --top $(BENCH_TOP) +test=workload +period_ns=1.25 \
+	> $(ACTIVITY_DIR)/workload.log 2>&1
+endef
+
 # TOOL CHECK
 # CI stops at once when one of the tools that it runs is missing.
 TOOL_COMMANDS = signoff $(SYNTH_EXE) $(PNR_EXE) poppy eqcheck verilator openroad

@@ -36,7 +36,7 @@ cell_lef  = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(1))_1x_220121a
 
 include tools/tools.mk
 
-.PHONY: help ci tech synth floorplan place ci-flow cts route gds check check-clock check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts \
+.PHONY: activity help ci tech synth floorplan place ci-flow cts route gds check check-clock check-floorplan eq eq-placed picture model bench bench-sim clean-flow tools-present scan-sim xprop check-counts \
 	check-rc check-margins handoff signoff
 
 help:
@@ -56,6 +56,7 @@ help:
 	@echo "make eq          equivalence of the synthesized netlist (or EQ_NETLIST) with the RTL"
 	@echo "make eq-placed   equivalence of the placed, scan-stitched netlist with the RTL"
 	@echo "make model       Murphi models (outside CI)"
+	@echo "make activity    share of cycles that each bank reads, drains and clocks its macros (workload)"
 	@echo "make bench-sim   every testbench run of design.json in the simulator"
 	@echo "make bench       the same runs in the simulator and in Verilator"
 	@echo "make scan-sim    scan shift simulation through every chain of the placed netlist"
@@ -409,6 +410,12 @@ eq: $(EQ_NETLIST)
 
 eq-placed:
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(RESULTS)/3_place.v
+
+# The share of cycles in which each bank reads, drains and clocks its macros,
+# from the sustained workload on the RTL.
+activity:
+	$(ACTIVITY_SIMULATOR)
+	python3 scripts/bank_activity.py $(ACTIVITY_DIR)/workload.log
 
 bench-sim:
 	$(BENCH_PREPARE)

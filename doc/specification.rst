@@ -847,6 +847,164 @@ also holds the skew of at most 80 ps over the whole core domain, SRAM clock pins
 included. The scheduler and the lanes balance their own trees to the same cap,
 so no skew can be borrowed across either boundary.
 
+SRAM clock gates
+----------------
+
+From release 1.1 each bank clocks its two macros through a clock gate of its
+own (``u_bank[i].u_macro_gate``, the ``rfc_clock_gate`` wrapper). Release 1.0
+clocked all sixteen macros at every edge, and their clock pins took 34.4 mW of
+the 117.3 mW that the sign-off run of release 1.0 (record-1) gives for the
+sustained workload.
+
+Bank activity
+~~~~~~~~~~~~~
+
+``make activity`` runs the sustained workload (``test=workload``) on the RTL with
+a monitor bound into every bank (``tests/activity/bank_activity.sv``) and counts
+the core cycles after reset in which each bank is asked to read, asked to
+drain, and in which its macros act. A bank writes only by a drain. The macros
+act at an edge exactly when the bank's enable register (``ce_q``) is set, so
+that is when their clock is needed. On the RTL of release 1.0 and on the gated
+RTL the run gives the same counts, 7,532 cycles a bank:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - bank
+     - read
+     - drain
+     - macro clock needed
+     - idle
+   * - 0, 2, 3, 5
+     - 10.5 %
+     - 9.3 %
+     - 19.8 %
+     - 80.2 %
+   * - 1, 4, 6, 7
+     - 10.6 %
+     - 9.3 %
+     - 19.8 to 19.9 %
+     - 80.1 %
+
+The banks are evenly loaded, as the bank mapping intends: 1,490 to 1,496 macro
+edges a bank, 790 to 796 reads and 698 to 700 drains. Reads and drains never
+meet in one bank and cycle. The gate-level activity that the sign-off run of
+release 1.0 took from its own simulation of the netlist agrees: the enable
+register's input is high 19.7 to 19.8 % of the time in every bank.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The SRAM view charges 1.345 pJ for each rising and each falling transition of
+the clock pin, so a macro clocked at every edge of 1.25 ns takes 2.15 mW at its
+clock pin, 34.4 mW for sixteen. Record-1 splits the 117.3 mW into 64.0 mW that
+the sign-off adds for the macros (4 mW each, the macro assumption of the
+requirements), 37.1 mW of the SRAM view (internal 34.5 mW, nearly all of it the
+clock pins, switching 0.5 mW, leakage 2.1 mW) and 16.2 mW in the standard
+cells, of which the sixteen buffers that drive the macro clock pins take
+0.27 mW. With each bank's gate open in 19.8 % of the edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - part
+     - release 1.0 (mW)
+     - gated, expected (mW)
+   * - macros, sign-off assumption
+     - 64.0
+     - 64.0
+   * - macro clock pins
+     - 34.4
+     - 6.8
+   * - rest of the SRAM view
+     - 2.7
+     - 2.7
+   * - buffers at the macro clock pins
+     - 0.3
+     - 0.1
+   * - eight clock gates
+     - 
+     - below 0.1
+   * - other standard cells
+     - 15.9
+     - 15.9
+   * - total
+     - 117.3
+     - 89.5
+
+The expected 89.5 mW is 10.5 mW below the goal of 100 mW. The goal holds as
+long as the macro clock is needed in at most half of the cycles, since each
+percent of activity costs 0.35 mW; a workload that keeps every bank busy at
+every edge gains nothing. The figure is an estimate like every SRAM figure,
+since the SRAM view is typical only and carries no power model beyond its clock
+pin.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate latches its enable while the clock is low and passes the clock while
+the latched enable is high. Its enable is the bank's enable register ``ce_q``,
+which is set at the edge after the read or drain is asked for and is exactly
+the condition under which the macros act at the next edge. So the enable is a
+register-to-gate path of one whole cycle, launched by the register's clock and
+checked against the rising edge at the gate's clock pin, which the timer treats
+as the setup and hold checks of the gate cell (clock gating checks), at SS and
+FF like every other path. The gate is fed one buffer ahead of the bank's
+registers (see below), so its clock edge comes 20 to 40 ps before theirs and
+the setup check loses that much: about 1,250 - 40 - 38 - 40 (gate setup) =
+1,130 ps remain for the register's clock-to-output and its wire, against about
+100 ps, since the register stands beside the macros' control pins. The hold
+check gains the same lead, since the enable changes only after the register's
+later clock edge.
+
+The read data register of the bank loads at the edge after the macros' read
+edge (``read_q``). The macro's read data change only at its own clock edges, so
+at that load either the gate is closed and the data stay, or the macros act
+again and their new data come only after the edge, as in release 1.0. No
+register relies on the macro holding its data past the next edge.
+
+Resets, scan and test
+~~~~~~~~~~~~~~~~~~~~~
+
+- The enable register resets to 0, so the gates are closed at every edge in
+  reset and at the first edge after it. An access asked for in the cycle in
+  which the core reset arrives is dropped, as in release 1.0. The macros have
+  no reset and keep their contents across a reset. The APB reset does not reach
+  the banks.
+- The gate's test enable is ``scan_en``, like every other clock gate in the
+  block. In scan shift the gates are open and the macros are clocked at the
+  shift clock, as in release 1.0, while the SRAM wrapper holds their chip and
+  write enables at 0, so a shift never reads or writes a macro. The macros are
+  not on the chains.
+- In capture (``scan_en`` 0) the gate follows ``ce_q``, a scan flop, so a
+  capture edge reaches the macros only where the loaded pattern sets it; the
+  macro then reads or writes as in function mode. ``test_mode`` acts only on the
+  reset paths and leaves the gates alone.
+- Flush drains the buffer by ordinary drains, each of which opens its bank's
+  gate.
+
+Two assertions in the bank (``a_gate_open_for_access``,
+``a_gate_closed_after_reset``) check that the gate's enable equals the access
+asked for in the cycle before, and that it is closed at the first edge after a
+reset, so no access meets a closed gate and no idle edge reaches the macros.
+
+Clock tree with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM clock branches now start at the gates. Each gate stands midway
+between its two macros' clock pins, at the band end of the bank channel, and is
+fed from the input of the register leaf driver nearest to it, as the macro
+clock buffer was in release 1.0; it drives one root buffer cell beside each
+clock pin. The macros are therefore clocked later than the registers of that
+leaf by the gate's delay. In release 1.0 (closure-3) the SRAM clock pins came
+at 255.3 to 286.5 ps at SS, the registers at 250.9 to 302.3 ps; a gate delay
+of 25 to 35 ps keeps the macros below the insertion cap of 350 ps and the
+skew below 80 ps over every sink. A later macro clock costs the read path
+(about 800 ps to spare, see Timing budgets) and gives the hold checks into the
+macros' inputs room.
+
 Timing budgets
 --------------
 

@@ -355,7 +355,8 @@ through the tag unit, the buffer, the bank arbiter and the top level against
 the interface and the specification. The evidence is the bench runs of the
 design description and a few directed runs outside the testbench that watch
 the buffer and the lane count from inside. No case needs a change to the RTL.
-Two corrected the documents, and one (R18) is open.
+Two corrected the documents, and one (R18) was closed by a rule of the
+interface on the lanes and the load unit at a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -373,14 +374,18 @@ Two corrected the documents, and one (R18) is open.
        With 64 load returns contending, the lane queue held 32 results against
        the interface's bound of 16.
      - moderate
-     - Open. The block cannot tell the results still owed from those of the
-       instructions that the reset dropped, so the RTL stays as it is. The
-       interface must either require the lanes to empty their queue on a core
-       reset, or give 32 as the bound until every result from before the reset
-       has returned.
-     - A directed run outside the testbench: lane results held across a core
-       reset of four cycles, then a lane stream behind 64 load returns (lane
-       queue 32, bound 16). The testbench has no such run yet.
+     - Closed by an interface rule, with no RTL change: ``rst_n`` is applied
+       to the lanes and the load unit in the same cycles as to the block, and
+       they drop every result owed at the reset (Crailsheim-RFC interface,
+       Resets). The block cannot tell the results still owed from those of
+       new instructions, so the rule lies with the chip.
+     - The failing case: a directed run outside the testbench, lane results
+       held across a core reset of four cycles, then a lane stream behind 64
+       load returns (lane queue 32, bound 16). The rule: ``test=resets`` and
+       ``test=corereset``, whose lanes drop the results owed at each core
+       reset (4,094 instructions issued and 4,080 delivered in the first,
+       1,202 and 1,178 in the second), while the bench checks the lane results
+       outstanding against 16 at every edge.
    * - R19
      - The specification bounds a forward's hold on a buffer entry at three
        cycles. An instruction with two extra rounds holds its entry for five.

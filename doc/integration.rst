@@ -445,6 +445,13 @@ keep their contents through a core reset, but dirty registers held in the
 cache are lost, so software flushes through ``CTRL.FLUSH`` before a core reset
 that must keep register contents.
 
+The chip must apply ``rst_n`` to the lanes and the load unit in the same cycles
+as to the block, and they must drop every result still owed at the reset. The
+block clears its count of lane results outstanding at the reset and cannot tell
+a result from before it from a new one, so a result owed from before a reset
+would escape the count, and a lane queue of 16 could overflow (Crailsheim-RFC
+interface, Results and Resets).
+
 Power
 -----
 
@@ -651,6 +658,3 @@ Known limitations
 - The pipeline model checks three buffer entries, two drains a cycle and the
   lane count at a reduced size. What its cut leaves out is listed in the
   design review, with the assertions and runs that cover it.
-- A core reset clears the count of lane results outstanding while the lanes
-  may still owe up to 16 (review finding R18). Until the chip's lanes empty
-  their queues on a core reset, a lane queue must hold 32 results after one.

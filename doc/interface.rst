@@ -418,8 +418,10 @@ outstanding: it adds one at the acceptance of each instruction with
 accepted at the edge at which the count reaches 15, so at most 16 lane results
 are ever outstanding, and a lane result queue of 16 entries never overflows,
 whatever the lanes' pipeline depth, the load traffic or a flush. The count is
-cleared by a core reset, and lane results returned after a core reset for
-instructions accepted before it do not take it below 0.
+cleared by a core reset. The bound rests on the reset rule below: the lanes
+drop every result owed at a core reset, so the count starts from 0 together
+with their queues. A lane result that still arrived after a core reset would
+not take the count below 0, but would not be counted either.
 
 Collision outcomes
 ------------------
@@ -552,8 +554,12 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   already acknowledged is never served twice and its snapshot is never
   reloaded while the APB side takes it.
 
-Results returned after a core reset for instructions accepted before it are
-accepted and written like any other.
+The lanes and the load unit must take ``rst_n`` in the same cycles as the
+block and drop every result still owed at the reset, so that no result for an
+instruction accepted before a core reset is returned after it. The block
+cannot tell such a result from a new one: it would accept and write it like
+any other, and a lane result of that kind would escape the count of lane
+results outstanding, so a lane queue could then hold up to 32 results.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high):
 

@@ -87,11 +87,6 @@ Closed:
 
 Open:
 
-- review finding R18: a core reset clears the count of lane results
-  outstanding while the lanes may still owe up to 16, so the lane queue can
-  reach 32 against the interface's bound of 16 until those have returned; the
-  interface must either have the lanes empty their queue on a core reset or
-  state the larger bound (`doc/design_review.rst`)
 - the mutant at `rtl/rfc_arb.sv:54` survives: it forces an idle read of bank
   5, which reloads a read register that nothing uses before the next real
   read, so no port shows it

@@ -110,7 +110,9 @@ ended in SIGNOFF PASS under the release bars, with 31 checks passed and
 what is open is listed under Status above; nothing of the sign-off is open.
 The review of the write-back buffer as built (R18 to R20) and the extended
 pipeline model landed after the release commit; they change no RTL,
-constraint or layout script, and R18 is open in the interface.
+constraint or layout script. R18 was closed later by an interface rule: the
+lanes and the load unit take `rst_n` with the block and drop every result owed
+at the reset.
 
 | view | file | made by |
 |---|---|---|

@@ -128,3 +128,19 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/apb_reset_edge.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_enable_early.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_closed_for_drains.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/gate_test_enable_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/macros_on_core_clock.patch"
+fails = "bench"

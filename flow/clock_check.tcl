@@ -26,6 +26,14 @@ set macros [llength [lsearch -all -inline [lmap inst [[ord::get_db_block] getIns
 if { [llength $sram_arrivals] != $macros } {
   lappend failures "[llength $sram_arrivals] of $macros SRAM clock pins are clocked by clk"
 }
+if { $sram_gated_pins != $macros } {
+  lappend failures "$sram_gated_pins of $macros SRAM clock pins are behind a clock gate"
+}
+if { [llength $gate_setup] != [llength $sram_gates] || [llength $gate_hold] != [llength $sram_gates] } {
+  lappend failures "[llength $gate_setup] setup and [llength $gate_hold] hold checks on [llength $sram_gates] SRAM gate enables"
+} elseif { [llength $sram_gates] && ([tcl::mathfunc::min {*}$gate_setup] < 0 || [tcl::mathfunc::min {*}$gate_hold] < 0) } {
+  lappend failures "an SRAM gate enable misses its setup or hold check"
+}
 if { [llength $clock_unclocked] } {
   lappend failures "[llength $clock_unclocked] register or SRAM clock pins have no clock"
 }

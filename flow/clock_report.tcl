@@ -32,6 +32,56 @@ foreach sink $clock_sinks {
   }
 }
 
+# SRAM CLOCK GATES
+# Each SRAM clock pin must be behind a clock gate, whose enable is checked
+# against the rising edge at the gate's clock pin. The worst slack of each
+# gate's enable is taken over the corners loaded.
+set sram_gates {}
+set sram_gated_pins 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![$inst isBlock] } {
+    continue
+  }
+  set gate ""
+  set net [[$inst findITerm clk] getNet]
+  while { $net ne "NULL" && $gate eq "" } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      set gate [$driver getName]
+    } elseif { [regexp {^(BUF|INV)} $master] } {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  if { $gate ne "" } {
+    incr sram_gated_pins
+    if { $gate ni $sram_gates } {
+      lappend sram_gates $gate
+    }
+  }
+}
+set gate_setup {}
+set gate_hold {}
+foreach gate $sram_gates {
+  set pin [get_pins "$gate/ENA"]
+  foreach {delay slacks} {max gate_setup min gate_hold} {
+    set paths [find_timing_paths -to $pin -path_delay $delay]
+    if { [llength $paths] } {
+      lappend $slacks [get_property [lindex $paths 0] slack]
+    }
+  }
+}
+
 # REPORT
 set clock_lines {}
 lappend clock_lines [format "clk sinks %d (SRAM clock pins %d), unclocked clock pins %d" \
@@ -42,6 +92,12 @@ lappend clock_lines [format "skew      %.1f ps" $clock_skew]
 if { [llength $sram_arrivals] } {
   lappend clock_lines [format "SRAM clock pins from %.1f to %.1f ps" \
     [tcl::mathfunc::min {*}$sram_arrivals] [tcl::mathfunc::max {*}$sram_arrivals]]
+}
+lappend clock_lines [format "SRAM clock gates %d, SRAM clock pins behind them %d" [llength $sram_gates] $sram_gated_pins]
+if { [llength $gate_setup] } {
+  lappend clock_lines [format "SRAM gate enables: setup slack %.1f to %.1f ps, hold slack %.1f to %.1f ps" \
+    [tcl::mathfunc::min {*}$gate_setup] [tcl::mathfunc::max {*}$gate_setup] \
+    [tcl::mathfunc::min {*}$gate_hold] [tcl::mathfunc::max {*}$gate_hold]]
 }
 foreach pin [lrange $clock_unclocked 0 9] {
   lappend clock_lines "unclocked: $pin"

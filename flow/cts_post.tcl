@@ -37,33 +37,31 @@ proc clock_leaves { block root } {
   return $leaves
 }
 
-proc net_driver { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# SRAM CLOCK PINS
-# Each SRAM gets a buffer of its own, fed from the input of the leaf driver
-# nearest its clock pin, so that it is clocked at about the time of that
-# leaf's registers. The pin loads as much as a few dozen registers, hence
-# the root buffer cell.
-set sram_buffer [$db findMaster $::env(CLOCK_ROOT_BUFFER)]
+# SRAM CLOCK GATES
+# Each bank's gate takes the place of the buffer that release 1.0 had at each
+# macro clock pin. It is fed from the input of the leaf driver nearest to it,
+# so that the macros are clocked at about the time of that leaf's registers,
+# and it stands midway between the two clock pins, which it drives directly.
+# The two pins load as much as a hundred registers, so the RTL's gate is
+# turned into the strongest gate of the kit. net_driver and the list of gates
+# come from cts_pre.tcl.
+set gate_master [$db findMaster $::env(SRAM_CLOCK_GATE)]
 set leaves_of {}
-set count 0
 foreach entry $::sram_clock_pins {
-  lassign $entry name root
-  set sram [$block findInst $name]
-  set pin [$sram findITerm clk]
+  lassign $entry gate root srams
+  set gate_inst [$block findInst $gate]
   if { ![dict exists $leaves_of $root] } {
     dict set leaves_of $root [clock_leaves $block $root]
   }
-  set pin_box [$pin getBBox]
-  set pin_x [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }]
-  set pin_y [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]
+  set pins {}
+  foreach name $srams {
+    set pin [[$block findInst $name] findITerm clk]
+    set pin_box [$pin getBBox]
+    lappend pins [list $pin [expr { ([$pin_box xMin] + [$pin_box xMax]) / 2 }] \
+      [expr { ([$pin_box yMin] + [$pin_box yMax]) / 2 }]]
+  }
+  set mid_x [expr { round([tcl::mathop::+ {*}[lmap p $pins { lindex $p 1 }]] / double([llength $pins])) }]
+  set mid_y [expr { round([tcl::mathop::+ {*}[lmap p $pins { lindex $p 2 }]] / double([llength $pins])) }]
 
   set best ""
   set best_distance 0
@@ -73,40 +71,29 @@ foreach entry $::sram_clock_pins {
       continue
     }
     lassign [[$driver getInst] getLocation] x y
-    set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+    set distance [expr { abs($x - $mid_x) + abs($y - $mid_y) }]
     if { $best eq "" || $distance < $best_distance } {
       set best $driver
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    error "cts: no register leaf of $root for $name"
+    error "cts: no register leaf of $root for $gate"
   }
 
   set leaf_inst [$best getInst]
-  set feed [[$leaf_inst findITerm A] getNet]
-  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
-  set net [odb::dbNet_create $block "sram_clock_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  # The buffer stands just outside the macro beside the pin, because a long
-  # wire into the pin load was 40 ps slow. Legalization finds it a site.
-  set macro_box [$sram getBBox]
-  set halo [expr { 2 * $dbu }]
-  if { $pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x } {
-    set x [expr { [$macro_box xMin] - $halo - [$sram_buffer getWidth] }]
-  } else {
-    set x [expr { [$macro_box xMax] + $halo }]
+  $gate_inst swapMaster $gate_master
+  [$gate_inst findITerm CLK] connect [[$leaf_inst findITerm A] getNet]
+  set gated [[$gate_inst findITerm GCLK] getNet]
+  $gated setSigType CLOCK
+  foreach entry $pins {
+    [lindex $entry 0] connect $gated
   }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells "sram_clock_buffer_$count"]
-  puts [format "cts: %s on %s (leaf %s, %.1f um away)" $name [$net getName] [$leaf_inst getName] \
-    [expr { double($best_distance) / $dbu }]]
-  incr count
+  $gate_inst setLocation [expr { $mid_x - [$gate_master getWidth] / 2 }] $mid_y
+  $gate_inst setPlacementStatus PLACED
+  set_dont_touch [get_cells $gate]
+  puts [format "cts: %s (%s) fed beside leaf %s, %.1f um away, drives %s" $gate [$gate_master getName] \
+    [$leaf_inst getName] [expr { double($best_distance) / $dbu }] [join $srams ", "]]
 }
 global_connect
 detailed_placement

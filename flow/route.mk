@@ -5,6 +5,7 @@
 CLOCK_BUFFERS            = $(CTS_BUF_LIST)
 export CLOCK_ROOT_BUFFER = $(lastword $(CLOCK_BUFFERS))
 export CLOCK_MAX_SKEW    = 40
+export SRAM_CLOCK_GATE   = ICGx8DC_ASAP7_75t_SL
 export CTS_ARGS          = -buf_list {$(CLOCK_BUFFERS)} -root_buf $(CLOCK_ROOT_BUFFER) -tree_buf $(CLOCK_ROOT_BUFFER)
 export SKIP_CTS_REPAIR_TIMING = 1
 export FUNC_SDC_FILE          = $(PROJECT_ROOT)/constraints/rfc_func.sdc

@@ -27,6 +27,8 @@ PLACED_BY_NAME = {
     "ICGx1_ASAP7_75t_L": "the clock gate that the RTL instantiates in its clock gate module; a resized or added "
                          "gate would move the balance points of the tree",
     "SDFHx1_ASAP7_75t_L": "the scan flop that the floorplan stage swaps in for every flop",
+    f"ICGx8DC_ASAP7_75t_{CLOCK_VT}": "the macro clock gate of each bank, into which the clock tree stage turns the "
+                                    "RTL's gate so that it drives both macro clock pins of the bank without a buffer",
 }
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 RC_TOLERANCE = 0.05

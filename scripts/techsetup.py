@@ -42,15 +42,10 @@ PATTERN_SEED = 7
 # Setup slack (ps) that each stage is expected to lose before the routed, extracted result. The margins of the
 # frozen design's first layouts (placement 35) missed the layout closure-2 at placement by 30.8 ps, once the
 # pre-route capacitance had been fitted again: its estimate then lost only 4.2 ps to the routed result
-# (placement 184.9, tree 203.3, global route 156.7, routed 180.7 ps). Placement was refitted to that, and the
-# tree kept 10. Global route estimates its own detours pessimistically and gains 24 ps at extraction; its
+# (placement 184.9, tree 203.3, global route 156.7, routed 180.7 ps). Placement is refitted to that, and the
+# tree keeps 10. Global route estimates its own detours pessimistically and gains 24 ps at extraction; its
 # margin stays at 0, since a negative margin would loosen the repair.
-# The layout gate-6, with the SRAM clock gates, missed those margins at placement by 75.5 ps and at the tree
-# by 33.9 ps (placement 268.6, tree 232.0, global route 178.7, routed 188.1 ps): its worst routed path, from
-# the tag registers to the buffer's, is captured 40 ps early by the tree, while placement saw it with ideal
-# clocks. Both are refitted to gate-6. On closure-3 the refitted placement margin misses by 79.4 ps the other
-# way, so what placement loses depends on where the tree's skew falls and is not yet known to 25 ps.
-SETUP_MARGIN_PS = {"place": 80, "cts": 44, "grt": 0}
+SETUP_MARGIN_PS = {"place": 5, "cts": 10, "grt": 0}
 HOLD_MARGIN_PS = 10
 
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]

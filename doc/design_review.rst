@@ -334,6 +334,11 @@ its finding, not just any fault.
      - ``r17_ports_reset_with_logic``, and ``apb_reset_edge`` for the APB port
      - resets, corereset (``a_no_transfer_in_reset``); resets, apbreset
        (``a_no_access_in_reset``)
+   * - R23
+     - ``gate_test_enable_high``, ``macros_on_core_clock``, and for the gate's
+       enable ``gate_enable_early``, ``gate_closed_for_drains``
+     - workload: ``a_no_idle_edge_low`` for the first two, operands unknown and
+       ``a_gate_open_for_access`` for the other two
 
 The other findings have no fix in the logic to undo. R9 and R14 were fixed in
 the floorplan scripts (the read data register at the channel mouth, the
@@ -516,3 +521,90 @@ the RTL assertions and the bench cover:
   while the count holds issue (``test=lanes``).
 - A load return holds issue after three waits rather than seven, and the drain
   order is the exact allocation order.
+
+SRAM clock gates
+----------------
+
+Release 1.1 clocks each bank's two macros through a clock gate of their own
+(Crailsheim-RFC specification, SRAM clock gates). The planned change, the RTL
+of the bank and the clock tree scripts were reviewed against the requirements,
+the specification and the interface by a reviewer who had no part in them.
+The reviewer ran every bench run of the design description on the changed
+RTL, a bank-level testbench of its own (reads, back-to-back reads, a read and
+a drain in neighbouring cycles on one row, long idle spells, every cycle busy,
+scan shift and capture, a reset with a drain in flight, unknown inputs before
+the first reset) and planted faults in copies of the RTL, and read the kit's
+tables and static timing of the release 1.0 layout. Three faults came out,
+none of them in the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R21
+     - The plan said that a later macro clock gives the hold checks into the
+       macros' inputs room. The macros capture on those paths, so each
+       picosecond of gate delay comes off their hold slack. On the release
+       1.0 layout at FF, 194 of the 2,208 macro input pins lay within 29 ps,
+       and a gate of 18 to 21 ps at FF would have put them below the repair
+       margin.
+     - moderate
+     - The plan was corrected, and the gate takes the place of the buffers at
+       the macro clock pins rather than adding a stage (R22), which keeps the
+       added delay to the gate's excess over those buffers. The extra hold
+       buffers are counted in the layout record.
+     - The hold buffers by class of each layout (``6_hold_buffers.rpt``, SRAM
+       input class) and the sign-off hold check at FF.
+   * - R22
+     - The plan put the gate in front of the two macro clock buffers of
+       release 1.0. The gate's 34 to 41 ps at SS would have taken the SRAM
+       clock pins of closure-3 at the tree stage to 339 to 344 ps against the
+       cap of 350 ps, and those of closure-2 over it, and the skew at the end
+       to about 77 ps against 80.
+     - moderate
+     - The first gated layout (gate-1) confirmed it: SRAM clock pins at 336
+       to 353 ps at the tree stage and 352 to 374 ps at global route. Feeding
+       the gate one tree level higher (gate-2) hung the gates on long wires
+       from the upper tree nets and made those nets slow: 347.5 ps and
+       65.8 ps at the tree stage, 385.3 ps and 101.8 ps at global route. The
+       tree stage now turns each gate into the kit's strongest gate, which
+       drives both macro clock pins of its bank directly in place of the two
+       buffers (gate-3): 335.0 ps and 43.7 ps at the tree stage.
+     - ``make cts`` and ``make gds`` (clock check at the tree stage and on the
+       extracted layout), with the figures of each layout in the layout
+       record.
+   * - R23
+     - The two assertions of the plan restated the enable register's next
+       state and reset, and never looked at the macro clock. With the gate's
+       test enable tied high, or the macros put back on the core clock, every
+       bench run passed, and the whole power saving was gone unseen.
+     - low
+     - Two assertions on the macros' clock pins (``a_no_idle_edge_low``,
+       ``a_no_idle_edge_high``): every edge that reaches a macro finds the
+       enable register set, or scan shift on.
+     - Planted faults ``gate_test_enable_high`` and ``macros_on_core_clock``,
+       which the bench now fails through those assertions.
+
+These cases held, each checked in simulation by the reviewer and in the bench
+runs: reads, back-to-back reads of one bank and the read data register's load
+at the edge after the macro's read edge; a read and a drain of one row in
+neighbouring cycles, in both orders; every bank busy at every edge and long
+idle spells; a full write-back buffer and flush; each reset alone and in
+mid-traffic, and the first edges after it, at which the gate is closed; unknown
+inputs before the first reset, which the assertions ignore; scan shift, in which
+the gate is open and the macros are neither read nor written, and capture, at
+which they act as in function mode. The enable's setup and hold at the gate, the
+expected power and the scripts' handling of the escaped instance names were
+checked by reasoning and the kit's tables.
+
+Every edge at which a macro acts must find its gate open. The bench fails on
+two planted faults that break this: ``gate_enable_early`` (the gate opens a
+cycle early, so every access meets a closed gate; operands come back unknown
+and ``a_gate_open_for_access`` fires) and ``gate_closed_for_drains`` (drains
+meet a closed gate, so registers read back from the banks come back unknown
+in the bench's first check).

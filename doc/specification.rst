@@ -993,17 +993,39 @@ reset, so no access meets a closed gate and no idle edge reaches the macros.
 Clock tree with the gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The SRAM clock branches now start at the gates. Each gate stands midway
-between its two macros' clock pins, at the band end of the bank channel, and is
-fed from the input of the register leaf driver nearest to it, as the macro
-clock buffer was in release 1.0; it drives one root buffer cell beside each
-clock pin. The macros are therefore clocked later than the registers of that
-leaf by the gate's delay. In release 1.0 (closure-3) the SRAM clock pins came
-at 255.3 to 286.5 ps at SS, the registers at 250.9 to 302.3 ps; a gate delay
-of 25 to 35 ps keeps the macros below the insertion cap of 350 ps and the
-skew below 80 ps over every sink. A later macro clock costs the read path
-(about 800 ps to spare, see Timing budgets) and gives the hold checks into the
-macros' inputs room.
+The SRAM clock branches start at the gates. Each gate takes the place of the
+two buffers that release 1.0 had at the bank's macro clock pins. It stands
+midway between the two pins, at the band end of the bank channel, drives both
+pins directly, and is fed from the input of the register leaf driver nearest
+to it, as those buffers were. The macros are therefore clocked at about the
+time of that leaf's registers, later by the amount that the gate is slower
+than the buffer it replaces.
+
+The gate wrapper instantiates the kit's smallest gate, which cannot drive two
+macro clock pins (about 50 fF with the wire across the channel, against its
+limit of 46 fF). The clock tree stage turns each SRAM gate into ICGx8DC in the
+SLVT flavour of the clock buffers. At SS its delay at that load is 44 to
+46 ps in the layout gate-6, against 37 to 44 ps for the buffers that it
+replaces in closure-3. The gate's function and pins are those of the
+wrapper's cell, and the other gates of the block keep the smallest cell.
+
+In gate-6 the SRAM clock pins come at 290.6 to 317.2 ps at SS, and the
+registers at 265.7 to 317.5 ps, so insertion is 317.5 ps and skew 51.8 ps
+over every sink (clock check on the extracted layout). The gate enables have
+834.8 to 934.0 ps of setup slack and 82.3 to 123.7 ps of hold slack at SS.
+
+A later macro clock takes hold slack from the paths into the macros, which
+capture at that edge, and gives it to the read path, whose data the macros
+launch. The read path has about 800 ps to spare (see Timing budgets). The
+macro inputs get more hold buffers (R21 of the design review).
+
+Two other arrangements were laid out first. With the smallest gate in front
+of the two buffers of release 1.0 (gate-1), the gate added a stage to the
+branch, and the SRAM clock pins came at 336 to 353 ps at the tree stage and
+352 to 374 ps at global route, over the cap. Fed one tree level higher
+(gate-2), the gates hung on wires of 41 to 114 um from the upper tree nets,
+which then slowed every register below them: 347.5 ps of insertion and
+65.8 ps of skew at the tree stage, and 385.3 ps and 101.8 ps at global route.
 
 Timing budgets
 --------------

@@ -255,6 +255,57 @@ below the extracted result, 1.5 ps inside the margin bound and 6.5 ps inside
 the correlation bound. A margin cannot take this up, because it would have to
 be negative.
 
+Release 1.1 gates the SRAM clocks, which changed the netlist by eight clock
+gates and so the placement and the tree. Its layout ``gate-6`` was checked
+against the set-up of release 1.0 without a refit:
+
+.. list-table:: Records of ``gate-6``, set-up unchanged
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - limit
+     - ``gate-6``
+   * - RC, worst layer of M2 to M7
+     - within 5 %
+     - R equal, C within 1.0 % (M6)
+   * - setup WNS, global route against routed (178.7 against 188.1 ps)
+     - within 30 ps
+     - -9.4 ps
+   * - placement, 268.6 - 5 ps against 188.1 ps
+     - within 25 ps
+     - +75.5 ps, fails
+   * - clock tree, 232.0 - 10 ps against 188.1 ps
+     - within 25 ps
+     - +33.9 ps, fails
+   * - global route, 178.7 - 0 ps against 188.1 ps
+     - within 25 ps
+     - -9.4 ps
+
+The RC holds. The placement and tree margins do not. The worst routed path of
+``gate-6`` runs from the tag registers to the buffer's tag registers, and the
+tree captures it 40 ps earlier than it launches it, while placement timed it
+with ideal clocks and placement wires. Placement saw 268.6 ps, the tree stage
+232.0 ps and global routing 178.7 ps.
+
+We refitted both margins to ``gate-6`` (80 and 44 ps) and built again from a
+clean checkout. The larger placement margin makes the placement repair act,
+so the refit gave another layout (``clean-1``: 56,013 routed cells against
+54,528, SLVT 4.0 % against 3.3 %, 5,895 hold buffers against 4,346). On
+``clean-1`` the refit missed by 59.0 ps at placement (219.8 - 80 against
+198.8 ps), and global routing missed both bounds (151.3 against 198.8 ps,
+-47.5 ps). On ``closure-3`` the refitted placement margin misses by 79.4 ps.
+The margins were therefore left as in release 1.0, and ``gate-6`` stays the
+layout of release 1.1 with the placement and tree margins failing.
+
+Over ``closure-3``, ``gate-6`` and ``clean-1`` the setup lost from placement to
+the routed result ranged from 0.6 to 80.5 ps, and that from global routing
+from -47.5 to -9.4 ps. On this block, whose worst path keeps about 190 ps, the
+margins of release 1.0 leave the repair idle, so they follow where the tree's skew and the
+routes' detours happen to fall on the worst path, and a margin cannot be
+known to 25 ps from one layout. A next block should fit its margins on its own
+first layouts.
+
 What a next block fits again
 ----------------------------
 

@@ -17,19 +17,21 @@ these runs:
 
    * - run
      - what it is
-   * - ``closure-3``
-     - The closed layout of the frozen RTL, with the scan chains stitched
-       again after the clock tree (commit a56c581, run record Closure). Its
-       final DEF has the SHA-256 ``fff23d71734b...``. The flow gives setup
-       WNS +183.1 ps at SS and hold WNS +10.3 ps at FF, with 54,003 standard
-       cells. ``make check-model`` was run on its hand-off views.
-   * - ``record-1``
-     - ``make signoff RECORD=1`` from a clean checkout of commit e3bd4dc. It
-       rebuilt ``closure-3`` bit for bit (the same final DEF), ran the own
-       checks and the timing model check with the same figures, and then the
-       whole sign-off run on it. That run ended in SIGNOFF PASS with 30 checks
-       passed (``frozen``, ``antenna``, ``levels`` and ``record`` not
-       applicable).
+   * - ``gate-6``
+     - The layout of release 1.1, with the SRAM clocks gated by bank (commit
+       772f112, run record Release 1.1). Its final DEF has the SHA-256
+       ``61194c596d84...``. The flow gives setup WNS +188.1 ps at SS and hold
+       WNS +10.2 ps at FF, with 54,528 standard cells.
+   * - ``record-2``
+     - ``make signoff RECORD=1`` from a clean checkout of commit 8e0efb3. It
+       rebuilt ``gate-6`` bit for bit (the same final DEF), ran the own checks,
+       the hand-off and the timing model check, and then the whole sign-off
+       run on it, which ended in SIGNOFF PASS with 30 checks passed (``frozen``,
+       ``antenna``, ``levels`` and ``record`` not applicable). Of the own
+       checks, the stage margins failed (Known limitations).
+
+The figures of release 1.0 (``closure-3``, ``record-1``) stand in its run
+records (``runs/closure.rst``, ``runs/release.rst``).
 
 Hand-off views
 --------------
@@ -102,7 +104,7 @@ Committed views
 The views that the chip reads first are kept in the repository, in
 ``handoff/``: ``rfc.lef``, ``rfc_slow.lib``, ``rfc_fast.lib``,
 ``rfc_func.sdc``, ``rfc_shift.sdc`` and ``rfc_pins.txt``, written from
-``closure-3``. ``make handoff-views`` builds the views and copies these six
+``gate-6``. ``make handoff-views`` builds the views and copies these six
 there for a commit. The GDS, the netlist, the extraction, the chain list and
 the set-up are not kept, and ``make handoff`` makes them.
 
@@ -110,7 +112,7 @@ The sign-off run holds each committed view equal to the one that it builds
 from the same checkout, so a view that no longer matches the layout stops the
 sign-off. The writers' first line, which names the tool and its version, is
 left out, and the constraints are written without a date, so two hand-off runs
-on one layout give equal files. In ``record-1`` all six were equal.
+on one layout give equal files. In ``record-2`` all six were equal.
 
 The timing views are written without the input driving cell of the
 constraints, because the model writer would otherwise count its delay into
@@ -125,12 +127,12 @@ hand-off netlist flat with its extraction, and each view in a wrapper of one
 instance, both under the functional constraints, with setup at SS and hold at
 FF. It compares the worst slack of every port group and the clock insertion,
 and fails on a difference of more than 10 ps that it does not list as known,
-or on anything that it cannot read. On ``closure-3`` it passed, with a largest
-unlisted difference of 8.8 ps (``apb_*`` outputs, setup). The insertion in the
+or on anything that it cannot read. In ``record-2`` it passed, with a largest
+unlisted difference of 8.6 ps (``apb_*`` outputs, setup). The insertion in the
 views is within 0.1 ps of flat timing without derates at SS and FF. These
 differences are known:
 
-.. list-table:: Known differences of the views, ``make check-model`` on ``closure-3``
+.. list-table:: Known differences of the views, ``make check-model`` in ``record-2``
    :header-rows: 1
    :widths: 22 14 14 12 38
 
@@ -140,29 +142,29 @@ differences are known:
      - view less flat
      - cause
    * - ``opnd_*``, ``iss_ready``, ``lres_ready``, ``ldr_ready``, setup at SS
-     - 274.7 (``opnd_*``)
-     - 262.9
-     - -11.7 to -11.9 ps
+     - 301.1 (``opnd_*``)
+     - 288.7
+     - -12.4 to -20.4 ps
      - The view hides the tree, so the timer cannot credit the trunk that the
        launching register shares with the reference pin. The view is
        pessimistic by at most the derate spread of the whole tree.
    * - ``rst_n``, ``presetn``, setup at SS
-     - 1,194.7
-     - 1,290.5
-     - +95.8 ps
+     - 1,203.6
+     - 1,291.7
+     - +88.2 ps
      - The bound ignores clock latency in flat timing, but the view's setup
        arc has the synchronizer's latency subtracted. The view is optimistic
        by that latency, and the path meets its 1,250 ps bound by more than
        1 ns.
    * - ``scan_out``, setup at SS, functional mode
-     - 698.9
-     - 432.6
-     - -266.4 ps
+     - 814.5
+     - 523.0
+     - -291.5 ps
      - The bound ignores clock latency in flat timing, but the view's
        clock-to-output arc holds the latency of the last flop of the chain.
        The view is pessimistic, and the chains carry no data in this mode.
 
-Hold at FF differs by at most 8.0 ps on any port group (``apb_*`` outputs).
+Hold at FF differs by at most 8.0 ps on any port group (``ldr_ready``).
 
 Placing the copies
 ------------------
@@ -320,17 +322,20 @@ Clocks
 Insertion is the latest arrival of ``clk`` at any register or SRAM clock pin,
 from the pin, and skew is the latest less the earliest arrival, both taken at
 the late derate. The tree has 11,951 such sinks, 16 of them SRAM clock pins.
-The own clock check of ``record-1`` gives 302.3 ps of insertion and 51.4 ps of
-skew at SS, with the SRAM clock pins between 255.3 and 286.5 ps.
-The sign-off run of ``record-1`` reports a mean arrival of 259.1 ps and a
-skew of 44.3 ps at SS.
+Each bank's two SRAM clock pins hang on a clock gate of their own, which opens
+only at the edges at which the bank reads or drains, so the macros see about a
+fifth of the edges of ``clk`` in the sustained workload. The own clock check
+of ``record-2`` gives 317.5 ps of insertion and 51.8 ps of skew at SS, with the
+SRAM clock pins between 290.6 and 317.2 ps (release 1.0: 302.3 ps, 51.4 ps,
+255.3 to 286.5 ps). The sign-off run of ``record-2`` reports a mean arrival of
+277.0 ps and a skew of 46.3 ps at SS.
 
 For the chip's own timing, the table gives the window of arrivals over all
 sinks at each corner. With derates the earliest arrival is timed early (0.95)
 and the latest late (1.05), as a hold or setup check at the boundary sees them.
 Without derates the figures are those that the timing views carry.
 
-.. list-table:: Arrival of ``clk`` at its sinks, ``make check-model`` on ``closure-3``
+.. list-table:: Arrival of ``clk`` at its sinks, ``make check-model`` in ``record-2``
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -342,26 +347,26 @@ Without derates the figures are those that the timing views carry.
      - latest, nominal (ps)
      - window, nominal (ps)
    * - SS, 0.63 V, 100 C
-     - 220.3
-     - 302.3
-     - 82.0
-     - 231.9
-     - 287.9
-     - 56.0
+     - 232.7
+     - 317.5
+     - 84.8
+     - 244.9
+     - 302.4
+     - 57.5
    * - TT, 0.70 V, 25 C
-     - 172.2
-     - 233.3
-     - 61.1
-     - 181.3
-     - 222.2
-     - 40.9
+     - 185.3
+     - 253.7
+     - 68.4
+     - 195.0
+     - 241.7
+     - 46.7
    * - FF
-     - 143.2
-     - 198.6
-     - 55.4
-     - 150.8
-     - 189.1
-     - 38.3
+     - 158.1
+     - 220.6
+     - 62.5
+     - 166.4
+     - 210.1
+     - 43.7
 
 The derated window at SS is wider than the 80 ps skew limit because it times
 the earliest sink early and the latest late, without credit for their common
@@ -410,8 +415,8 @@ its receiving registers and any skew between its trees and the block's.
 Each input is driven by the equivalent of a ``BUFx2`` cell and each output sees
 10 fF. Each input is registered at its pin and each output comes from a
 flop. The port registers lie within 30 ps of the mean clock arrival.
-In ``record-1`` sign-off measured at most 21.2 ps between a port register and
-the mean at SS, 18.2 ps at TT and 17.2 ps at FF.
+In ``record-2`` sign-off measured at most 26.8 ps between a port register and
+the mean at SS, 15.6 ps at TT and 12.9 ps at FF.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -461,44 +466,67 @@ at the slow corner. Power is that of the sustained workload (``test=workload``,
 parasitics at TT, 0.70 V, 25 C. The activity comes from a simulation without
 cell delays, so glitches are not counted.
 
-.. list-table:: Power of the sustained workload, run ``record-1``
+.. list-table:: Power of the sustained workload, runs ``record-1`` (release 1.0) and ``record-2`` (release 1.1)
    :header-rows: 1
-   :widths: 60 20
+   :widths: 52 16 16 16
 
    * - part
-     - mW
-   * - SRAM macros, from their Liberty view (16 x 2.32 mW)
+     - 1.0 (mW)
+     - 1.1 (mW)
+     - change
+   * - SRAM macros, from their Liberty view
      - 37.08
+     - 9.44
+     - -27.64
    * - SRAM macros, 4 mW each added by sign-off
      - 64.00
+     - 64.00
+     - 
    * - registers
      - 6.25
+     - 6.31
+     - +0.06
    * - clock tree and clock gates
      - 2.62
+     - 2.35
+     - -0.27
    * - logic
      - 7.33
+     - 7.25
+     - -0.08
    * - total
      - 117.27
+     - 89.35
+     - -27.92
    * - leakage, counted in the parts above (2.06 in the macros)
      - 2.18
+     - 2.18
+     - 
+
+From release 1.1 each bank's two macros are clocked only at the edges at
+which the bank reads or drains, 19.8 % of the cycles of the sustained
+workload, so the macros' clock pins draw about a fifth of their release 1.0
+power. The eight gates take 0.06 mW in place of the 0.27 mW of the sixteen
+buffers that they replace. The 4,346 hold buffers take 1.07 mW (0.91 mW for
+3,796 in release 1.0). The expected figure of the plan was 89.5 mW
+(Crailsheim-RFC specification, SRAM clock gates).
 
 The requirements assume 4 mW for each SRAM macro at full load, because the
-macro has no power model. With about 20 mW for the standard cells, the plan
-expected about 84 mW, or 120 mA. Sign-off reports 101.08 mW for the macros
-because it counts each macro twice. It first takes the macro's typical Liberty
-view, whose clock pin draws 1.345 pJ on each edge. The SRAM clock pins are not
-gated, so at 800 MHz this is 2.15 mW a macro, and with 0.13 mW of leakage and
-a little data-pin energy the view gives 2.32 mW. Sign-off then adds the 4 mW
-of the configuration (``power.macro_mw``) to every macro instance, which makes
-16 x (2.32 + 4.00) = 101.1 mW. The standard cells draw 16.20 mW, below the
-plan's 20 mW.
+macro has no power model. Sign-off counts each macro twice. It first takes the
+macro's typical Liberty view, whose clock pin draws 1.345 pJ on each edge that
+reaches it, which comes to 0.43 mW a macro with the gates, and with 0.13 mW of
+leakage and a little data-pin energy the view gives 0.59 mW. Sign-off then adds
+the 4 mW of the configuration (``power.macro_mw``) to every macro instance,
+which makes 16 x (0.59 + 4.00) = 73.4 mW. The standard cells draw 15.91 mW.
 
-At 0.70 V the sign-off total is 167.5 mA. Taking each macro at the assumed
-4 mW alone gives 80.2 mW, or 114.6 mA. Since both macro figures are estimates,
-we keep the larger one. The chip grid must carry 168 mA for each copy at
-0.70 V, which is 3.35 A for the twenty copies. This current and the drops
-below rest on the typical-only SRAM view and the assumed macro power, and are
-estimates.
+At 0.70 V the sign-off total is 127.6 mA. Taking each macro at the assumed
+4 mW alone gives 79.9 mW, or 114.2 mA. Since both macro figures are estimates,
+we keep the larger one. The chip grid must carry 128 mA for each copy at
+0.70 V, which is 2.55 A for the twenty copies (168 mA and 3.35 A in release
+1.0). A workload that keeps every bank busy at every edge draws up to the
+release 1.0 figure, and a chip grid that must carry that case should keep the
+168 mA of release 1.0. This current and the drops below rest on the
+typical-only SRAM view and the assumed macro power, and are estimates.
 
 Static IR drop
 ~~~~~~~~~~~~~~
@@ -509,7 +537,7 @@ the block and of the chip grid above it add, so the block takes 1.5 %
 Sign-off holds the M9 pins at the supply along their whole length and loads
 the grid with the power above.
 
-.. list-table:: Static drop, run ``record-1``
+.. list-table:: Static drop, run ``record-2``
    :header-rows: 1
    :widths: 14 26 60
 
@@ -517,16 +545,16 @@ the grid with the power above.
      - worst drop
      - where
    * - ``VDD``
-     - 7.15 mV (1.02 %)
-     - SRAM clock buffer at the mouth of the channel of bank 0 (20.4 um,
-       196.3 um)
+     - 4.05 mV (0.58 %)
+     - output buffer at the north edge (118.5 um, 279.5 um)
    * - ``VSS``
-     - 6.52 mV (0.93 %)
-     - SRAM clock buffer at the mouth of the channel of bank 7 (169.8 um,
-       84.8 um)
+     - 3.58 mV (0.51 %)
+     - clock leaf buffer behind a clock gate (152.8 um, 88.0 um)
 
-The chip grid must keep its drop to the block's M9 pins within 1.5 %
-(10.5 mV) on each rail at 168 mA per copy.
+Release 1.0 gave 7.15 mV (1.02 %) and 6.52 mV (0.93 %) at its SRAM clock
+buffers, which drew current at every edge. The chip grid must keep its drop
+to the block's M9 pins within 1.5 % (10.5 mV) on each rail at 128 mA per copy,
+or at 168 mA where it plans for every bank busy at every edge.
 
 Supply mesh
 ~~~~~~~~~~~
@@ -574,7 +602,7 @@ Scan
 Scan replaces every flop of the block. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and all scan ports are on the south edge.
 
-.. list-table:: Scan chains, ``4_scan_chains.json`` of ``closure-3``
+.. list-table:: Scan chains, ``4_scan_chains.json`` of ``gate-6``
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -605,7 +633,7 @@ order of the flops in a chain therefore follows the tree, not the function or
 the first placement. The chain file of the hand-off lists the flops of each
 chain in shift order, and the chip's test set must be generated from it and
 the delivered netlist, never from a chain list of an earlier stage. In
-``record-1`` the scan simulation shifted 256 bits through every chain of the
+``record-2`` the scan simulation shifted 256 bits through every chain of the
 final netlist and read about 32 flops of each chain at their listed
 positions after every shift, without error.
 
@@ -620,8 +648,11 @@ The chip's test joins the chains as follows:
   tester controls ``rst_n`` and ``presetn`` directly and holds them high
   (inactive) through a shift.
 - While ``scan_en`` is 1 the SRAMs are neither enabled nor written, and the
-  clock gates pass the clock. The SRAM macros themselves are not tested by
-  scan.
+  clock gates pass the clock, those of the SRAMs included, so the macros see
+  the shift clock but never act. At a capture edge an SRAM gate follows its
+  bank's enable register, a scan flop, so a pattern that sets it reads or
+  writes the macros as in function mode. The SRAM macros themselves are not
+  tested by scan.
 - In functional use ``scan_en``, ``test_mode`` and ``scan_in`` are tied to 0.
   The functional constraints assume these values.
 
@@ -642,19 +673,32 @@ Known limitations
   and the bounds on the crossings between ``clk`` and ``pclk`` lie inside the
   model. The chip must set these exceptions on the pins when it times with
   the views, or time the block flat with ``rfc_func.sdc``.
-- Hold at FF is +8.6 ps at sign-off in ``record-1``, against +10.3 ps in the
-  flow. The worst hold path in either mode is a shift path between two flops
-  of bank 4. Hold buffers are 3,796 of the 54,003 routed cells, most of them
-  on input ports and short functional paths.
+- Hold at FF is +7.5 ps at sign-off in ``record-2``, against +10.2 ps in the
+  flow. The worst hold path in either mode is the write data of a buffer
+  group into a macro of bank 7, whose clock the gate delays (R21 of the
+  design review). Hold buffers are 4,346 of the 54,528 routed cells, most of
+  them on input ports and short functional paths, and 860 on the macro inputs
+  (648 in release 1.0).
 - One mutant of the sign-off draw survives (``rtl/rfc_arb.sv:54``). It forces
   an idle read of bank 5, which reloads a read register that nothing uses
   before the next real read, and no port shows it.
 - The order of the flops in each chain is checked by the scan simulation at
   about 32 positions a chain, not at every flop. The restitch relies on the
   leaf clusters of the tree builder.
-- The placement margin of the technology set-up was refitted on one layout and
-  checked on one further layout only, and the global route stage lies close
-  to its bound (Crailsheim-RFC flow notes, Correlation and margin records).
+- The stage margins of the technology set-up do not hold on ``gate-6``: the
+  placement and tree estimates lie 75.5 and 33.9 ps above the routed result,
+  against a bound of 25 ps. A refit to ``gate-6`` gave another layout on
+  which it failed, so the set-up goes out with the margins of release 1.0 and
+  these records (Crailsheim-RFC flow notes, Correlation and margin records).
+  A next block must fit its margins on its own layouts.
+- The netlist holds eight ``ICGx8DC_ASAP7_75t_SL`` clock gates, one per bank
+  in front of its two macro clock pins. The clock tree stage sizes them up
+  from the gate that the RTL instantiates. The kit bars the cell from
+  synthesis and repair, so the chip's own tools must leave these cells as
+  they are.
+- 347 hold buffers sit in front of the ``opnd_data`` outputs, added by the
+  hold repair after global routing. The final layout does not show why they
+  were needed, and they cost area and some power.
 - The pipeline model checks three buffer entries, two drains a cycle and the
   lane count at a reduced size. What its cut leaves out is listed in the
   design review, with the assertions and runs that cover it.

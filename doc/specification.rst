@@ -842,7 +842,9 @@ insertion budget:
      - 285
 
 Segments are estimated for buffered M5 and M6 clock wire at 19 ohm/um and
-0.17 fF/um at SS. The total leaves about 65 ps below the cap of 350 ps, which
+0.17 fF/um at SS. From release 1.1 the last stage of each SRAM branch is the
+bank's clock gate instead of a buffer, a few picoseconds slower (SRAM clock
+gates). The total leaves about 65 ps below the cap of 350 ps, which
 also holds the skew of at most 80 ps over the whole core domain, SRAM clock pins
 included. The scheduler and the lanes balance their own trees to the same cap,
 so no skew can be borrowed across either boundary.
@@ -934,7 +936,8 @@ cells, of which the sixteen buffers that drive the macro clock pins take
      - 117.3
      - 89.5
 
-The expected 89.5 mW is 10.5 mW below the goal of 100 mW. The goal holds as
+The expected 89.5 mW is 10.5 mW below the goal of 100 mW. The recorded
+sign-off run of the gated layout (``record-2``) gave 89.35 mW. The goal holds as
 long as the macro clock is needed in at most half of the cycles, since each
 percent of activity costs 0.35 mW; a workload that keeps every bank busy at
 every edge gains nothing. The figure is an estimate like every SRAM figure,

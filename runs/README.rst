@@ -21,6 +21,11 @@ overflow and DRC are the router's.
    closure-1, chains stitched after the tree (before a56c581), 12, GDS (extracted), "42,126", "54,097", +164.5, 0, +10.3, 0, 0, --
    closure-2, capacitance fitted again (before a56c581), 12, GDS (extracted), "42,126", "54,169", +180.7, 0, +10.5, 0, 0, 48.8% placed
    closure-3, commit a56c581, 12, GDS (extracted), "42,126", "54,003", +183.1, 0, +10.3, 0, 0, 48.8% placed
+   gate-1, SRAM clock gates (commit 72180b0), 12, detailed routing (stopped), "42,201", "55,464" at global route, +159.9 at global route, 0, +7.9 at global route, --, --, --
+   gate-2, gate fed one tree level higher, 12, GDS (extracted), "42,201", "56,646", +167.3, 0, +10.5, 0, 0, --
+   gate-3, gate sized up in place of the macro clock buffers, 12, GDS (extracted), "42,201", "54,488", +188.1, 0, -1.0, 0, 0, --
+   gate-6, commit 772f112, 12, GDS (extracted), "42,201", "54,528", +188.1, 0, +10.2, 0, 0, 48.3% placed
+   clean-1, margins refitted (commit c7178be), 12, GDS (extracted), "42,201", "56,013", +198.8, 0, +10.2, 0, 0, --
 
 Records:
 
@@ -40,8 +45,12 @@ Records:
   triage, and the recorded runs on ``closure-3``.
 - ``release.rst``: release 1.0, the clean run under the release bars
   (``release-1``), the timing model check of the views, and CI.
+- ``power.rst``: release 1.1, the SRAM clock gates: bank activity, the
+  layouts ``gate-1`` to ``gate-6`` and ``clean-1``, the clock tree and hold
+  buffers before and after, the margin records, power by part, and the
+  recorded and release runs.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.
-- ``layout_final.png``: the routed layout of ``closure-3``, drawn by ``make
-  picture CHECK_STAGE=6_final`` without metal and fill, and
+- ``layout_final.png``: the routed layout of ``gate-6`` (release 1.1), drawn by
+  ``make picture CHECK_STAGE=6_final`` without metal and fill, and
   ``layout_final_small.png``, the same at 600 pixels from the same target.

@@ -17,67 +17,66 @@ An APB register set on its own clock gives counters and a flush.
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`).
 
-The RTL is frozen at commit 114b357, with `ENTRIES` = 12 and the outline fixed
-from that netlist. Later RTL changes need a reason from a report, a review or
-a failing test; none has been made since.
+The RTL was frozen at commit 114b357, with `ENTRIES` = 12 and the outline
+fixed from that netlist. Release 1.1 changes it once, with the power report
+of release 1.0 as its reason: each bank's two SRAM macros are now clocked
+through a clock gate that opens only at the edges at which the bank reads or
+drains (commit 72180b0, `runs/power.rst`).
 
 Targets and results
 -------------------
 
-Figures come from the layout `closure-3` and the recorded run `record-1` on
-it (`make signoff RECORD=1` from a clean checkout of commit e3bd4dc, which
-rebuilt `closure-3` bit for bit; `runs/closure.rst`).
+Figures come from the layout `gate-6` of release 1.1 and the recorded run
+`record-2` on it (`make signoff RECORD=1` from a clean checkout of commit
+8e0efb3, which rebuilt `gate-6` bit for bit; `runs/power.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +207.4 ps at SS, hold WNS +8.6 ps at FF, in both modes and at three corners | record-1 |
-| issue rate of the sustained workload | 1.0 | 1.000000 | record-1 |
-| issue to operands without a bank conflict | at most 8 cycles | 5 | record-1 |
-| placed instances (standard cells after placement and repair) | about 50,000 | 50,109 (54,003 after the trees, hold repair and routing) | closure-3 |
-| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1 | closure-3, record-1 |
-| SLVT share of cells | at most 25% | 1.6% placed, 3.2% routed | closure-3 |
-| core clock insertion, skew over every sink | 350 ps, 80 ps | 302.3 ps, 51.4 ps with the SRAM clock pins (own check); sign-off: latency 259 ps, skew 44 ps over registers | closure-3, record-1 |
-| static IR drop | 3% per rail | 1.02% (7.2 mV) | record-1 |
-| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 0.9% (M7) | closure-3 |
-| setup WNS at global route against extraction | within 30 ps | -23.5 ps (159.6 against 183.1 ps) | closure-3 |
-| stage slack less margin against the routed result | within 25 ps | -4.4 ps placement, +10.1 ps tree, -23.5 ps global route | closure-3 |
-| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-1 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-1 |
-| review findings planted as faults | every finding with a fix in the RTL | 12 of 12 caught | record-1 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +204.7 ps at SS, hold WNS +7.5 ps at FF, in both modes and at three corners | record-2 |
+| power of the sustained workload (goal) | at most 100 mW | 89.35 mW (release 1.0: 117.27 mW) | record-2 |
+| issue rate of the sustained workload | 1.0 | 1.000000 | record-2 |
+| issue to operands without a bank conflict | at most 8 cycles | 5 | record-2 |
+| placed instances (standard cells after placement and repair) | about 50,000 | 49,503 (54,528 after the trees, hold repair and routing) | gate-6 |
+| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | gate-6, record-2 |
+| SLVT share of cells | at most 25% | 2.3% placed, 3.3% routed | gate-6 |
+| core clock insertion, skew over every sink | 350 ps, 80 ps | 317.5 ps, 51.8 ps with the SRAM clock pins (own check); sign-off: latency 277 ps, skew 46 ps over registers | gate-6, record-2 |
+| static IR drop | 3% per rail | 0.58% (4.05 mV) | record-2 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 1.0% (M6) | gate-6 |
+| setup WNS at global route against extraction | within 30 ps | -9.4 ps (178.7 against 188.1 ps) | gate-6 |
+| stage slack less margin against the routed result | within 25 ps | **+75.5 ps placement, +33.9 ps tree (fail)**, -9.4 ps global route | gate-6 |
+| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-2 |
+| review findings planted as faults | every finding with a fix in the RTL | 16 of 16 caught (12 of release 1.0 and 4 on the SRAM clock gates) | record-2 |
 
 Status
 ------
 
-The block is **signed off**. `record-1` rebuilt the layout from a clean
-checkout, passed every own check of `make signoff` (scan shift through all 17
-chains, the four-state reset, the counts, the SLVT share, the clock check, the
-RC correlation, the stage margins, the hand-off views and the timing model
-check), and ended in SIGNOFF PASS with 30 checks passed, `frozen`, `antenna`
-and `levels` not applicable and `record` written (78 min at 12 cores).
-`signoff/pending` lists nothing.
-
-The scan chains are stitched again once the clock tree stands, so that
-consecutive flops share a leaf net or a clock gate. That took the hold
-buffers from 14,189 in `final-3` to 3,796, and those on shift paths from 9,895
-to 28 (`runs/closure.rst`).
+The block is **signed off** by the sign-off command. `record-2` rebuilt the
+layout from a clean checkout and ended in SIGNOFF PASS with 30 checks passed,
+`frozen`, `antenna` and `levels` not applicable and `record` written (65 min
+at 12 cores). `signoff/pending` lists nothing. Of the own checks of `make
+signoff`, ten passed and one failed: the stage margins of the technology
+set-up do not hold on `gate-6` (below).
 
 Closed:
 
-- specification, interface, the plan review, the second review (R15 to R17)
-  the review findings planted as faults and the review of the write-back
-  buffer as built (R18 to R20), in `doc/`; the Murphi models, the pipeline
-  model with three buffer entries, two drains a cycle and the lane count, and
-  the Python reference model in `model/`
-- the RTL, frozen, with its testbench of twelve runs passing in Verilator and
-  in the simulator
-- constraints for both modes, the technology set-up with its fitted RC and
-  stage margins, the floorplan and power grid generators, scan with 17 chains
-  stitched again after the tree
-- synthesis, placement, clock trees, hold repair in both modes, routing, fill
-  and GDS (`make gds`)
+- specification, interface, the plan review, the second review (R15 to R17),
+  the review of the write-back buffer as built (R18 to R20, R18 closed by an
+  interface rule on the lanes and the load unit at a core reset) and the
+  review of the SRAM clock gates (R21 to R23), with the findings planted as
+  faults, in `doc/`; the Murphi models, the pipeline model and the Python
+  reference model in `model/`
+- the RTL with the SRAM clock gates and their assertions, and the testbench
+  of twelve runs (locked) passing in Verilator and in the simulator; the bank
+  activity of the workload (`make activity`)
+- constraints for both modes, the technology set-up, the floorplan and power
+  grid generators, scan with 17 chains stitched again after the tree
+- synthesis, placement, clock trees with the SRAM gates in place of the
+  macro clock buffers, hold repair in both modes with the route repair
+  reading the constraints on the extracted routes, routing, fill and GDS
+  (`make gds`)
 - the hand-off views in `handoff/`, rebuilt equal by `make handoff`, and the
   timing model check against flat timing (`make check-model`)
-- the timing triage (`make triage`)
 - `make signoff`: the clean rebuild, the own checks, the hand-off and the
   whole sign-off run
 - CI: the sign-off checks lock, design, bench, coverage and mutants, the flow
@@ -87,6 +86,13 @@ Closed:
 
 Open:
 
+- the stage margins: on `gate-6` the placement and tree estimates lie 75.5
+  and 33.9 ps above the routed result, against 25 ps. A refit to `gate-6`
+  gave another layout on which it failed by 59.0 ps, so the margins of
+  release 1.0 stand, and `make signoff` reports this check as failed
+  (`doc/flow.rst`, Correlation and margin records)
+- 347 hold buffers in front of the `opnd_data` outputs, added after global
+  routing, whose cause has not been shown (`runs/power.rst`)
 - the mutant at `rtl/rfc_arb.sv:54` survives: it forces an idle read of bank
   5, which reloads a read register that nothing uses before the next real
   read, so no port shows it
@@ -94,21 +100,58 @@ Open:
   and the SRAM's figures rest on a typical-only view, so power, IR drop and
   the paths through the macros are estimates
 - the sign-off configuration adds the 4 mW per macro of the requirements on
-  top of the SRAM view's own 2.3 mW, so its power figure counts the macros
+  top of the SRAM view's own 0.59 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
+
+Release 1.1
+-----------
+
+Release 1.1 is the commit that first carries this section. It gates the clocks of the SRAM
+macros by bank, which takes the power of the sustained workload from
+117.27 mW to 89.35 mW, below the goal of 100 mW that the limits now set. The
+run records are `runs/power.rst` (bank activity, layouts, clock tree, hold
+buffers, margins, power by part, `record-2` and `release-2`).
+
+What changed from release 1.0:
+
+- RTL: a clock gate per bank in front of its two macros, enabled by the
+  bank's enable register, test enable on `scan_en`, and three assertions on
+  the gate's enable and on the macro clock pins; four planted faults
+- layout: each gate replaces the two macro clock buffers, sized up to
+  `ICGx8DC` in the clock tree stage; the route repair reads the constraints
+  after extraction; the own clock check requires every SRAM clock pin behind
+  a gate and times the gate enables
+- documents: the plan and its review (R21 to R23), R18 closed in the
+  interface, the integration notes (power, current, clock, scan, limitations)
+- the hand-off views of `gate-6`
+
+| target | limit | release 1.0 (`record-1`) | release 1.1 (`record-2`) |
+|---|---|---|---|
+| power of the sustained workload | at most 100 mW (goal from 1.1) | 117.27 mW | 89.35 mW |
+| setup WNS at SS, hold WNS at FF | 0 | +207.4 ps, +8.6 ps | +204.7 ps, +7.5 ps |
+| insertion, skew over every sink (own check) | 350 ps, 80 ps | 302.3 ps, 51.4 ps | 317.5 ps, 51.8 ps |
+| static IR drop | 3% | 1.02% | 0.58% |
+| routed cells, hold buffers | | 54,003, 3,796 | 54,528, 4,346 |
+| stage margins, placement and tree | within 25 ps | -4.4 ps, +10.1 ps | +75.5 ps, +33.9 ps (fail) |
+| planted faults caught | all | 12 of 12 | 16 of 16 |
+
+`make signoff RELEASE=1` from a clean checkout of the release commit, with an
+empty build folder, is recorded in `runs/power.rst` (Release run).
 
 Release 1.0
 -----------
 
-Release 1.0 is commit 16d9c22, which hands the block to chip integration.
+Release 1.0 is commit 16d9c22, which handed the block to chip integration.
+It still builds from that commit (`git worktree add ../rfc-1.0 16d9c22`, then
+`make signoff` there with an empty `build/`); its sign-off ran under the
+limits of that time, which had no power goal.
 Its figures come from the layout `closure-3` and the recorded run `record-1`
 at commit e3bd4dc. `make signoff RELEASE=1` from a clean checkout of 16d9c22
 with an empty build folder (`release-1`, 79 min) rebuilt `closure-3` bit for
 bit, passed every own check, wrote the views equal to the committed ones, and
 ended in SIGNOFF PASS under the release bars, with 31 checks passed and
 `record` within 2% on all 17 figures (`runs/release.rst`). What is closed and
-what is open is listed under Status above; nothing of the sign-off is open.
-The review of the write-back buffer as built (R18 to R20) and the extended
+what was open is listed in that commit's README. The review of the write-back buffer as built (R18 to R20) and the extended
 pipeline model landed after the release commit; they change no RTL,
 constraint or layout script. R18 was closed later by an interface rule: the
 lanes and the load unit take `rst_n` with the block and drop every result owed
@@ -148,6 +191,7 @@ each step. Everything that names those tools stands in `tools/`.
 | `make ci` | the continuous-integration checks (the test command; `.ci/run` installs what is missing and runs it) |
 | `make signoff` | a clean build to GDS, the own checks, the hand-off views and the whole sign-off run (`RECORD=1` records the run, `RELEASE=1` applies the release bars, `SIGNOFF_JOBS` sets its cores) |
 | `make bench` | every testbench run in the simulator and in Verilator |
+| `make activity` | the share of cycles in which each bank reads, drains and clocks its macros, from the workload on the RTL |
 | `make synth` | synthesis to `build/synth/rfc.v` |
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |
 | `make cts`, `make route`, `make gds` | clock trees and hold repair, routing and fill, the final GDS and DEF |

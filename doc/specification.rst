@@ -488,7 +488,8 @@ synchronizer's first stage. Shift runs at 10 ns on both clock pins. The SRAM
 chip and write enables are held off while ``scan_en`` is 1. Clock gates with
 their test enable on ``scan_en`` sit on every cache entry, bank read register,
 staging register and buffer entry, on both bank write data registers, on the
-two result data registers of R2 and on the operand registers.
+two result data registers of R2, on the operand registers, and from release
+1.1 in front of each bank's two macros (SRAM clock gates).
 
 The chains are stitched twice. After the first placement they follow the
 location of the flops. Once the clock tree stands they are stitched again, so
@@ -936,8 +937,9 @@ cells, of which the sixteen buffers that drive the macro clock pins take
      - 117.3
      - 89.5
 
-The expected 89.5 mW is 10.5 mW below the goal of 100 mW. The recorded
-sign-off run of the gated layout (``record-2``) gave 89.35 mW. The goal holds as
+The expected 89.5 mW is 10.5 mW below the goal of 100 mW. In the layout the
+gates took the place of the sixteen buffers (Clock tree with the gates), and
+the recorded sign-off run of the gated layout (``record-2``) gave 89.35 mW. The goal holds as
 long as the macro clock is needed in at most half of the cycles, since each
 percent of activity costs 0.35 mW; a workload that keeps every bank busy at
 every edge gains nothing. The figure is an estimate like every SRAM figure,

@@ -277,3 +277,43 @@ Power by part
 The macros' clock pins went from 34.4 mW to 6.9 mW, 19.9 % of their ungated
 power, as the bank activity predicts. The hold buffers take 1.07 mW (0.91 mW
 in record-1).
+
+What failed or went unchecked
+-----------------------------
+
+- The stage margins fail on ``gate-6`` at placement (+75.5 ps) and at the tree
+  (+33.9 ps), and ``make signoff`` counts that check as failed in both runs
+  below. The refit was tried and dropped (Technology set-up, above).
+- The cause of the 347 hold buffers in front of ``opnd_data`` has not been
+  shown.
+- The SRAM has no power model, so the macro figures are the Liberty view's
+  clock pin energy plus the locked 4 mW a macro, estimates both. The gated
+  figure assumes that a macro whose clock stops draws only its leakage.
+- The bank activity comes from the RTL and the sign-off's own netlist
+  simulation of the one workload run; other workloads were not measured.
+- The gate cell is sized up after synthesis. The sign-off's equivalence of the
+  final netlist with the RTL and the clock check cover the swap; no other
+  check looks at it.
+- ``make activity`` is not part of CI.
+
+Release run
+-----------
+
+Release 1.1 is commit 99060a5. ``SIGNOFF_JOBS=12 RELEASE=1 make signoff
+THREADS=8`` from a clean checkout of it with an empty build folder
+(``release-2``, 65 min) rebuilt ``gate-6`` bit for bit (the same final DEF as
+``record-2``), wrote the views equal to the committed ones, and::
+
+    === stage margins against the routed result: FAILED
+    SIGNOFF PASS rfc: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 10 passed, 1 failed
+
+Under the release bars the sign-off passed with ``record`` at 17 of 17 figures
+within 2 % of ``record-2``, goals 4 of 4 (power 89.35 mW) and faults 16 of 16.
+The own check that failed is the stage margins, as in ``record-2``.
+
+CI
+--
+
+``.ci/run`` in a fresh clone of 99060a5, with an empty HOME and ``env -i`` as
+CI runs it: ``ci: 9 passed, 0 failed`` in 16.3 min.

@@ -106,7 +106,7 @@ Open:
 Release 1.1
 -----------
 
-Release 1.1 is the commit that first carries this section. It gates the clocks of the SRAM
+Release 1.1 is commit 99060a5. It gates the clocks of the SRAM
 macros by bank, which takes the power of the sustained workload from
 117.27 mW to 89.35 mW, below the goal of 100 mW that the limits now set. The
 run records are `runs/power.rst` (bank activity, layouts, clock tree, hold
@@ -135,8 +135,12 @@ What changed from release 1.0:
 | stage margins, placement and tree | within 25 ps | -4.4 ps, +10.1 ps | +75.5 ps, +33.9 ps (fail) |
 | planted faults caught | all | 12 of 12 | 16 of 16 |
 
-`make signoff RELEASE=1` from a clean checkout of the release commit, with an
-empty build folder, is recorded in `runs/power.rst` (Release run).
+`make signoff RELEASE=1` from a clean checkout of 99060a5 with an empty build
+folder (`release-2`, 65 min) rebuilt `gate-6` bit for bit and ended in
+SIGNOFF PASS under the release bars, with 31 checks passed and `record`
+within 2% on all 17 figures; of the own checks, the stage margins failed as
+in `record-2` (`runs/power.rst`). CI in a fresh clone of 99060a5: `ci: 9
+passed, 0 failed`. Later commits change only documents and run records.
 
 Release 1.0
 -----------

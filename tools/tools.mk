@@ -27,11 +27,19 @@ PNR_RUN = $(PNR_EXE) -exit -threads $(THREADS)
 PNR_STAMP_LINE = *generated-by:*
 
 # The tree builder's skew bound and slew aim, the balancing after the SRAM
-# branches join the tree, and the repair on extracted routes are options and
-# commands of the router's own.
+# branches join the tree, the repair on extracted routes and the scope of the
+# repairs after placement are options and commands of the router's own.
 export PNR_CTS_PRE_TCL    = $(CURDIR)/tools/cts_options.tcl
 export PNR_CTS_POST_TCL   = $(CURDIR)/tools/cts_balance.tcl
 export PNR_ROUTE_POST_TCL = $(CURDIR)/tools/route_repair.tcl
+export PNR_REPAIR_TCL     = $(CURDIR)/tools/repair_options.tcl
+
+# PLACEMENT DRAWS
+# PLACE_DRAW=N places with another seed of the placer, for the spread of the
+# stage losses over several layouts of one flow. Unset, the placer's own seed.
+ifneq ($(PLACE_DRAW),)
+export GLOBAL_PLACEMENT_ARGS = -random_seed $(PLACE_DRAW)
+endif
 
 # EQUIVALENCE
 EQ_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v

@@ -68,6 +68,7 @@ help:
 	@echo "make handoff-views  the hand-off, and a copy of the views that integration reads in handoff/"
 	@echo "make check-model the timing views against flat timing of the netlist, per port group"
 	@echo "make triage      worst setup (SS) and hold (FF) paths by class and unit pair, flow and sign-off"
+	@echo "make stage-paths the worst routed endpoints at SS timed at each stage, slack split into clock and data"
 	@echo "make signoff     clean build to GDS, the own checks, the hand-off and the whole sign-off run (RECORD=1, RELEASE=1)"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
@@ -271,6 +272,34 @@ check-margins:
 		--arguments $(REPORTS)/stage_slack.args
 	python3 scripts/techsetup.py --out $(TECH_DIR) $$(cat $(REPORTS)/stage_slack.args)
 
+# STAGE PATHS
+# The worst routed endpoints at SS, timed again on the database of each stage
+# as that stage saw them (ideal clocks and placement wire estimates after
+# placement, propagated clocks after the tree, global-route estimates, the
+# extracted routes), each slack split into a clock part and a data part.
+STAGE_PATHS_DIR   ?= $(REPORTS)/stage_paths
+STAGE_PATHS_COUNT ?= 20
+STAGE_PATHS_RUN = PROJECT_ROOT=$(CURDIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	FUNC_SDC_FILE=$(FUNC_SDC) LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	STAGE_PATHS_ENDPOINTS=$(STAGE_PATHS_DIR)/endpoints.txt $(PNR_RUN) flow/stage_paths.tcl
+
+stage-paths:
+	rm -rf $(STAGE_PATHS_DIR) && mkdir -p $(STAGE_PATHS_DIR)
+	STAGE_PATHS_ODB=$(RESULTS)/6_final.odb STAGE_PATHS_KIND=routed STAGE_PATHS_SPEF=$(RESULTS)/6_final.spef \
+	STAGE_PATHS_WORST=$(STAGE_PATHS_COUNT) STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/routed.rpt \
+	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/routed.log 2>&1
+	STAGE_PATHS_ODB=$(RESULTS)/3_place.odb STAGE_PATHS_KIND=place STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/place.rpt \
+	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/place.log 2>&1
+	STAGE_PATHS_ODB=$(RESULTS)/4_cts.odb STAGE_PATHS_KIND=cts STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/cts.rpt \
+	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/cts.log 2>&1
+	STAGE_PATHS_ODB=$(RESULTS)/5_1_grt.odb STAGE_PATHS_KIND=grt STAGE_PATHS_GUIDES=$(RESULTS)/route.guide \
+	STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/grt.rpt $(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/grt.log 2>&1
+	grep -h "^stage paths:" $(STAGE_PATHS_DIR)/*.log
+	python3 scripts/stage_paths.py --endpoints $(STAGE_PATHS_DIR)/endpoints.txt --csv $(STAGE_PATHS_DIR)/table.csv \
+		--stage place $(STAGE_PATHS_DIR)/place.rpt --stage cts $(STAGE_PATHS_DIR)/cts.rpt \
+		--stage grt $(STAGE_PATHS_DIR)/grt.rpt --stage routed $(STAGE_PATHS_DIR)/routed.rpt \
+		| tee $(STAGE_PATHS_DIR)/summary.txt
+
 # HAND-OFF VIEWS
 # Each timing view is written in a session with its corner alone, from
 # constraints without the input driving cell, because the model would
@@ -350,7 +379,7 @@ triage:
 # The views that chip integration reads are kept in handoff/, and the
 # sign-off run holds them equal to a fresh build. make handoff-views copies
 # the built ones there for a commit.
-.PHONY: handoff-views check-model triage
+.PHONY: handoff-views check-model triage stage-paths
 HANDOFF_COMMITTED = $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _pins.txt)
 
 handoff-views: handoff

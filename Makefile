@@ -177,7 +177,8 @@ $(RESULTS)/.cts: $(RESULTS)/.repair $(RESULTS)/.cts.inputs
 	touch $@
 
 $(RESULTS)/.route.inputs: FORCE
-	$(call stamp,flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl $(PNR_ROUTE_POST_TCL),)
+	$(call stamp,flow/global_route_pre.tcl flow/global_route_post.tcl flow/detail_route_post.tcl $(PNR_ROUTE_POST_TCL) \
+		$(PNR_REPAIR_TCL),)
 
 $(RESULTS)/.route: $(RESULTS)/.cts $(RESULTS)/.route.inputs
 	rm -f $(RESULTS)/5_1_grt.odb

@@ -5,5 +5,3 @@ set ::env(HOLD_SLACK_MARGIN) $hold_margin
 
 # CLOCK LAYERS
 set_routing_layers -clock M6-M7
-
-source $::env(PROJECT_ROOT)/flow/modes.tcl

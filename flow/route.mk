@@ -15,8 +15,11 @@ export SCAN_CHAINS_TREE_FILE  = $(RESULTS_DIR)/4_scan_chains.json
 export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/cts_post.tcl
 
 # GLOBAL ROUTING
-export PRE_GLOBAL_ROUTE_TCL  = $(PROJECT_ROOT)/flow/global_route_pre.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/global_route_post.tcl
+# The stage's own repair runs before any hook can read the constraints on the
+# global routes, so it is skipped and the post hook repairs instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(PROJECT_ROOT)/flow/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/global_route_post.tcl
 
 # DETAILED ROUTING
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/detail_route_post.tcl

@@ -134,7 +134,7 @@ $(RESULTS)/.synth: $(RESULTS)/.synth.inputs
 	touch $@
 
 $(RESULTS)/.floorplan.inputs: FORCE | $(FLOORPLAN_DIR)/floorplan.mk $(DONT_USE_FILE)
-	$(call stamp,flow/floorplan_post.tcl flow/scan_swap.tcl flow/report_units.tcl \
+	$(call stamp,flow/floorplan_post.tcl flow/scan_swap.tcl flow/report_units.tcl flow/clock_model.tcl \
 		$(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt $(TECH_DIR)/techsetup.mk $(FLOORPLAN_DIR)/floorplan.mk $(FLOORPLAN_DIR)/*.tcl,)
 
 $(RESULTS)/.floorplan: $(RESULTS)/.synth $(RESULTS)/.floorplan.inputs
@@ -168,9 +168,9 @@ ci-flow: place
 # Stages after placement. The SRAM clock pins are taken off the clock net
 # for the tree build and joined to the register tree afterwards.
 $(RESULTS)/.cts.inputs: FORCE
-	$(call stamp,flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/modes.tcl flow/stage_report.tcl \
+	$(call stamp,flow/route.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_model.tcl flow/modes.tcl flow/stage_report.tcl \
 		flow/clock_report.tcl flow/scan_procs.tcl flow/scan_restitch.tcl flow/hold_classes.tcl \
-		$(SHIFT_SDC) $(PNR_CTS_PRE_TCL) $(PNR_CTS_POST_TCL),)
+		$(SHIFT_SDC) $(PNR_CTS_PRE_TCL) $(PNR_CTS_POST_TCL) $(PNR_REPAIR_TCL),)
 
 $(RESULTS)/.cts: $(RESULTS)/.repair $(RESULTS)/.cts.inputs
 	rm -f $(RESULTS)/4_1_cts.odb

@@ -136,6 +136,16 @@ foreach bterm [$block getBTerms] {
   }
 }
 detailed_placement
+
+# DESIGN RULES AFTER THE RESTITCH
+# The chains stitched by clock branch bring new scan wires onto the outputs
+# of functional flops. On layout margin-1 the tree stage found slews of up to
+# 640 ps on them (u_wbb.tag_q[39] QN took 300 ps), which the global-route
+# stage's design repair only mended later; the tree stage's own timing was
+# 150 ps off on those paths. They are mended here.
+estimate_parasitics -placement
+repair_design_helper
+detailed_placement
 estimate_parasitics -placement
 hold_class_report "chains by clock branch" $hold_margin
 
@@ -143,9 +153,12 @@ set report_stage 4_1_cts_tree
 source $::env(PROJECT_ROOT)/flow/stage_report.tcl
 
 # TIMING REPAIR
+# Only paths under the margin are repaired for setup; the others keep the
+# cells that placement gave them (the options are the router's own).
 set ::env(SETUP_SLACK_MARGIN) $setup_margin_cts
 set ::env(HOLD_SLACK_MARGIN) $hold_margin
-repair_timing_helper
+source $::env(PNR_REPAIR_TCL)
+repair_timing_helper {*}$::repair_tree_args
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

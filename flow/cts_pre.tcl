@@ -1,3 +1,8 @@
+# CLOCK MODEL
+# The latencies that placement timed are taken off before the tree is built.
+source $::env(PROJECT_ROOT)/flow/clock_model.tcl
+clock_model_unset $clock_model_latency
+
 set block [ord::get_db_block]
 
 # SRAM CLOCK GATES

@@ -276,24 +276,25 @@ check-margins:
 # STAGE PATHS
 # The worst routed endpoints at SS, timed again on the database of each stage
 # as that stage saw them (ideal clocks and placement wire estimates after
-# placement, propagated clocks after the tree, global-route estimates, the
-# extracted routes), each slack split into a clock part and a data part.
+# placement with the constraints that placement wrote, propagated clocks after
+# the tree, global-route estimates, the extracted routes), each slack split
+# into a clock part and a data part.
 STAGE_PATHS_DIR   ?= $(REPORTS)/stage_paths
 STAGE_PATHS_COUNT ?= 20
 STAGE_PATHS_RUN = PROJECT_ROOT=$(CURDIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	FUNC_SDC_FILE=$(FUNC_SDC) LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	STAGE_PATHS_ENDPOINTS=$(STAGE_PATHS_DIR)/endpoints.txt $(PNR_RUN) flow/stage_paths.tcl
 
 stage-paths:
 	rm -rf $(STAGE_PATHS_DIR) && mkdir -p $(STAGE_PATHS_DIR)
-	STAGE_PATHS_ODB=$(RESULTS)/6_final.odb STAGE_PATHS_KIND=routed STAGE_PATHS_SPEF=$(RESULTS)/6_final.spef \
+	FUNC_SDC_FILE=$(FUNC_SDC) STAGE_PATHS_ODB=$(RESULTS)/6_final.odb STAGE_PATHS_KIND=routed STAGE_PATHS_SPEF=$(RESULTS)/6_final.spef \
 	STAGE_PATHS_WORST=$(STAGE_PATHS_COUNT) STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/routed.rpt \
 	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/routed.log 2>&1
 	STAGE_PATHS_ODB=$(RESULTS)/3_place.odb STAGE_PATHS_KIND=place STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/place.rpt \
-	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/place.log 2>&1
-	STAGE_PATHS_ODB=$(RESULTS)/4_cts.odb STAGE_PATHS_KIND=cts STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/cts.rpt \
+	FUNC_SDC_FILE=$(RESULTS)/3_place.sdc $(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/place.log 2>&1
+	FUNC_SDC_FILE=$(FUNC_SDC) STAGE_PATHS_ODB=$(RESULTS)/4_cts.odb STAGE_PATHS_KIND=cts STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/cts.rpt \
 	$(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/cts.log 2>&1
-	STAGE_PATHS_ODB=$(RESULTS)/5_1_grt.odb STAGE_PATHS_KIND=grt STAGE_PATHS_GUIDES=$(RESULTS)/route.guide \
+	FUNC_SDC_FILE=$(FUNC_SDC) STAGE_PATHS_ODB=$(RESULTS)/5_1_grt.odb STAGE_PATHS_KIND=grt STAGE_PATHS_GUIDES=$(RESULTS)/route.guide \
 	STAGE_PATHS_REPORT=$(STAGE_PATHS_DIR)/grt.rpt $(STAGE_PATHS_RUN) > $(STAGE_PATHS_DIR)/grt.log 2>&1
 	grep -h "^stage paths:" $(STAGE_PATHS_DIR)/*.log
 	python3 scripts/stage_paths.py --endpoints $(STAGE_PATHS_DIR)/endpoints.txt --csv $(STAGE_PATHS_DIR)/table.csv \

@@ -39,13 +39,12 @@ SLVT_LIMIT = 0.25
 PATTERN_SIZE_UM = 40.0
 PATTERN_SEED = 7
 
-# Setup slack (ps) that each stage is expected to lose before the routed, extracted result. The margins of the
-# frozen design's first layouts (placement 35) missed the layout closure-2 at placement by 30.8 ps, once the
-# pre-route capacitance had been fitted again: its estimate then lost only 4.2 ps to the routed result
-# (placement 184.9, tree 203.3, global route 156.7, routed 180.7 ps). Placement is refitted to that, and the
-# tree keeps 10. Global route estimates its own detours pessimistically and gains 24 ps at extraction; its
-# margin stays at 0, since a negative margin would loosen the repair.
-SETUP_MARGIN_PS = {"place": 5, "cts": 10, "grt": 0}
+# Setup slack (ps) that each stage is expected to lose before the routed, extracted result. Each is the middle
+# of the range of losses over the routed layouts margin-2 and margin-4 to margin-10 (flow notes, Stage margins):
+# placement 44.6 to 99.6, tree 1.4 to 27.3, global route -38.6 to -0.5. Global routes estimate long nets slower
+# than they are routed, so that stage gains slack at extraction and its margin is negative. The flow's repair
+# after global routing still aims at 0, since a negative repair margin ends the repair early.
+SETUP_MARGIN_PS = {"place": 72, "cts": 14, "grt": -20}
 HOLD_MARGIN_PS = 10
 
 LIBRARY_GROUPS = ["AO", "INVBUF", "OA", "SEQ", "SIMPLE"]

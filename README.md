@@ -56,8 +56,9 @@ layout from a clean checkout and ended in SIGNOFF PASS with 30 checks passed,
 `frozen`, `antenna` and `levels` not applicable and `record` written (65 min
 at 12 cores). Of the own checks of `make signoff`, ten passed and one
 failed: the stage margins of the technology set-up do not hold on `gate-6`
-(below). `signoff/pending` lists that miss under the key `stage-margins`
-with its figures; it lists no item of the sign-off command.
+(below). `signoff/pending` listed that miss under the key `stage-margins`
+until the margins held on `margin-11`, the layout of release 1.2; it lists
+nothing now.
 
 Closed:
 

@@ -8,7 +8,7 @@ from the installed kit, and a floorplan that a second script generates from the
 synthesized netlist. The parts that name a particular synthesis, layout or
 simulation tool stand in ``tools/``, whose note also lists the tool behind each
 step. The make targets are listed in the README. Layouts are named as in the
-table of runs (Runs), and ``closure-3`` is the closed one.
+table of runs (Runs), and ``margin-11`` is the layout of release 1.2.
 
 Technology set-up
 -----------------
@@ -157,21 +157,60 @@ Stage margins
 
 A stage margin is the setup slack that we expect to lose from the end of a
 stage to the routed, extracted result. The flow also uses it as the repair
-margin of that stage, so the repair works towards the final figure. A margin is
-fitted as the setup WNS of the stage less the routed WNS of the same layout.
-Global routing estimates its detours pessimistically and gains slack
-at extraction, but its margin stays at 0, because a negative margin would
-loosen the repair.
+margin of that stage, so the repair works towards the final figure. The one
+exception is global routing, whose margin is negative and whose repair still
+aims at 0, because below 0 the repair ends early and leaves paths as they are.
+The hold margin is 10 ps at every stage.
 
-The set-up now gives 5 ps after placement, 10 ps after the clock tree and 0 ps
-after global routing, and a hold margin of 10 ps at every stage. The placement
-margin was 35 ps until the chains were stitched again after the tree and the
-capacitance was fitted to ``closure-1``. The placement estimate then came
-within a few picoseconds of the routed result, and the old margin missed the
-25 ps bound on ``closure-2``. We refitted it on ``closure-2`` and checked it on
-``closure-3``, whose placement repair differs. The tree and global route
-margins were kept. The specification (Technology set-up) gives the fit and the
-reason for the hold margin, and the run record Closure the failing figures.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - stage
+     - margin
+     - losses to the routed result over the layouts of the fit
+   * - placement
+     - 72 ps
+     - 44.6 to 99.6 ps
+   * - clock tree
+     - 14 ps
+     - 1.4 to 27.3 ps
+   * - global routing
+     - -20 ps
+     - -38.6 to -0.5 ps
+
+Each margin is the middle of the range of one loss (stage WNS less routed WNS)
+over every layout of the present flow that was built while the margins were
+fitted: ``margin-2`` and ``margin-4`` to ``margin-10``, two seeds of the
+placer with each trial margin. A margin fitted on one layout does not hold,
+because the placement figure is whatever the placement repair reaches, and it
+moved by 92 ps between layouts of one flow. The placement losses spread over
+55 ps, a little more than the 50 ps that one margin can cover, so two of the
+eight layouts miss by about 2.5 ps. The run record Release 1.2: stage margins
+gives every layout and the checks on ``margin-11`` and ``margin-12``.
+
+Repairs after placement
+-----------------------
+
+Three parts of the flow keep the stage figures close to what routing gives.
+
+- Clock model. Until the tree is built, ``flow/clock_model.tcl`` sets clock
+  latencies on the pins that the tree will not balance with the registers:
+  -125 ps on the clock pins of the RTL's clock gates, -41 ps on the SRAM
+  gates and +27 ps on the SRAM clock pins, with the registers behind each gate
+  held at 0. These are the means that the tree gave on ``margin-1``. Placement
+  and its repair so time the gate enables as the tree will, which the ideal
+  clocks did not (an enable at 425.8 ps after placement was the worst routed
+  endpoint at 187.8 ps). The latencies are taken off before the tree is built.
+- Tree stage. Design rules are repaired right after the chains are stitched
+  again, since the new scan wires load functional outputs. The timing repair
+  then changes only the cells of paths under the margin, so that it keeps
+  placement's sizing instead of sizing every cell for area.
+- Global-route stage. The repair runs in the stage's post hook, on
+  constraints read after the global routes are estimated, because the port
+  budgets take their reference register when the constraints are read. It
+  sizes every cell, which upsizes the drivers of the long nets that global
+  routes estimate too slow.
 
 Scan chains
 -----------
@@ -223,110 +262,73 @@ The requirements hold the set-up to three figures on the final layout:
 
 Both targets read the layout in ``FLOW_DIR`` and leave their records in
 ``build/tech``. ``make handoff`` copies the set-up only with records of the
-same layout. The records below are those of ``closure-3``. The recorded run
-``record-1`` rebuilt that layout from a clean checkout and gave the same
-figures.
+same layout. The records below are those of ``margin-11``, the layout of
+release 1.2, and the recorded run ``record-3`` rebuilt it from a clean
+checkout and gave the same figures.
 
-.. list-table:: Records of ``closure-3``
+.. list-table:: Records of ``margin-11``
    :header-rows: 1
    :widths: 46 27 27
 
    * - figure
      - limit
-     - ``closure-3``
+     - ``margin-11``
    * - RC, worst layer of M2 to M7
      - within 5 %
-     - R equal, C within 0.9 % (M7)
-   * - setup WNS, global route against routed (159.6 against 183.1 ps)
+     - R equal, C within 3.6 % (M5)
+   * - setup WNS, global route against routed (92.2 against 118.8 ps)
      - within 30 ps
-     - -23.5 ps
-   * - placement, 183.7 - 5 ps against 183.1 ps
+     - -26.6 ps
+   * - placement, 185.3 - 72 ps against 118.8 ps
      - within 25 ps
-     - -4.4 ps
-   * - clock tree, 203.2 - 10 ps against 183.1 ps
+     - -5.5 ps
+   * - clock tree, 133.8 - 14 ps against 118.8 ps
      - within 25 ps
-     - +10.1 ps
-   * - global route, 159.6 - 0 ps against 183.1 ps
+     - +1.0 ps
+   * - global route, 92.2 + 20 ps against 118.8 ps
      - within 25 ps
-     - -23.5 ps
+     - -6.6 ps
 
-Global routing is now the closest to its limits. Its estimate lies 23.5 ps
-below the extracted result, 1.5 ps inside the margin bound and 6.5 ps inside
-the correlation bound. A margin cannot take this up, because it would have to
-be negative.
+Global routing stays the closest to its limits. Its figure lay 0.5 to 38.6 ps
+under the routed one over the layouts of the present flow, and more than
+30 ps on two of nine (``margin-10`` and ``margin-12``, the second seed with the
+refitted margins). A margin cannot help there, because the 30 ps bound has
+none. Global routes estimate long nets of many pins up to twice as slow as
+they route, with their capacitance right.
 
-Release 1.1 gates the SRAM clocks, which changed the netlist by eight clock
-gates and so the placement and the tree. Its layout ``gate-6`` was checked
-against the set-up of release 1.0 without a refit:
-
-.. list-table:: Records of ``gate-6``, set-up unchanged
-   :header-rows: 1
-   :widths: 46 27 27
-
-   * - figure
-     - limit
-     - ``gate-6``
-   * - RC, worst layer of M2 to M7
-     - within 5 %
-     - R equal, C within 1.0 % (M6)
-   * - setup WNS, global route against routed (178.7 against 188.1 ps)
-     - within 30 ps
-     - -9.4 ps
-   * - placement, 268.6 - 5 ps against 188.1 ps
-     - within 25 ps
-     - +75.5 ps, fails
-   * - clock tree, 232.0 - 10 ps against 188.1 ps
-     - within 25 ps
-     - +33.9 ps, fails
-   * - global route, 178.7 - 0 ps against 188.1 ps
-     - within 25 ps
-     - -9.4 ps
-
-The RC holds. The placement and tree margins do not. The worst routed path of
-``gate-6`` runs from the tag registers to the buffer's tag registers, and the
-tree captures it 40 ps earlier than it launches it, while placement timed it
-with ideal clocks and placement wires. Placement saw 268.6 ps, the tree stage
-232.0 ps and global routing 178.7 ps.
-
-We refitted both margins to ``gate-6`` (80 and 44 ps) and built again from a
-clean checkout. The larger placement margin makes the placement repair act,
-so the refit gave another layout (``clean-1``: 56,013 routed cells against
-54,528, SLVT 4.0 % against 3.3 %, 5,895 hold buffers against 4,346). On
-``clean-1`` the refit missed by 59.0 ps at placement (219.8 - 80 against
-198.8 ps), and global routing missed both bounds (151.3 against 198.8 ps,
--47.5 ps). On ``closure-3`` the refitted placement margin misses by 79.4 ps.
-The margins were therefore left as in release 1.0, and ``gate-6`` stays the
-layout of release 1.1 with the placement and tree margins failing.
-
-Over ``closure-3``, ``gate-6`` and ``clean-1`` the setup lost from placement to
-the routed result ranged from 0.6 to 80.5 ps, and that from global routing
-from -47.5 to -9.4 ps. On this block, whose worst path keeps about 190 ps, the
-margins of release 1.0 leave the repair idle, so they follow where the tree's skew and the
-routes' detours happen to fall on the worst path, and a margin cannot be
-known to 25 ps from one layout. A next block should fit its margins on its own
-first layouts.
+Release 1.1 missed the placement and tree margins on ``gate-6`` (+75.5 and
++33.9 ps with the margins of release 1.0, 5 and 10 ps). Its tree and
+global-route repairs resized every cell for area and so gave back much of what
+placement had won, by an amount that depended on how far placement had got.
+The run record Release 1.2: stage margins shows this path by path.
 
 What a next block fits again
 ----------------------------
 
-A next block takes the set-up as it is. Two parts of it are fitted to
-``rfc``, the track occupancy behind the capacitance and the stage margins, so
-the next block must show on its first routed layout that they still hold:
+A next block takes the set-up as it is. Three parts of it are fitted to
+``rfc``: the track occupancy behind the capacitance, the stage margins and the
+latencies of the clock model. The next block must show on its first routed
+layouts that they still hold:
 
 - ``make check-rc`` extracts the routed DEF with the kit's rules and compares
   each layer of M2 to M7 with the set-up. It also holds the global-route WNS
   against the routed one.
 - ``make check-margins`` reads the setup WNS of each stage from the flow's
   reports and logs and holds it, less its margin, against the routed WNS.
+- ``make stage-paths`` shows how the worst routed paths got there, and the
+  clock arrivals of the gates and SRAM clock pins against the registers' mean
+  give the clock model.
 
-Both only compare, and change nothing. If a layer misses 5 %, ``python3
+Both checks only compare, and change nothing. If a layer misses 5 %, ``python3
 scripts/techsetup.py --calibrate ROUTED_DEF`` fits the occupancies to that
-layout and writes them to ``occupancy_fitted.json``. If a stage misses 25 ps,
-its margin is fitted again on that layout as above. Either change goes into
-``scripts/techsetup.py`` or its occupancy file, which changes the set-up of
-every block, so the records of ``rfc`` are then made again on the new set-up
-before it is handed on. A change in the flow itself can move both fits, as
-the second scan stitch did on ``rfc``.
+layout and writes them to ``occupancy_fitted.json``. Margins are fitted over
+several routed layouts, at least two seeds of the placer (``make gds
+PLACE_DRAW=2``) for each trial, as the middle of each loss's range. Either
+change goes into ``scripts/techsetup.py`` or its occupancy file, which changes
+the set-up of every block, so the records of ``rfc`` are then made again on
+the new set-up before it is handed on. A change in the flow itself can move
+both fits, as the second scan stitch and the repairs after placement did on
+``rfc``.
 
 A block with another macro, other Vt flavours or another supply must also
 check the cell lists. The script stops when a dont-use pattern matches no cell

@@ -1119,28 +1119,33 @@ inherit the set-up unchanged.
 
 The stage margins are the setup slack we expect to lose from the end of each
 stage to the routed, extracted result, and are used as that stage's repair
-margin. They were first fitted to the routed layout of the frozen RTL with four
-buffer entries and held on the layout with six (``make check-margins``). Once
-the chains were stitched again after the tree and the pre-route capacitance was
-fitted again to that layout, the placement estimate came within a few
-picoseconds of the routed result, and the placement margin of 35 ps missed by
-30.8 ps. It was refitted on that layout (placement 184.9 ps, tree 203.3 ps,
-global route 156.7 ps, routed 180.7 ps). Global route estimates its detours
-pessimistically. Its margin stays at 0 rather than negative, because the margin
-is also the repair target and a negative one would loosen it.
+margin. Each is the middle of the range of its loss over the routed layouts
+built while it was fitted, two seeds of the placer for each trial, because
+the placement figure is what the placement repair reaches and moved by 92 ps
+between layouts of one flow. Global routes estimate long nets slower than they
+route, so that stage gains slack at extraction and its margin is negative. Its
+repair still aims at 0, because a negative repair margin ends the repair
+early. Before the fit, the flow was changed so that the stage figures follow
+the routed result: a clock model before the tree, a tree-stage repair that
+keeps placement's sizing, and a global-route repair on constraints read after
+its wires are estimated (Crailsheim-RFC flow notes, Repairs after placement).
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30
+   :widths: 30 20 50
 
    * - stage
      - setup margin (ps)
+     - loss over the layouts of the fit (ps)
    * - placement
-     - 5
+     - 72
+     - 44.6 to 99.6
    * - clock tree
-     - 10
+     - 14
+     - 1.4 to 27.3
    * - global routing
-     - 0
+     - -20
+     - -38.6 to -0.5
 
 The hold margin is 10 ps at every stage. It must cover the difference between
 the flow's routed hold slack and the sign-off figure, which was 4.0 ps on the

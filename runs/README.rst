@@ -1,7 +1,8 @@
 Runs
 ====
 
-One row for each layout run that decided something. Setup slack is at SS
+One row for each layout run that decided something (the record of release
+1.2 lists all twelve layouts of that work). Setup slack is at SS
 (0.63 V, 100 C) with 5% derates and 38 ps uncertainty; before a clock tree
 the clocks are ideal. Cells are standard cells after placement and repair
 (for the routed runs after routing), without taps, fill and decap. Hold is at FF,
@@ -26,6 +27,13 @@ overflow and DRC are the router's.
    gate-3, gate sized up in place of the macro clock buffers, 12, GDS (extracted), "42,201", "54,488", +188.1, 0, -1.0, 0, 0, --
    gate-6, commit 772f112, 12, GDS (extracted), "42,201", "54,528", +188.1, 0, +10.2, 0, 0, 48.3% placed
    clean-1, margins refitted (commit c7178be), 12, GDS (extracted), "42,201", "56,013", +198.8, 0, +10.2, 0, 0, --
+   margin-1, global-route repair on its own constraints (commit efd336a), 12, GDS (extracted), "42,201", "54,640", +187.8, 0, +10.2, 0, 0, --
+   margin-2, clock model and tree-stage repair (commit fbe9b40), 12, GDS (extracted), "42,201", "54,261", +118.8, 0, +10.1, 0, 0, --
+   margin-4, global-route repair sizes every cell, 12, GDS (extracted), "42,201", "54,267", +106.1, 0, +10.1, 0, 0, --
+   margin-9, trial margins 82/16/0, 12, GDS (extracted), "42,201", "53,873", +150.0, 0, +11.2, 0, 0, --
+   margin-10, trial margins 82/16/0 and placer seed 2, 12, GDS (extracted), "42,201", "54,673", +174.4, 0, +10.2, 0, 0, --
+   margin-11, commit 84dbed7, 12, GDS (extracted), "42,201", "53,570", +118.8, 0, +10.9, 0, 0, 48.7% placed
+   margin-12, commit 84dbed7 and placer seed 2, 12, GDS (extracted), "42,201", "55,327", +174.3, 0, +10.7, 0, 0, --
 
 Records:
 
@@ -51,6 +59,12 @@ Records:
   recorded and release runs.
 - ``layout_placed.png``: the placed layout of ``ci-dry-2`` (layers above M1
   hidden), and ``layout_placed_small.png``, the same at 800 pixels.
-- ``layout_final.png``: the routed layout of ``gate-6`` (release 1.1), drawn by
+- ``margins.rst``: release 1.2, the stage margins: the worst routed paths of
+  ``gate-6`` stage by stage (``stage_paths_gate-6.csv``, from ``make
+  stage-paths``), the placement repair of ``clean-1``, the cause of the
+  operand output hold buffers, the layouts ``margin-1`` to ``margin-12`` with
+  the losses behind the refit (``stage_paths_margin-11.csv`` for the final
+  one), and the recorded and release runs.
+- ``layout_final.png``: the routed layout of ``margin-11`` (release 1.2), drawn by
   ``make picture CHECK_STAGE=6_final`` without metal and fill, and
   ``layout_final_small.png``, the same at 600 pixels from the same target.

@@ -1,0 +1,230 @@
+Release 1.2: stage margins
+==========================
+
+Release 1.1 signed off, but on its layout ``gate-6`` the placement and tree
+estimates lay 75.5 and 33.9 ps above the routed result, against 25 ps, so the
+technology set-up's stage margins did not hold. Release 1.2 changes only the
+flow and the set-up. The RTL is that of commit 72180b0, the testbench is
+locked, and the outline, floorplan and macro places are those of release 1.1.
+
+Worst routed paths of gate-6, stage by stage
+--------------------------------------------
+
+``make stage-paths`` takes the 20 worst routed endpoints at SS and times each
+again on the database of every stage, as that stage saw it (the generator is
+``flow/stage_paths.tcl`` with ``scripts/stage_paths.py``). The clock part is
+the capture clock arrival less the launch clock arrival, with the
+reconvergence credit. The data part is clock to output, cells and wires.
+``stage_paths_gate-6.csv`` holds the 20 rows, and their means are::
+
+    stage    slack   clock    data   same startpoint as routed
+    place    292.3     0.0   894.8    3/20
+    cts      254.3   -15.8   925.9    9/20
+    grt      181.9   -23.1   993.6   20/20
+    routed   191.5   -19.4   987.5   20/20
+
+All 20 start at ``u_tag.tag_q`` and 19 end at ``u_wbb.tag_q``, through 27
+cells. On the worst of them the tree clocks the capture register 39.8 ps
+before the launch register (293.2 against 253.4 ps with the derates), and the
+reconvergence credit gives 19.7 ps of that back. The data part grows by 31 ps at
+the tree stage and by 68 ps at global routing. Compared cell by cell, the
+worst path grows by 61.5 ps at global routing, and five cells that the repair
+resized although no path failed take 42.6 ps of it (``INVx2`` to ``INVx1``,
+``AO32x2`` SLVT to ``AO32x1`` LVT, ``AO33x2``, ``AND2x2`` and ``AO221x1`` SLVT
+to LVT). The rest is wire, which global routes estimate slower than it routes
+(the 20 paths gain 6 ps again at extraction). The router's
+repair sizes every cell for slack and area before detailed routing, and where
+no path misses it mostly sizes down and swaps to LVT (tools/README.rst).
+
+Placement's own worst endpoints are others. Its 20 worst end mostly at the
+write data registers of ``u_wbb`` and lose only 35 ps on average to the routed
+result (277.5 to 242.4 ps), because the later repairs gave back little on
+them. The routed worst path had 288.4 ps after placement, 20 ps more than
+placement's worst, and lost 100 ps.
+
+The placement repair of clean-1
+-------------------------------
+
+The refitted margin of 80 ps did not make the placement repair act on
+something that ``gate-6`` had left alone. The 268.6 ps of ``gate-6`` is the
+repair's own result. The repair starts from the global placement, which had
+99.8 ps (87.1 ps in the repair's own view, which takes wires a little worse).
+With a margin of 5 ps no path missed (``RSZ-0098 No setup violations found``),
+and the repair took its passes for slack and area::
+
+        0 |       0 |       0 |        0 | ...  87.147 | u_cdc.count\[5\]\[31\]$_DFF_P_/D
+       2b |    1003 |    3364 |      220 | ... 128.267 | u_tag.valid_q\[0\]$_DFF_P_/D
+       4b |    1026 |    4582 |      285 | ... 207.332 | u_tag.ev_results\[0\]$_DFF_P_/D
+       8b |    1054 |    8034 |      486 | ... 243.109 | u_tag.ev_results\[0\]$_DFF_P_/D
+    final |    1054 |    8038 |      486 | ... 268.260 | u_tag.ev_results\[0\]$_DFF_P_/D
+
+With 80 ps, paths under the margin plus the repair's allowance for wires
+counted as failing. The repair then began with a sizing pass (3,994 cells,
+214.3 ps), took its buffering pass back because it lost 2 ps (``2bx``), and
+finished after the next pass::
+
+        1s |       0 |    3994 |        0 | ... 214.264 | u_cdc.count\[5\]\[31\]$_DFF_P_/D
+      2bx |       0 |    3994 |        0 | ... 212.259 | u_cdc.count\[4\]\[31\]$_DFF_P_/D
+       3r |       0 |    3994 |        0 | ... 217.324 | u_wbb.valid_q\[1\]$_DFF_P_/D
+    final |       0 |    4023 |        1 | ... 220.837 | u_wbb.valid_q\[1\]$_DFF_P_/D
+
+It never removed the 1,003 buffers that ``gate-6`` removed in its first
+buffering pass, nor reached the later passes that gave ``gate-6`` another
+115 ps, so it ended 48.8 ps lower. The placement figure is thus what the
+repair reaches, and the margin changes the way it goes.
+
+Hold buffers on the operand outputs
+-----------------------------------
+
+The port budgets count from a reference register that is chosen when the
+constraints are read, as the one nearest the mean clock arrival. The
+global-route stage read them in its first hook, before any wire was estimated,
+and so chose ``u_bank[1].rdata[150]``. On the global routes that register is
+clocked 17.8 ps after the mean at FF (216.0 against 198.2 ps) and 22.9 ps after
+it at SS. The output hold checks start from the reference, so the hold repair
+padded ``opnd_data0`` to ``opnd_data2`` for the difference (347 buffers). On
+the global-route database of ``gate-6``, the worst ``opnd_data`` hold slack
+is 23.3 ps against that reference and 40.8 ps against the one chosen on the
+global routes.
+
+The stage's own repair runs before any hook could read the constraints
+again, so it is now skipped (``SKIP_INCREMENTAL_REPAIR``), and the post hook
+repairs with the stage's steps on constraints read after the global routes are
+estimated (commit efd336a), as the route repair does on its extraction. No
+layout since has a hold buffer on an output. More buffers now end on input
+ports (1,543 on ``gate-6``, 1,826 on ``margin-11``), which the late reference
+had judged easier by the same amount. The operand output budgets are
+unchanged.
+
+Attempts
+--------
+
+Each attempt was built to GDS and timed at every stage (table below). The
+layouts ``margin-1`` to ``margin-4`` share the placement of ``gate-6`` up to
+the stage that changed.
+
+1. ``margin-1``: the global-route repair on its own parasitics, and the
+   repairs after the tree and after global routing limited to failing paths,
+   so that they keep placement's cells. The output hold buffers went, but the
+   tree stage read 39.0 ps. Its worst endpoint was a clock gate enable behind
+   a flop whose output took 300 ps: the chains stitched again by clock branch
+   bring long scan wires onto functional outputs (slews up to 756 ps), which
+   only the global-route stage's design repair had mended. The worst routed
+   endpoint was the enable of ``u_wbb.g_group[0].u_wdata_gate`` (187.8 ps,
+   clock part -148.2 ps), at 425.8 ps after placement with ideal clocks.
+2. ``margin-2``: design rules mended right after the restitch, and a clock
+   model before the tree (``flow/clock_model.tcl``). On ``margin-1`` the tree
+   clocked the RTL's gates 103 to 168 ps before the registers' mean arrival
+   (mean 125), the SRAM gates 30 to 50 ps before it (mean 41) and the SRAM
+   clock pins 14 to 40 ps after it (mean 27). These latencies are set on the
+   pins from the floorplan on, with the registers behind each gate held at
+   the edge, and are taken off before the tree is built. The tree stage then
+   came within 12.6 ps of the routed result, but global routing read 52.0 ps
+   below it: kept from resizing, the stage left the long nets that global
+   routes estimate slow as they were. On the worst routed path the wires took
+   34.9 ps on placement estimates, 84.9 ps on global routes and 59.1 ps routed,
+   most of it on two nets of 40 and 65 pins whose capacitance global routes and
+   extraction agree on to 5 %. ``margin-3`` swapped the limit for a ban on sizing down and
+   on threshold swaps and gave the same layout bit for bit.
+3. ``margin-4``: the global-route repair sizes every cell again, which
+   upsizes the drivers of those nets (global route -14.1 ps). The tree stage
+   keeps its limit.
+
+``margin-5`` to ``margin-10`` are the flow of ``margin-4`` with trial margins
+(placement and tree 77 and 19, 73 and 17, 82 and 16 ps), each with the
+placer's own seed and with seed 2 (``PLACE_DRAW=2``), to see how far the
+losses spread. ``margin-11`` and ``margin-12`` are the refit below, with each
+seed. Slacks are setup WNS at SS in ps, placement after detailed placement:
+
+.. csv-table::
+   :header: layout, change, margins, placement, tree, global route, routed, place - routed, tree - routed, grt - routed, hold buffers
+
+   gate-6, release 1.1, 5/10/0, 268.6, 232.0, 178.7, 188.1, 80.5, 43.9, -9.4, "4,346"
+   margin-1, global-route constraints; repairs after placement on failing paths only, 5/10/0, 268.6, 39.0, 151.3, 187.8, 80.8, -148.8, -36.5, "4,521"
+   margin-2, clock model; design rules after the restitch, 5/10/0, 187.9, 131.4, 66.8, 118.8, 69.1, 12.6, -52.0, "4,211"
+   margin-3, no sizing down or threshold swap in place of the limit, 5/10/0, 187.9, 131.4, 66.8, 118.8, 69.1, 12.6, -52.0, "4,211"
+   margin-4, global-route repair sizes every cell, 5/10/0, 187.9, 131.4, 92.0, 106.1, 81.8, 25.3, -14.1, "4,217"
+   margin-5, trial margins, 77/19/0, 184.9, 148.1, 120.3, 120.8, 64.1, 27.3, -0.5, "4,482"
+   margin-6, seed 2, 77/19/0, 235.5, 170.1, 140.8, 163.7, 71.8, 6.4, -22.9, "4,362"
+   margin-7, trial margins, 73/17/0, 181.3, 119.2, 92.5, 113.8, 67.5, 5.4, -21.3, "5,363"
+   margin-8, seed 2, 73/17/0, 273.1, 193.2, 146.7, 173.5, 99.6, 19.7, -26.8, "3,368"
+   margin-9, trial margins, 82/16/0, 194.6, 151.4, 123.7, 150.0, 44.6, 1.4, -26.3, "3,812"
+   margin-10, seed 2, 82/16/0, 258.3, 189.8, 135.8, 174.4, 83.9, 15.4, -38.6, "5,200"
+   margin-11, refit (release 1.2), 72/14/-20, 185.3, 133.8, 92.2, 118.8, 66.5, 15.0, -26.6, "3,663"
+   margin-12, refit, seed 2, 72/14/-20, 267.7, 170.3, 140.1, 174.3, 93.4, -4.0, -34.2, "5,455"
+
+Refit
+-----
+
+Each margin is the middle of the range of losses over ``margin-2`` and
+``margin-4`` to ``margin-10``, the layouts with the clock model and the fixed
+tree stage (``margin-3`` equals ``margin-2``, and ``margin-1`` read its tree
+stage on unmended slews):
+
+- placement: 44.6 to 99.6 ps, so 72 ps
+- tree: 1.4 to 27.3 ps, so 14 ps
+- global route: -38.6 to -0.5 ps over ``margin-4`` to ``margin-10``, the
+  flow whose global-route repair sizes every cell, so -20 ps
+
+Global routes estimate the long nets slower than they route, so that stage
+gains slack at extraction and its margin is negative. The repair after global
+routing still aims at 0, because a negative repair margin ends the repair
+early and gives nothing back (``flow/global_route_pre.tcl``). The placement
+losses spread over 55 ps, more than the 50 ps that one margin can cover with
+the 25 ps bound, so the refit holds most layouts but not every one. With 72 ps,
+``margin-8`` misses by 2.6 ps and ``margin-9`` by 2.4 ps. The tree and
+global-route margins hold all of them, but ``margin-10`` misses the 30 ps
+that the global-route figure may lie from the routed one without a margin.
+
+The refit was then built with both seeds. ``margin-11``, the placer's own
+seed, is the layout of release 1.2:
+
+.. csv-table::
+   :header: figure, limit, margin-11, margin-12 (seed 2)
+
+   "placement, WNS less 72 ps against routed", within 25 ps, -5.5, +21.4
+   "tree, WNS less 14 ps against routed", within 25 ps, +1.0, -18.0
+   "global route, WNS plus 20 ps against routed", within 25 ps, -6.6, -14.2
+   "global route against routed, no margin", within 30 ps, -26.6, "-34.2, fails"
+
+On ``margin-11`` the 20 worst routed endpoints run from ``u_tag.touch_q[54]``
+to ``u_wbb.tag_q`` and ``u_wbb.valid_q`` (``stage_paths_margin-11.csv``). They lose 51.9 ps from
+placement to the tree (clock -21.7, data -34.2 ps), 40.7 ps to global routing
+and gain 26.6 ps at extraction.
+
+What still limits the margins
+-----------------------------
+
+- The placement figure is what the placement repair reaches, and that moves by
+  up to 92 ps between layouts of one flow (181.3 to 273.1 ps), while the
+  routed result follows it by about two thirds. The loss from placement to the
+  routed result therefore grows with the placement figure.
+- Global routes estimate long nets of many pins up to twice as slow as they
+  route, with the capacitance right. The global-route figure lay 0.5 to 38.6
+  ps under the routed one, and on two of the nine layouts of the final flow it
+  was more than the 30 ps that the requirements allow without a margin
+  (``margin-10`` and ``margin-12``). That check has no margin to fit.
+- The clock tree's global-route estimate is about 10 % slow (insertion 350.1
+  against 317.2 ps on ``margin-1``), which costs the global-route figure a few
+  picoseconds on paths between distant branches.
+
+Other figures of margin-11
+--------------------------
+
+Against ``gate-6``: placed 49,465 cells (49,503), routed 53,570 (54,528), SLVT
+4.2 % (3.3 %), setup +118.8 ps at SS (+188.1), hold +10.9 ps at FF (+10.2),
+clock insertion 327.9 ps at an SRAM clock pin and skew 51.4 ps over every sink
+(317.5 and 51.8 ps). Routed setup is lower because the tree stage no longer
+resizes cells that placement sized, and this placement reached less. Hold
+buffers by class:
+
+.. csv-table::
+   :header: class, gate-6, margin-11
+
+   shift path, 36, 15
+   functional register to register, "1,560", "1,355"
+   input port, "1,543", "1,826"
+   SRAM input, 860, 465
+   crossing, 0, 2
+   output port, 347, 0
+   total, "4,346", "3,663"

@@ -17,21 +17,21 @@ these runs:
 
    * - run
      - what it is
-   * - ``gate-6``
-     - The layout of release 1.1, with the SRAM clocks gated by bank (commit
-       772f112, run record Release 1.1). Its final DEF has the SHA-256
-       ``61194c596d84...``. The flow gives setup WNS +188.1 ps at SS and hold
-       WNS +10.2 ps at FF, with 54,528 standard cells.
-   * - ``record-2``
-     - ``make signoff RECORD=1`` from a clean checkout of commit 8e0efb3. It
-       rebuilt ``gate-6`` bit for bit (the same final DEF), ran the own checks,
-       the hand-off and the timing model check, and then the whole sign-off
-       run on it, which ended in SIGNOFF PASS with 30 checks passed (``frozen``,
-       ``antenna``, ``levels`` and ``record`` not applicable). Of the own
-       checks, the stage margins failed (Known limitations).
+   * - ``margin-11``
+     - The layout of release 1.2, with the RTL of release 1.1 and the flow and
+       set-up whose stage margins hold (commit 84dbed7, run record Release
+       1.2: stage margins). Its final DEF has the SHA-256
+       ``f239a28000b7...``. The flow gives setup WNS +118.8 ps at SS and hold
+       WNS +10.9 ps at FF, with 53,570 standard cells.
+   * - ``record-3``
+     - ``make signoff RECORD=1`` from a clean checkout of commit 9805d82. It
+       rebuilt ``margin-11`` bit for bit (the same final DEF), passed all
+       eleven own checks, the stage margins among them, and then the whole
+       sign-off run on it, which ended in SIGNOFF PASS with 30 checks passed
+       (``frozen``, ``antenna``, ``levels`` and ``record`` not applicable).
 
-The figures of release 1.0 (``closure-3``, ``record-1``) stand in its run
-records (``runs/closure.rst``, ``runs/release.rst``).
+The figures of release 1.0 (``closure-3``, ``record-1``) and release 1.1
+(``gate-6``, ``record-2``) stand in their run records.
 
 Hand-off views
 --------------
@@ -104,7 +104,7 @@ Committed views
 The views that the chip reads first are kept in the repository, in
 ``handoff/``: ``rfc.lef``, ``rfc_slow.lib``, ``rfc_fast.lib``,
 ``rfc_func.sdc``, ``rfc_shift.sdc`` and ``rfc_pins.txt``, written from
-``gate-6``. ``make handoff-views`` builds the views and copies these six
+``margin-11``. ``make handoff-views`` builds the views and copies these six
 there for a commit. The GDS, the netlist, the extraction, the chain list and
 the set-up are not kept, and ``make handoff`` makes them.
 
@@ -112,7 +112,7 @@ The sign-off run holds each committed view equal to the one that it builds
 from the same checkout, so a view that no longer matches the layout stops the
 sign-off. The writers' first line, which names the tool and its version, is
 left out, and the constraints are written without a date, so two hand-off runs
-on one layout give equal files. In ``record-2`` all six were equal.
+on one layout give equal files. In ``record-3`` all six were equal.
 
 The timing views are written without the input driving cell of the
 constraints, because the model writer would otherwise count its delay into
@@ -127,12 +127,12 @@ hand-off netlist flat with its extraction, and each view in a wrapper of one
 instance, both under the functional constraints, with setup at SS and hold at
 FF. It compares the worst slack of every port group and the clock insertion,
 and fails on a difference of more than 10 ps that it does not list as known,
-or on anything that it cannot read. In ``record-2`` it passed, with a largest
-unlisted difference of 8.6 ps (``apb_*`` outputs, setup). The insertion in the
+or on anything that it cannot read. In ``record-3`` it passed, with a largest
+unlisted difference of 8.7 ps (``apb_*`` outputs, setup). The insertion in the
 views is within 0.1 ps of flat timing without derates at SS and FF. These
 differences are known:
 
-.. list-table:: Known differences of the views, ``make check-model`` in ``record-2``
+.. list-table:: Known differences of the views, ``make check-model`` in ``record-3``
    :header-rows: 1
    :widths: 22 14 14 12 38
 
@@ -142,29 +142,30 @@ differences are known:
      - view less flat
      - cause
    * - ``opnd_*``, ``iss_ready``, ``lres_ready``, ``ldr_ready``, setup at SS
-     - 301.1 (``opnd_*``)
-     - 288.7
-     - -12.4 to -20.4 ps
+     - 324.6 (``opnd_*``)
+     - 311.0
+     - -13.6 to -13.9 ps
      - The view hides the tree, so the timer cannot credit the trunk that the
        launching register shares with the reference pin. The view is
        pessimistic by at most the derate spread of the whole tree.
    * - ``rst_n``, ``presetn``, setup at SS
-     - 1,203.6
-     - 1,291.7
-     - +88.2 ps
+     - 1,202.3
+     - 1,289.2
+     - +86.9 ps
      - The bound ignores clock latency in flat timing, but the view's setup
        arc has the synchronizer's latency subtracted. The view is optimistic
        by that latency, and the path meets its 1,250 ps bound by more than
        1 ns.
    * - ``scan_out``, setup at SS, functional mode
-     - 814.5
-     - 523.0
-     - -291.5 ps
+     - 837.8
+     - 527.0
+     - -310.8 ps
      - The bound ignores clock latency in flat timing, but the view's
        clock-to-output arc holds the latency of the last flop of the chain.
        The view is pessimistic, and the chains carry no data in this mode.
 
-Hold at FF differs by at most 8.0 ps on any port group (``ldr_ready``).
+Hold at FF differs by at most 8.4 ps on any port group (``iss_ready``,
+``ldr_ready``).
 
 Placing the copies
 ------------------
@@ -325,17 +326,17 @@ the late derate. The tree has 11,951 such sinks, 16 of them SRAM clock pins.
 Each bank's two SRAM clock pins hang on a clock gate of their own, which opens
 only at the edges at which the bank reads or drains, so the macros see about a
 fifth of the edges of ``clk`` in the sustained workload. The own clock check
-of ``record-2`` gives 317.5 ps of insertion and 51.8 ps of skew at SS, with the
-SRAM clock pins between 290.6 and 317.2 ps (release 1.0: 302.3 ps, 51.4 ps,
-255.3 to 286.5 ps). The sign-off run of ``record-2`` reports a mean arrival of
-277.0 ps and a skew of 46.3 ps at SS.
+of ``record-3`` gives 327.9 ps of insertion and 51.4 ps of skew at SS, with the
+SRAM clock pins between 303.2 and 327.9 ps (release 1.1: 317.5 ps, 51.8 ps,
+290.6 to 317.2 ps). The sign-off run of ``record-3`` reports a mean arrival of
+285.5 ps and a skew of 43.3 ps at SS.
 
 For the chip's own timing, the table gives the window of arrivals over all
 sinks at each corner. With derates the earliest arrival is timed early (0.95)
 and the latest late (1.05), as a hold or setup check at the boundary sees them.
 Without derates the figures are those that the timing views carry.
 
-.. list-table:: Arrival of ``clk`` at its sinks, ``make check-model`` in ``record-2``
+.. list-table:: Arrival of ``clk`` at its sinks, ``make check-model`` in ``record-3``
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -347,26 +348,26 @@ Without derates the figures are those that the timing views carry.
      - latest, nominal (ps)
      - window, nominal (ps)
    * - SS, 0.63 V, 100 C
-     - 232.7
-     - 317.5
-     - 84.8
-     - 244.9
-     - 302.4
-     - 57.5
+     - 241.3
+     - 327.9
+     - 86.6
+     - 254.0
+     - 312.2
+     - 58.2
    * - TT, 0.70 V, 25 C
-     - 185.3
-     - 253.7
-     - 68.4
-     - 195.0
-     - 241.7
-     - 46.7
+     - 186.1
+     - 256.8
+     - 70.7
+     - 195.9
+     - 244.5
+     - 48.6
    * - FF
-     - 158.1
-     - 220.6
-     - 62.5
-     - 166.4
-     - 210.1
-     - 43.7
+     - 155.4
+     - 219.0
+     - 63.6
+     - 163.6
+     - 208.5
+     - 44.9
 
 The derated window at SS is wider than the 80 ps skew limit because it times
 the earliest sink early and the latest late, without credit for their common
@@ -415,8 +416,8 @@ its receiving registers and any skew between its trees and the block's.
 Each input is driven by the equivalent of a ``BUFx2`` cell and each output sees
 10 fF. Each input is registered at its pin and each output comes from a
 flop. The port registers lie within 30 ps of the mean clock arrival.
-In ``record-2`` sign-off measured at most 26.8 ps between a port register and
-the mean at SS, 15.6 ps at TT and 12.9 ps at FF.
+In ``record-3`` sign-off measured at most 20.8 ps between a port register and
+the mean at SS, 16.9 ps at TT and 14.3 ps at FF.
 
 Modes and exceptions
 ~~~~~~~~~~~~~~~~~~~~
@@ -466,50 +467,51 @@ at the slow corner. Power is that of the sustained workload (``test=workload``,
 parasitics at TT, 0.70 V, 25 C. The activity comes from a simulation without
 cell delays, so glitches are not counted.
 
-.. list-table:: Power of the sustained workload, runs ``record-1`` (release 1.0) and ``record-2`` (release 1.1)
+.. list-table:: Power of the sustained workload, runs ``record-1`` (release 1.0), ``record-2`` (release 1.1) and ``record-3`` (release 1.2)
    :header-rows: 1
-   :widths: 52 16 16 16
+   :widths: 46 14 14 14
 
    * - part
      - 1.0 (mW)
      - 1.1 (mW)
-     - change
+     - 1.2 (mW)
    * - SRAM macros, from their Liberty view
      - 37.08
      - 9.44
-     - -27.64
+     - 9.40
    * - SRAM macros, 4 mW each added by sign-off
      - 64.00
      - 64.00
-     - 
+     - 64.00
    * - registers
      - 6.25
      - 6.31
-     - +0.06
+     - 6.25
    * - clock tree and clock gates
      - 2.62
      - 2.35
-     - -0.27
+     - 2.34
    * - logic
      - 7.33
      - 7.25
-     - -0.08
+     - 7.22
    * - total
      - 117.27
      - 89.35
-     - -27.92
+     - 89.21
    * - leakage, counted in the parts above (2.06 in the macros)
      - 2.18
      - 2.18
-     - 
+     - 2.18
 
 From release 1.1 each bank's two macros are clocked only at the edges at
 which the bank reads or drains, 19.8 % of the cycles of the sustained
 workload, so the macros' clock pins draw about a fifth of their release 1.0
 power. The eight gates take 0.06 mW in place of the 0.27 mW of the sixteen
-buffers that they replace. The 4,346 hold buffers take 1.07 mW (0.91 mW for
-3,796 in release 1.0). The expected figure of the plan was 89.5 mW
-(Crailsheim-RFC specification, SRAM clock gates).
+buffers that they replace. The expected figure of the plan was 89.5 mW
+(Crailsheim-RFC specification, SRAM clock gates). Release 1.2 changes only the
+layout, and its 3,663 hold buffers (4,346 in release 1.1) and 53,570 standard
+cells (54,528) leave the total within 0.2 %.
 
 The requirements assume 4 mW for each SRAM macro at full load, because the
 macro has no power model. Sign-off counts each macro twice. It first takes the
@@ -517,13 +519,14 @@ macro's typical Liberty view, whose clock pin draws 1.345 pJ on each edge that
 reaches it, which comes to 0.43 mW a macro with the gates, and with 0.13 mW of
 leakage and a little data-pin energy the view gives 0.59 mW. Sign-off then adds
 the 4 mW of the configuration (``power.macro_mw``) to every macro instance,
-which makes 16 x (0.59 + 4.00) = 73.4 mW. The standard cells draw 15.91 mW.
+which makes 16 x (0.59 + 4.00) = 73.4 mW. The standard cells draw 15.81 mW
+(``record-3``).
 
-At 0.70 V the sign-off total is 127.6 mA. Taking each macro at the assumed
-4 mW alone gives 79.9 mW, or 114.2 mA. Since both macro figures are estimates,
-we keep the larger one. The chip grid must carry 128 mA for each copy at
-0.70 V, which is 2.55 A for the twenty copies (168 mA and 3.35 A in release
-1.0). A workload that keeps every bank busy at every edge draws up to the
+At 0.70 V the sign-off total of ``record-3`` is 127.4 mA. Taking each macro
+at the assumed 4 mW alone gives 79.8 mW, or 114.0 mA. Since both macro
+figures are estimates, we keep the larger one. The chip grid must carry
+128 mA for each copy at 0.70 V, which is 2.55 A for the twenty copies (168 mA
+and 3.35 A in release 1.0). A workload that keeps every bank busy at every edge draws up to the
 release 1.0 figure, and a chip grid that must carry that case should keep the
 168 mA of release 1.0. This current and the drops below rest on the
 typical-only SRAM view and the assumed macro power, and are estimates.
@@ -537,7 +540,7 @@ the block and of the chip grid above it add, so the block takes 1.5 %
 Sign-off holds the M9 pins at the supply along their whole length and loads
 the grid with the power above.
 
-.. list-table:: Static drop, run ``record-2``
+.. list-table:: Static drop, run ``record-3``
    :header-rows: 1
    :widths: 14 26 60
 
@@ -545,14 +548,16 @@ the grid with the power above.
      - worst drop
      - where
    * - ``VDD``
-     - 4.05 mV (0.58 %)
-     - output buffer at the north edge (118.5 um, 279.5 um)
+     - 5.46 mV (0.78 %)
+     - clock leaf buffer ``clkbuf_leaf_6_clk`` (169.8 um, 75.9 um)
    * - ``VSS``
-     - 3.58 mV (0.51 %)
-     - clock leaf buffer behind a clock gate (152.8 um, 88.0 um)
+     - 5.93 mV (0.85 %)
+     - the same buffer (169.8 um, 75.6 um)
 
-Release 1.0 gave 7.15 mV (1.02 %) and 6.52 mV (0.93 %) at its SRAM clock
-buffers, which drew current at every edge. The chip grid must keep its drop
+Release 1.1 gave 4.05 mV (0.58 %) and 3.58 mV (0.51 %), and release 1.0 gave
+7.15 mV (1.02 %) and 6.52 mV (0.93 %) at its SRAM clock buffers, which drew
+current at every edge. The worst point moves with the tree's leaf buffers from
+layout to layout. The chip grid must keep its drop
 to the block's M9 pins within 1.5 % (10.5 mV) on each rail at 128 mA per copy,
 or at 168 mA where it plans for every bank busy at every edge.
 
@@ -602,7 +607,7 @@ Scan
 Scan replaces every flop of the block. Chain ``i`` runs from ``scan_in[i]`` to
 ``scan_out[i]``, and all scan ports are on the south edge.
 
-.. list-table:: Scan chains, ``4_scan_chains.json`` of ``gate-6``
+.. list-table:: Scan chains, ``4_scan_chains.json`` of ``margin-11``
    :header-rows: 1
    :widths: 25 15 20 40
 
@@ -633,7 +638,7 @@ order of the flops in a chain therefore follows the tree, not the function or
 the first placement. The chain file of the hand-off lists the flops of each
 chain in shift order, and the chip's test set must be generated from it and
 the delivered netlist, never from a chain list of an earlier stage. In
-``record-2`` the scan simulation shifted 256 bits through every chain of the
+``record-3`` the scan simulation shifted 256 bits through every chain of the
 final netlist and read about 32 flops of each chain at their listed
 positions after every shift, without error.
 
@@ -673,32 +678,30 @@ Known limitations
   and the bounds on the crossings between ``clk`` and ``pclk`` lie inside the
   model. The chip must set these exceptions on the pins when it times with
   the views, or time the block flat with ``rfc_func.sdc``.
-- Hold at FF is +7.5 ps at sign-off in ``record-2``, against +10.2 ps in the
+- Hold at FF is +8.1 ps at sign-off in ``record-3``, against +10.9 ps in the
   flow. The worst hold path in either mode is the write data of a buffer
-  group into a macro of bank 7, whose clock the gate delays (R21 of the
-  design review). Hold buffers are 4,346 of the 54,528 routed cells, most of
-  them on input ports and short functional paths, and 860 on the macro inputs
-  (648 in release 1.0).
+  group into a macro of bank 3, whose clock the gate delays (R21 of the
+  design review). Hold buffers are 3,663 of the 53,570 routed cells, most of
+  them on input ports and short functional paths, and 465 on the macro inputs
+  (860 in release 1.1).
 - One mutant of the sign-off draw survives (``rtl/rfc_arb.sv:54``). It forces
   an idle read of bank 5, which reloads a read register that nothing uses
   before the next real read, and no port shows it.
 - The order of the flops in each chain is checked by the scan simulation at
   about 32 positions a chain, not at every flop. The restitch relies on the
   leaf clusters of the tree builder.
-- The stage margins of the technology set-up do not hold on ``gate-6``: the
-  placement and tree estimates lie 75.5 and 33.9 ps above the routed result,
-  against a bound of 25 ps. A refit to ``gate-6`` gave another layout on
-  which it failed, so the set-up goes out with the margins of release 1.0 and
-  these records (Crailsheim-RFC flow notes, Correlation and margin records).
-  A next block must fit its margins on its own layouts.
+- The stage margins and the global-route correlation hold on ``margin-11``
+  (Crailsheim-RFC flow notes, Correlation and margin records), but not on
+  every layout of the same flow. Over the layouts of the fit the placement
+  losses spread over 55 ps, 5 ps more than one margin can cover, and the
+  global-route figure lay up to 38.6 ps under the routed one against a bound
+  of 30 ps. On ``margin-11`` that figure is 26.6 ps under. A next block must
+  fit its margins over several of its own layouts.
 - The netlist holds eight ``ICGx8DC_ASAP7_75t_SL`` clock gates, one per bank
   in front of its two macro clock pins. The clock tree stage sizes them up
   from the gate that the RTL instantiates. The kit bars the cell from
   synthesis and repair, so the chip's own tools must leave these cells as
   they are.
-- 347 hold buffers sit in front of the ``opnd_data`` outputs, added by the
-  hold repair after global routing. The final layout does not show why they
-  were needed, and they cost area and some power.
 - The pipeline model checks three buffer entries, two drains a cycle and the
   lane count at a reduced size. What its cut leaves out is listed in the
   design review, with the assertions and runs that cover it.

@@ -34,7 +34,7 @@ resized although no path failed take 42.6 ps of it (``INVx2`` to ``INVx1``,
 to LVT). The rest is wire, which global routes estimate slower than it routes
 (the 20 paths gain 6 ps again at extraction). The router's
 repair sizes every cell for slack and area before detailed routing, and where
-no path misses it mostly sizes down and swaps to LVT (tools/README.rst).
+no path misses it mostly sizes down and swaps to LVT (Tools, Notes).
 
 Placement's own worst endpoints are others. Its 20 worst end mostly at the
 write data registers of ``u_wbb`` and lose only 35 ps on average to the routed
@@ -228,3 +228,29 @@ buffers by class:
    crossing, 0, 2
    output port, 347, 0
    total, "4,346", "3,663"
+
+Recorded run
+------------
+
+``record-3``: ``SIGNOFF_JOBS=12 RECORD=1 make signoff THREADS=8`` from a clean
+checkout of commit 9805d82 with an empty build folder, 67 minutes. It rebuilt
+``margin-11`` bit for bit (final DEF SHA-256 ``f239a28000b7...``), and all
+eleven own checks passed::
+
+    === stage margins against the routed result: passed
+    place  WNS    185.3  margin  72.0  predicted    113.3  routed    118.8  error   -5.5 ps
+    cts    WNS    133.8  margin  14.0  predicted    119.8  routed    118.8  error   +1.0 ps
+    grt    WNS     92.2  margin -20.0  predicted    112.2  routed    118.8  error   -6.6 ps
+    global route against extraction: -26.6 ps, within 30 ps
+    model check: passed, 13 port groups and the clk insertion, largest difference 8.7 ps outside 6 known ones
+    SIGNOFF PASS rfc: 30 passed; not applicable: frozen, antenna, levels, record
+    signoff: 11 passed, 0 failed
+
+Sign-off figures against ``record-2`` (release 1.1): setup +143.5 ps at SS
+(+204.7), worst from ``u_tag.touch_q[54]`` to ``u_wbb.tag_q[39]``, hold +8.1 ps
+at FF (+7.5), worst into a bank 3 macro, power 89.21 mW (89.35), mean clock
+arrival 285.5 ps and skew 43.3 ps at SS (277.0 and 46.3), port register skew
+20.8 ps (26.8), IR drop 0.85 % (0.58 %), coverage 100 % of lines and 99.1 % of
+branches, mutants 30 of 30 and 19 of 20, faults 16 of 16. The hand-off views
+were equal to the committed ones.
+

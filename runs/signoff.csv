@@ -1,16 +1,16 @@
 name,figure,value
 rfc,bench_issue_rate,1
 rfc,bench_issue_to_operand_cycles,5
-rfc,cell_area_um2,9136.88
+rfc,cell_area_um2,9140.73
 rfc,core_area_um2,64685.2
 rfc,die_area_um2,65793.1
 rfc,excepted_endpoints,2261
 rfc,exceptions,18
-rfc,hold_slack_ns,0.007495
+rfc,hold_slack_ns,0.008059
 rfc,max_delays_ns,1.25
 rfc,period_ns,1.25
-rfc,power_mw,89.349
-rfc,setup_slack_ns,0.204711
+rfc,power_mw,89.2062
+rfc,setup_slack_ns,0.143512
 rfc,synth_cells,42185
 rfc,timed_endpoints,54372
-rfc,wire_length_um,1.16611e+06
+rfc,wire_length_um,1.16407e+06

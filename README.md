@@ -21,44 +21,45 @@ The RTL was frozen at commit 114b357, with `ENTRIES` = 12 and the outline
 fixed from that netlist. Release 1.1 changes it once, with the power report
 of release 1.0 as its reason: each bank's two SRAM macros are now clocked
 through a clock gate that opens only at the edges at which the bank reads or
-drains (commit 72180b0, `runs/power.rst`).
+drains (commit 72180b0, `runs/power.rst`). Release 1.2 changes only the
+flow and the technology set-up, so that the stage margins hold again
+(`runs/margins.rst`).
 
 Targets and results
 -------------------
 
-Figures come from the layout `gate-6` of release 1.1 and the recorded run
-`record-2` on it (`make signoff RECORD=1` from a clean checkout of commit
-8e0efb3, which rebuilt `gate-6` bit for bit; `runs/power.rst`).
+Figures come from the layout `margin-11` of release 1.2 and the recorded run
+`record-3` on it (`make signoff RECORD=1` from a clean checkout of commit
+9805d82, which rebuilt `margin-11` bit for bit; `runs/margins.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +204.7 ps at SS, hold WNS +7.5 ps at FF, in both modes and at three corners | record-2 |
-| power of the sustained workload (goal) | at most 100 mW | 89.35 mW (release 1.0: 117.27 mW) | record-2 |
-| issue rate of the sustained workload | 1.0 | 1.000000 | record-2 |
-| issue to operands without a bank conflict | at most 8 cycles | 5 | record-2 |
-| placed instances (standard cells after placement and repair) | about 50,000 | 49,503 (54,528 after the trees, hold repair and routing) | gate-6 |
-| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | gate-6, record-2 |
-| SLVT share of cells | at most 25% | 2.3% placed, 3.3% routed | gate-6 |
-| core clock insertion, skew over every sink | 350 ps, 80 ps | 317.5 ps, 51.8 ps with the SRAM clock pins (own check); sign-off: latency 277 ps, skew 46 ps over registers | gate-6, record-2 |
-| static IR drop | 3% per rail | 0.58% (4.05 mV) | record-2 |
-| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 1.0% (M6) | gate-6 |
-| setup WNS at global route against extraction | within 30 ps | -9.4 ps (178.7 against 188.1 ps) | gate-6 |
-| stage slack less margin against the routed result | within 25 ps | **+75.5 ps placement, +33.9 ps tree (fail)**, -9.4 ps global route | gate-6 |
-| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-2 |
-| review findings planted as faults | every finding with a fix in the RTL | 16 of 16 caught (12 of release 1.0 and 4 on the SRAM clock gates) | record-2 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +143.5 ps at SS, hold WNS +8.1 ps at FF, in both modes and at three corners | record-3 |
+| power of the sustained workload (goal) | at most 100 mW | 89.21 mW (release 1.0: 117.27 mW) | record-3 |
+| issue rate of the sustained workload | 1.0 | 1.000000 | record-3 |
+| issue to operands without a bank conflict | at most 8 cycles | 5 | record-3 |
+| placed instances (standard cells after placement and repair) | about 50,000 | 49,465 (53,570 after the trees, hold repair and routing) | margin-11 |
+| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | margin-11, record-3 |
+| SLVT share of cells | at most 25% | 3.5% placed, 4.2% routed | margin-11 |
+| core clock insertion, skew over every sink | 350 ps, 80 ps | 327.9 ps, 51.4 ps with the SRAM clock pins (own check); sign-off: latency 285 ps, skew 43 ps over registers | margin-11, record-3 |
+| static IR drop | 3% per rail | 0.85% (5.93 mV) | record-3 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 3.6% (M5) | margin-11 |
+| setup WNS at global route against extraction | within 30 ps | -26.6 ps (92.2 against 118.8 ps) | margin-11 |
+| stage slack less margin against the routed result | within 25 ps | -5.5 ps placement, +1.0 ps tree, -6.6 ps global route | margin-11 |
+| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-3 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-3 |
+| review findings planted as faults | every finding with a fix in the RTL | 16 of 16 caught (12 of release 1.0 and 4 on the SRAM clock gates) | record-3 |
 
 Status
 ------
 
-The block is **signed off** by the sign-off command. `record-2` rebuilt the
+The block is **signed off** by the sign-off command. `record-3` rebuilt the
 layout from a clean checkout and ended in SIGNOFF PASS with 30 checks passed,
-`frozen`, `antenna` and `levels` not applicable and `record` written (65 min
-at 12 cores). Of the own checks of `make signoff`, ten passed and one
-failed: the stage margins of the technology set-up do not hold on `gate-6`
-(below). `signoff/pending` listed that miss under the key `stage-margins`
-until the margins held on `margin-11`, the layout of release 1.2; it lists
-nothing now.
+`frozen`, `antenna` and `levels` not applicable and `record` written (67 min
+at 12 cores). All eleven own checks of `make signoff` passed, the stage
+margins of the technology set-up among them. `signoff/pending` lists nothing;
+until the margins held on `margin-11` it listed their miss under the key
+`stage-margins`.
 
 Closed:
 
@@ -71,12 +72,15 @@ Closed:
 - the RTL with the SRAM clock gates and their assertions, and the testbench
   of twelve runs (locked) passing in Verilator and in the simulator; the bank
   activity of the workload (`make activity`)
-- constraints for both modes, the technology set-up, the floorplan and power
-  grid generators, scan with 17 chains stitched again after the tree
-- synthesis, placement, clock trees with the SRAM gates in place of the
-  macro clock buffers, hold repair in both modes with the route repair
-  reading the constraints on the extracted routes, routing, fill and GDS
-  (`make gds`)
+- constraints for both modes, the technology set-up with stage margins fitted
+  over twelve layouts, the floorplan and power grid generators, scan with 17
+  chains stitched again after the tree
+- synthesis, placement with a clock model of the tree to come, clock trees
+  with the SRAM gates in place of the macro clock buffers and a repair that
+  keeps placement's sizing, a global-route repair on constraints read on its
+  own wires, hold repair in both modes with the route repair reading the
+  constraints on the extracted routes, routing, fill and GDS (`make gds`);
+  no hold buffer on an output port
 - the hand-off views in `handoff/`, rebuilt equal by `make handoff`, and the
   timing model check against flat timing (`make check-model`)
 - `make signoff`: the clean rebuild, the own checks, the hand-off and the
@@ -88,13 +92,14 @@ Closed:
 
 Open:
 
-- the stage margins: on `gate-6` the placement and tree estimates lie 75.5
-  and 33.9 ps above the routed result, against 25 ps. A refit to `gate-6`
-  gave another layout on which it failed by 59.0 ps, so the margins of
-  release 1.0 stand, and `make signoff` reports this check as failed
-  (`doc/flow.rst`, Correlation and margin records)
-- 347 hold buffers in front of the `opnd_data` outputs, added after global
-  routing, whose cause has not been shown (`runs/power.rst`)
+- the stage margins and the global-route correlation hold on `margin-11`, but
+  not on every layout of its flow: the placement losses spread over 55 ps, 5
+  ps more than one margin can cover, and the global-route figure lay up to
+  38.6 ps under the routed one, against 30 ps, on two of nine layouts
+  (`margin-10`, and `margin-12` with the placer's second seed). On `margin-11`
+  it lies 26.6 ps under (`doc/flow.rst`, Correlation and margin records)
+- routed setup is lower than in release 1.1 (+143.5 ps at sign-off against
+  +204.7 ps), because the tree stage no longer resizes what placement sized
 - the mutant at `rtl/rfc_arb.sv:54` survives: it forces an idle read of bank
   5, which reloads a read register that nothing uses before the next real
   read, so no port shows it
@@ -104,6 +109,48 @@ Open:
 - the sign-off configuration adds the 4 mW per macro of the requirements on
   top of the SRAM view's own 0.59 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
+
+Release 1.2
+-----------
+
+Release 1.2 is the commit that adds this section. It changes only the flow and
+the technology set-up, so that the stage margins hold again on the final
+layout. The RTL, the testbench, the outline, the floorplan and the macro
+places are those of release 1.1. The run record is `runs/margins.rst` (the
+worst paths of `gate-6` stage by stage, the placement repair of `clean-1`, the
+operand output hold buffers, twelve layouts, the refit, `record-3`).
+
+What changed from release 1.1:
+
+- global-route stage: its repair runs on constraints read after the global
+  routes are estimated; the reference register chosen before any wire was
+  estimated lay 18 ps late at FF, and the hold repair padded `opnd_data` for it
+  (347 hold buffers in `gate-6`, none now)
+- clock model before the tree: latencies on the clock gates and SRAM clock
+  pins as the tree gives them, so that placement times the gate enables
+- tree stage: design rules mended after the chains are stitched again, and a
+  timing repair that changes only paths under the margin
+- technology set-up: stage margins of 72, 14 and -20 ps (5, 10 and 0 before),
+  each the middle of its loss over the layouts of the fit
+- `make stage-paths`, which times the worst routed endpoints at every stage
+- the hand-off views of `margin-11` (abstract and pin order unchanged)
+
+| target | limit | release 1.1 (`record-2`) | release 1.2 (`record-3`) |
+|---|---|---|---|
+| stage margins, placement, tree, global route | within 25 ps | +75.5, +33.9, -9.4 ps (fail) | -5.5, +1.0, -6.6 ps |
+| setup WNS at global route against extraction | within 30 ps | -9.4 ps | -26.6 ps |
+| power of the sustained workload | at most 100 mW | 89.35 mW | 89.21 mW |
+| setup WNS at SS, hold WNS at FF | 0 | +204.7 ps, +7.5 ps | +143.5 ps, +8.1 ps |
+| insertion, skew over every sink (own check) | 350 ps, 80 ps | 317.5 ps, 51.8 ps | 327.9 ps, 51.4 ps |
+| static IR drop | 3% | 0.58% | 0.85% |
+| SLVT share, placed and routed | 25% | 2.3%, 3.3% | 3.5%, 4.2% |
+| routed cells, hold buffers, on outputs | | 54,528, 4,346, 347 | 53,570, 3,663, 0 |
+| planted faults caught | all | 16 of 16 | 16 of 16 |
+
+Releases 1.0 (commit 16d9c22) and 1.1 (commit 99060a5) stay buildable from
+their commits (`git worktree add ../rfc-1.1 99060a5`, then `make signoff`
+there with an empty `build/`); neither was rebuilt for release 1.2. Their
+sign-off ran under the limits of their time.
 
 Release 1.1
 -----------
@@ -202,6 +249,7 @@ each step. Everything that names those tools stands in `tools/`.
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |
 | `make cts`, `make route`, `make gds` | clock trees and hold repair, routing and fill, the final GDS and DEF |
 | `make check-rc`, `make check-margins` | pre-route RC and global-route WNS, and the stage margins, against the extraction of the final layout |
+| `make stage-paths` | the worst routed endpoints timed again at every stage, each slack split into its clock and data parts |
 | `make handoff` | GDS, netlist, SPEF, LEF, slow and fast Liberty, both modes' SDC, pin order and the technology set-up in `build/handoff` |
 | `make handoff-views` | the hand-off, and a copy of the views that integration reads in `handoff/` (committed) |
 | `make check-model` | the timing views in a wrapper against flat timing of the netlist, per port group, and the clock insertion |

@@ -25,8 +25,11 @@ reconvergence credit. The data part is clock to output, cells and wires.
 
 All 20 start at ``u_tag.tag_q`` and 19 end at ``u_wbb.tag_q``, through 27
 cells. On the worst of them the tree clocks the capture register 39.8 ps
-before the launch register (293.2 against 253.4 ps with the derates), and the
-reconvergence credit gives 19.7 ps of that back. The data part grows by 31 ps at
+before the launch register (293.2 against 253.4 ps with the derates). Of
+that, 19.7 ps are the derates on the tree path that both share, which the
+reconvergence credit gives back, 11.5 ps the derates on the 106 to 126 ps of
+tree after the two part, and 8.6 ps real skew (the launch branch ends in a
+``BUFx5`` leaf driver, the capture branch in a ``BUFx8``). The data part grows by 31 ps at
 the tree stage and by 68 ps at global routing. Compared cell by cell, the
 worst path grows by 61.5 ps at global routing, and five cells that the repair
 resized although no path failed take 42.6 ps of it (``INVx2`` to ``INVx1``,
@@ -49,29 +52,25 @@ The refitted margin of 80 ps did not make the placement repair act on
 something that ``gate-6`` had left alone. The 268.6 ps of ``gate-6`` is the
 repair's own result. The repair starts from the global placement, which had
 99.8 ps (87.1 ps in the repair's own view, which takes wires a little worse).
-With a margin of 5 ps no path missed (``RSZ-0098 No setup violations found``),
-and the repair took its passes for slack and area::
+With a margin of 5 ps no path missed, and the repair took its passes for slack
+and area. With 80 ps, paths under the margin plus the repair's allowance for
+wires (1 to 1.5 % of the period on a placement) counted as failing, and the
+repair went another way. Its table of passes, from the placement log of each
+layout (Tools, Notes: the log excerpts):
 
-        0 |       0 |       0 |        0 | ...  87.147 | u_cdc.count\[5\]\[31\]$_DFF_P_/D
-       2b |    1003 |    3364 |      220 | ... 128.267 | u_tag.valid_q\[0\]$_DFF_P_/D
-       4b |    1026 |    4582 |      285 | ... 207.332 | u_tag.ev_results\[0\]$_DFF_P_/D
-       8b |    1054 |    8034 |      486 | ... 243.109 | u_tag.ev_results\[0\]$_DFF_P_/D
-    final |    1054 |    8038 |      486 | ... 268.260 | u_tag.ev_results\[0\]$_DFF_P_/D
+.. csv-table::
+   :header: pass, gate-6 (margin 5 ps), clean-1 (margin 80 ps)
 
-With 80 ps, paths under the margin plus the repair's allowance for wires
-counted as failing. The repair then began with a sizing pass (3,994 cells,
-214.3 ps), took its buffering pass back because it lost 2 ps (``2bx``), and
-finished after the next pass::
+   start, 87.1 ps, 87.1 ps
+   first sizing, "67.8 ps, no cell changed", "214.3 ps, 3,994 cells resized"
+   first buffering, "128.3 ps, 1,003 buffers removed", "212.3 ps, taken back"
+   last pass, "243.1 ps after eight passes", "217.3 ps after the third"
+   after the hold repair, 268.3 ps, 220.8 ps
 
-        1s |       0 |    3994 |        0 | ... 214.264 | u_cdc.count\[5\]\[31\]$_DFF_P_/D
-      2bx |       0 |    3994 |        0 | ... 212.259 | u_cdc.count\[4\]\[31\]$_DFF_P_/D
-       3r |       0 |    3994 |        0 | ... 217.324 | u_wbb.valid_q\[1\]$_DFF_P_/D
-    final |       0 |    4023 |        1 | ... 220.837 | u_wbb.valid_q\[1\]$_DFF_P_/D
-
-It never removed the 1,003 buffers that ``gate-6`` removed in its first
-buffering pass, nor reached the later passes that gave ``gate-6`` another
-115 ps, so it ended 48.8 ps lower. The placement figure is thus what the
-repair reaches, and the margin changes the way it goes.
+``clean-1`` never removed the 1,003 buffers that ``gate-6`` removed in its
+first buffering pass, nor reached the later passes that gave ``gate-6``
+another 115 ps, so it ended 48.8 ps lower. The placement figure is thus what
+the repair reaches, and the margin changes the way it goes.
 
 Hold buffers on the operand outputs
 -----------------------------------
@@ -99,9 +98,9 @@ unchanged.
 Attempts
 --------
 
-Each attempt was built to GDS and timed at every stage (table below). The
-layouts ``margin-1`` to ``margin-4`` share the placement of ``gate-6`` up to
-the stage that changed.
+Each attempt was built to GDS and timed at every stage (table below).
+``margin-1`` keeps the placement of ``gate-6``, and ``margin-2`` to
+``margin-4`` share one placement.
 
 1. ``margin-1``: the global-route repair on its own parasitics, and the
    repairs after the tree and after global routing limited to failing paths,
@@ -123,9 +122,9 @@ the stage that changed.
    below it: kept from resizing, the stage left the long nets that global
    routes estimate slow as they were. On the worst routed path the wires took
    34.9 ps on placement estimates, 84.9 ps on global routes and 59.1 ps routed,
-   most of it on two nets of 40 and 65 pins whose capacitance global routes and
-   extraction agree on to 5 %. ``margin-3`` swapped the limit for a ban on sizing down and
-   on threshold swaps and gave the same layout bit for bit.
+   most of it on two nets of 40 and 65 pins whose capacitance global routes
+   and extraction agree on to 5 %. ``margin-3`` swapped the limit for a ban
+   on sizing down and on threshold swaps and gave the same layout bit for bit.
 3. ``margin-4``: the global-route repair sizes every cell again, which
    upsizes the drivers of those nets (global route -14.1 ps). The tree stage
    keeps its limit.
@@ -188,9 +187,9 @@ seed, is the layout of release 1.2:
    "global route against routed, no margin", within 30 ps, -26.6, "-34.2, fails"
 
 On ``margin-11`` the 20 worst routed endpoints run from ``u_tag.touch_q[54]``
-to ``u_wbb.tag_q`` and ``u_wbb.valid_q`` (``stage_paths_margin-11.csv``). They lose 51.9 ps from
-placement to the tree (clock -21.7, data -34.2 ps), 40.7 ps to global routing
-and gain 26.6 ps at extraction.
+to ``u_wbb.tag_q`` and ``u_wbb.valid_q`` (``stage_paths_margin-11.csv``).
+They lose 51.9 ps from placement to the tree (clock -21.7, data -34.2 ps),
+40.7 ps to global routing and gain 26.6 ps at extraction.
 
 What still limits the margins
 -----------------------------
@@ -207,6 +206,24 @@ What still limits the margins
 - The clock tree's global-route estimate is about 10 % slow (insertion 350.1
   against 317.2 ps on ``margin-1``), which costs the global-route figure a few
   picoseconds on paths between distant branches.
+
+Not checked
+-----------
+
+- Only ``margin-11`` went through the sign-off command. The other layouts were
+  judged by the flow's own reports and ``make check-margins``.
+- ``make stage-paths`` reads the constraints after each stage's wires are
+  estimated. On the tree stage of ``gate-6``, whose report read them before,
+  it gives 234.1 ps against the stage's 232.0 ps. On ``margin-11`` it gives
+  the stage figures.
+- The placement stages time the crossings without their exceptions: the
+  constraints name the flops as synthesis wrote them, the scan swap replaces
+  those instances, and the timer drops the exceptions until the tree stage
+  reads the constraints again (Tools, Notes: the log excerpts). This was so before release 1.2
+  as well, and was left as it is.
+- The hold buffers move between classes from layout to layout (3,368 to 5,455
+  in all over ``margin-2`` to ``margin-12``), and their causes were not
+  followed further.
 
 Other figures of margin-11
 --------------------------

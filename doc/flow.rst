@@ -182,7 +182,8 @@ The hold margin is 10 ps at every stage.
 Each margin is the middle of the range of one loss (stage WNS less routed WNS)
 over every layout of the present flow that was built while the margins were
 fitted: ``margin-2`` and ``margin-4`` to ``margin-10``, two seeds of the
-placer with each trial margin. A margin fitted on one layout does not hold,
+placer with each trial margin (for global routing ``margin-4`` to
+``margin-10`` alone, since ``margin-2`` repaired that stage otherwise). A margin fitted on one layout does not hold,
 because the placement figure is whatever the placement repair reaches, and it
 moved by 92 ps between layouts of one flow. The placement losses spread over
 55 ps, a little more than the 50 ps that one margin can cover, so two of the

@@ -271,3 +271,19 @@ arrival 285.5 ps and skew 43.3 ps at SS (277.0 and 46.3), port register skew
 branches, mutants 30 of 30 and 19 of 20, faults 16 of 16. The hand-off views
 were equal to the committed ones.
 
+Release run
+-----------
+
+Release 1.2 is commit d5fcbfd. ``release-3``: ``SIGNOFF_JOBS=12 RELEASE=1
+make signoff THREADS=8`` from a clean checkout of d5fcbfd with an empty build
+folder, 62 minutes. It rebuilt ``margin-11`` bit for bit (the same final DEF),
+passed all eleven own checks, the stage margins with the same errors as in
+``record-3``, and built views equal to the committed ones::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS rfc: 31 passed; not applicable: frozen, antenna, levels
+    signoff: 11 passed, 0 failed
+
+CI ran ``.ci/run`` in a fresh clone with an empty home folder: ``ci: 9 passed,
+0 failed`` at 9805d82 (18 min), before the documents of the release.
+

@@ -113,7 +113,7 @@ Open:
 Release 1.2
 -----------
 
-Release 1.2 is the commit that adds this section. It changes only the flow and
+Release 1.2 is commit d5fcbfd. It changes only the flow and
 the technology set-up, so that the stage margins hold again on the final
 layout. The RTL, the testbench, the outline, the floorplan and the macro
 places are those of release 1.1. The run record is `runs/margins.rst` (the
@@ -146,6 +146,14 @@ What changed from release 1.1:
 | SLVT share, placed and routed | 25% | 2.3%, 3.3% | 3.5%, 4.2% |
 | routed cells, hold buffers, on outputs | | 54,528, 4,346, 347 | 53,570, 3,663, 0 |
 | planted faults caught | all | 16 of 16 | 16 of 16 |
+
+`make signoff RELEASE=1` from a clean checkout of d5fcbfd with an empty build
+folder (`release-3`, 62 min) rebuilt `margin-11` bit for bit, passed all
+eleven own checks, wrote the views equal to the committed ones, and ended in
+SIGNOFF PASS under the release bars, with 31 checks passed and `record`
+within 2% on all 17 figures (`runs/margins.rst`). CI in a fresh clone:
+`ci: 9 passed, 0 failed`. Later commits change only documents, run records
+and the log excerpts in `tools/logs/`.
 
 Releases 1.0 (commit 16d9c22) and 1.1 (commit 99060a5) stay buildable from
 their commits (`git worktree add ../rfc-1.1 99060a5`, then `make signoff`

@@ -285,5 +285,6 @@ passed all eleven own checks, the stage margins with the same errors as in
     signoff: 11 passed, 0 failed
 
 CI ran ``.ci/run`` in a fresh clone with an empty home folder: ``ci: 9 passed,
-0 failed`` at 9805d82 (18 min), before the documents of the release.
+0 failed`` at 9805d82 (18 min), before the documents of the release, and again
+at fdbf20f, the release record (12 min).
 

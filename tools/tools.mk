@@ -34,6 +34,10 @@ export PNR_CTS_POST_TCL   = $(CURDIR)/tools/cts_balance.tcl
 export PNR_ROUTE_POST_TCL = $(CURDIR)/tools/route_repair.tcl
 export PNR_REPAIR_TCL     = $(CURDIR)/tools/repair_options.tcl
 
+# The functional ECO takes its edited netlist on with the router's own netlist
+# change, which keeps the cells that still serve.
+export PNR_ECO_NETLIST_TCL = $(CURDIR)/tools/eco_netlist.tcl
+
 # PLACEMENT DRAWS
 # PLACE_DRAW=N places with another seed of the placer, for the spread of the
 # stage losses over several layouts of one flow. Unset, the placer's own seed.
@@ -43,7 +47,9 @@ endif
 
 # EQUIVALENCE
 EQ_NETLIST ?= $(SYNTH_DIR)/$(DESIGN_NAME).v
-EQ_RUN = python3 tools/eqcheck/prove.py $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --work $(BUILD)/eqcheck \
+EQ_RTL  ?= rtl
+EQ_WORK ?= $(BUILD)/eqcheck
+EQ_RUN = python3 tools/eqcheck/prove.py $(EQ_NETLIST) --stages $(SYNTH_DIR)/stages --rtl $(EQ_RTL) --work $(EQ_WORK) \
 	--threads 4 $(if $(ENTRIES),--entries $(ENTRIES))
 
 # TESTBENCH
@@ -52,15 +58,16 @@ EQ_RUN = python3 tools/eqcheck/prove.py $(EQ_NETLIST) --stages $(SYNTH_DIR)/stag
 # bench once. A run passes only if its last line is BENCH PASS, since a run
 # can end with status 0 after an error message. Verilator's own report after
 # $finish (lines that begin with a dash) does not count.
-BENCH_DIR   = $(BUILD)/bench
-BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES = $(shell python3 -c 'import json; design = json.load(open("design.json")); \
+BENCH_DIR   ?= $(BUILD)/bench
+DESIGN_JSON ?= design.json
+BENCH_TOP   = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; design = json.load(open("$(DESIGN_JSON)")); \
 	print(" ".join(design["files"] + ["sim/fakeram_256x128.sv", "sim/ICGx1_ASAP7_75t_L.sv"] + design["bench"]["files"]))')
 
 define BENCH_PREPARE
 mkdir -p $(BENCH_DIR)
 printf '%s\n' $(BENCH_FILES) > $(BENCH_DIR)/files.f
-python3 -c 'import json; [print(run, "+period_ns=1.25") for run in json.load(open("design.json"))["bench"]["plusargs"]]' \
+python3 -c 'import json; [print(run, "+period_ns=1.25") for run in json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]]' \
 	> $(BENCH_DIR)/runs.txt
 endef
 

@@ -5,12 +5,13 @@ CHECK_SIM      = poppy sim --threads 4 --build-threads 4 -nospecify -f {files} -
 SCAN_NETLIST  ?= $(RESULTS)/3_place.v
 SCAN_CHAINS   ?= $(RESULTS)/scan_chains.json
 XPROP_NETLIST ?= $(RESULTS)/3_place.v
+CHECKS_DIR    ?= $(BUILD)/checks
 
 SCAN_RUN = python3 tests/scan/run_scan.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
-	--work $(BUILD)/checks/scan --simulator '$(CHECK_SIM) -I {include}'
+	--work $(CHECKS_DIR)/scan --simulator '$(CHECK_SIM) -I {include}'
 
-XPROP_RTL_RUN = python3 tests/xprop/run_xprop.py --rtl . --work $(BUILD)/checks/xprop_rtl \
+XPROP_RTL_RUN = python3 tests/xprop/run_xprop.py --rtl . --design $(DESIGN_JSON) --work $(CHECKS_DIR)/xprop_rtl \
 	--simulator '$(CHECK_SIM)'
 
-XPROP_NETLIST_RUN = python3 tests/xprop/run_xprop.py --netlist $(XPROP_NETLIST) --work $(BUILD)/checks/xprop_netlist \
+XPROP_NETLIST_RUN = python3 tests/xprop/run_xprop.py --netlist $(XPROP_NETLIST) --work $(CHECKS_DIR)/xprop_netlist \
 	--simulator '$(CHECK_SIM)'

@@ -38,8 +38,7 @@ def liberty_files():
     return [path.resolve() for path in files]
 
 
-def rtl_files():
-    rtl = ROOT / "rtl"
+def rtl_files(rtl):
     packages = sorted(rtl.glob("*_pkg.sv"))
     others = sorted(path for path in rtl.glob("*.sv") if path not in packages)
     return packages + others
@@ -78,6 +77,7 @@ def main():
                         help="stages folder of the synthesis that the netlist comes from, read as hints")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "eqcheck")
     parser.add_argument("--entries", default="", help="ENTRIES, if the netlist was built with another value")
+    parser.add_argument("--rtl", type=Path, default=ROOT / "rtl", help="RTL folder, a patched copy for an ECO")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--budget", type=int, default=1200, help="wall-clock budget in seconds")
     args = parser.parse_args()
@@ -102,7 +102,8 @@ def main():
     # REFERENCE
     reference = inputs / "ref.v"
     findings = inputs / "ref.findings"
-    command = ["gatesyn", "ref", "--top", TOP, "-I", str(ROOT / "rtl")]
+    rtl = args.rtl.resolve()
+    command = ["gatesyn", "ref", "--top", TOP, "-I", str(rtl)]
     for path in libraries:
         command += ["--lib", str(path)]
     for port in SCAN_OUTPUTS:
@@ -110,7 +111,7 @@ def main():
     if args.entries:
         command += ["-G", f"ENTRIES={args.entries}"]
     command += ["--findings", str(findings), "-o", str(reference)]
-    command += [str(path) for path in rtl_files()]
+    command += [str(path) for path in rtl_files(rtl)]
     print(" ".join(command), flush=True)
     if subprocess.run(command, cwd=ROOT).returncode != 0:
         sys.exit("the reference could not be written")

@@ -20,6 +20,7 @@ def main():
     source = parser.add_mutually_exclusive_group(required=True)
     source.add_argument("--rtl", metavar="ROOT", help="checkout whose design description names the RTL")
     source.add_argument("--netlist")
+    parser.add_argument("--design", default="design.json", help="design description within the checkout")
     parser.add_argument("--work", required=True)
     parser.add_argument("--simulator", required=True,
                         help="command with {files} and {top} in place of the file list and top")
@@ -33,7 +34,7 @@ def main():
     if args.rtl:
         root = Path(args.rtl).resolve()
         try:
-            files = [str(root / name) for name in json.loads((root / "design.json").read_text())["files"]]
+            files = [str(root / name) for name in json.loads((root / args.design).read_text())["files"]]
         except (OSError, ValueError, KeyError) as error:
             fail(f"no RTL file list in {root} ({error})")
         files += [str(root / "sim" / "fakeram_256x128.sv"), str(root / "sim" / "ICGx1_ASAP7_75t_L.sv")]

@@ -312,8 +312,10 @@ stage-paths:
 # layout, whether they pass or not.
 HANDOFF_DIR  ?= $(BUILD)/handoff
 HANDOFF_WORK ?= $(HANDOFF_DIR)-work
+HANDOFF_CHAINS ?= $(RESULTS)/4_scan_chains.json
+HANDOFF_TECH   ?= 1
 HANDOFF_FILES = $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.def \
-	$(RESULTS)/6_final.odb $(RESULTS)/4_scan_chains.json
+	$(RESULTS)/6_final.odb $(HANDOFF_CHAINS)
 HANDOFF_RUN = DESIGN_NAME=$(DESIGN_NAME) HANDOFF_STAMP_LINE='$(PNR_STAMP_LINE)' HANDOFF_ODB=$(RESULTS)/6_final.odb HANDOFF_SPEF=$(RESULTS)/6_final.spef \
 	$(PNR_RUN) flow/handoff.tcl
 HANDOFF_VIEWS = $(addprefix $(DESIGN_NAME),.gds .v .spef .lef _pins.txt _func.sdc _shift.sdc _slow.lib _fast.lib \
@@ -329,12 +331,12 @@ $(HANDOFF_WORK)/.inputs: FORCE
 
 $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 	rm -rf $(HANDOFF_DIR) $@
-	mkdir -p $(HANDOFF_DIR)/tech
+	mkdir -p $(HANDOFF_DIR)
 
 	cp $(RESULTS)/6_final.gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 	cp $(RESULTS)/6_final.v $(HANDOFF_DIR)/$(DESIGN_NAME).v
 	cp $(RESULTS)/6_final.spef $(HANDOFF_DIR)/$(DESIGN_NAME).spef
-	cp $(RESULTS)/4_scan_chains.json $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.json
+	cp $(HANDOFF_CHAINS) $(HANDOFF_DIR)/$(DESIGN_NAME)_scan_chains.json
 	python3 scripts/pin_order.py --def $(RESULTS)/6_final.def --out $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.txt
 
 	HANDOFF_LIBS="$(SLOW_LIBS)" HANDOFF_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
@@ -350,12 +352,15 @@ $(HANDOFF_WORK)/.done: $(HANDOFF_WORK)/.inputs
 	HANDOFF_LIBERTY=$(HANDOFF_DIR)/$(DESIGN_NAME)_fast.lib HANDOFF_LIBRARY=$(DESIGN_NAME)_fast \
 	$(HANDOFF_RUN) 2>&1 | tee $(HANDOFF_WORK)/liberty_fast.log
 
-	grep -qF "\"def_sha256\": \"$$(sha256sum < $(RESULTS)/6_final.def | cut -d ' ' -f 1)\"" $(TECH_DIR)/correlation.json || \
-		{ echo "handoff: $(TECH_DIR)/correlation.json is not from $(RESULTS)/6_final.def (make check-rc)"; exit 1; }
-	grep -qF "$(REPORTS)/stage_6_final.rpt" $(TECH_DIR)/stage_slack.json || \
-		{ echo "handoff: $(TECH_DIR)/stage_slack.json is not from $(REPORTS) (make check-margins)"; exit 1; }
-	test -f $(TECH_DIR)/stage_check.json
-	find $(TECH_DIR) -maxdepth 1 -type f ! -name '.*' -exec cp {} $(HANDOFF_DIR)/tech/ \;
+	if [ "$(HANDOFF_TECH)" = 1 ]; then \
+		grep -qF "\"def_sha256\": \"$$(sha256sum < $(RESULTS)/6_final.def | cut -d ' ' -f 1)\"" $(TECH_DIR)/correlation.json || \
+			{ echo "handoff: $(TECH_DIR)/correlation.json is not from $(RESULTS)/6_final.def (make check-rc)"; exit 1; }; \
+		grep -qF "$(REPORTS)/stage_6_final.rpt" $(TECH_DIR)/stage_slack.json || \
+			{ echo "handoff: $(TECH_DIR)/stage_slack.json is not from $(REPORTS) (make check-margins)"; exit 1; }; \
+		test -f $(TECH_DIR)/stage_check.json || { echo "handoff: no $(TECH_DIR)/stage_check.json"; exit 1; }; \
+		mkdir -p $(HANDOFF_DIR)/tech; \
+		find $(TECH_DIR) -maxdepth 1 -type f ! -name '.*' -exec cp {} $(HANDOFF_DIR)/tech/ \; ; \
+	fi
 
 	for view in $(HANDOFF_VIEWS); do \
 		[ -s $(HANDOFF_DIR)/$$view ] || { echo "handoff: $$view is missing or empty"; exit 1; }; \
@@ -384,9 +389,11 @@ triage:
 .PHONY: handoff-views check-model triage stage-paths
 HANDOFF_COMMITTED = $(addprefix $(DESIGN_NAME),.lef _slow.lib _fast.lib _func.sdc _shift.sdc _pins.txt)
 
+HANDOFF_VIEWS_DIR ?= handoff
+
 handoff-views: handoff
-	mkdir -p handoff
-	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) handoff/
+	mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED)) $(HANDOFF_VIEWS_DIR)/
 
 # TIMING MODEL CHECK
 # The hand-off netlist is timed flat with its extraction, and each timing
@@ -426,6 +433,134 @@ check-model:
 		--slow-lib $(MODEL_CHECK_SLOW_LIB) --fast-flat $(MODEL_CHECK_DIR)/flat_fast.txt \
 		--fast-view $(MODEL_CHECK_DIR)/view_fast.txt --fast-lib $(MODEL_CHECK_FAST_LIB) \
 		--typical-flat $(MODEL_CHECK_DIR)/flat_typical.txt
+
+# ECO
+# Release 1.3 is a functional ECO on the routed database of release 1.2, whose
+# RTL, constraints and flow stay frozen, so that make still rebuilds that
+# database. The patches in eco/ are applied to copies of the RTL and the
+# testbench, and the patched RTL is synthesized alone as the reference.
+ECO_DIR       ?= $(BUILD)/eco
+ECO_SRC        = $(ECO_DIR)/src
+ECO_SYNTH_DIR ?= $(ECO_DIR)/synth
+ECO_RTL_FILES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_PATCHES    = eco/rtl.patch eco/tb.patch
+
+.PHONY: eco-src eco-synth eco-bench
+
+eco-src: $(ECO_SRC)/.done
+
+$(ECO_SRC)/.inputs: FORCE
+	$(call stamp,$(RTL_FILES) tb/rfc_tb.sv $(ECO_PATCHES),)
+
+# The design description of the ECO is that of the base with the copies in
+# place of the RTL and the testbench.
+$(ECO_SRC)/.done: $(ECO_SRC)/.inputs design.json
+	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $@
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+		patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SRC) < $$patch || exit 1; \
+	done
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+		copy = lambda name: sys.argv[1] + "/" + name if name.startswith(("rtl/", "tb/")) else name; \
+		design["files"] = [copy(name) for name in design["files"]]; \
+		design["bench"]["files"] = [copy(name) for name in design["bench"]["files"]]; \
+		json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(ECO_SRC)
+	touch $@
+
+eco-synth: eco-src
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ECO LAYOUT
+# The stage starts from the routed database of the base before filler cells.
+# The cones of the changed registers are copied from the reference into the
+# netlist of that database, the router takes the edited netlist on, and the
+# flow's own final stages then fill, extract and write the DEF and the GDS.
+ECO_FLOW_DIR  ?= $(ECO_DIR)/flow
+ECO_WORK       = $(ECO_DIR)/work
+ECO_RESULTS    = $(CURDIR)/$(ECO_FLOW_DIR)/results/asap7/$(DESIGN_NAME)/base
+ECO_REPORTS    = $(CURDIR)/$(ECO_FLOW_DIR)/reports/asap7/$(DESIGN_NAME)/base
+ECO_LOGS       = $(CURDIR)/$(ECO_FLOW_DIR)/logs/asap7/$(DESIGN_NAME)/base
+ECO_REGISTERS  = u_tag.ev_stall
+ECO_PORTS      = apb_prdata[0] apb_prdata[1]
+ECO_FILLERS    = $(shell cat $(TECH_DIR)/fillers.txt) $(patsubst %_L,%_SL,$(shell cat $(TECH_DIR)/fillers.txt))
+ECO_HOLD_MARGIN ?=
+
+ECO_RUN = PROJECT_ROOT=$(CURDIR) SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	FUNC_SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) LAYER_PARASITICS_FILE=$(TECH_DIR)/rc.tcl \
+	STAGE_MARGINS_FILE=$(TECH_DIR)/margins.tcl RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	FILL_CELLS="$(ECO_FILLERS)" ECO_HOLD_BUFFER=$$(head -n 1 $(TECH_DIR)/hold_buffers.txt) \
+	ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_REPORTS_DIR=$(ECO_REPORTS) ECO_OUT_DIR=$(ECO_RESULTS) \
+	PNR_ECO_NETLIST_TCL=$(PNR_ECO_NETLIST_TCL) $(PNR_RUN)
+
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(ECO_FLOW_DIR) \
+	PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v) \
+	TECH_DIR=$(abspath $(TECH_DIR)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
+	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" MAKE_TRACKS=$(abspath $(TECH_DIR))/tracks.tcl
+
+.PHONY: eco eco-layout
+
+$(ECO_WORK)/.inputs: FORCE
+	$(call stamp,$(RESULTS)/5_2_route.odb $(RESULTS)/5_route.sdc $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v scripts/eco_netlist.py \
+		flow/eco_start.tcl flow/eco_load.tcl flow/eco.tcl flow/eco_finish.tcl flow/modes.tcl flow/final_report_post.tcl flow/hold_buffers.tcl \
+		flow/stage_report.tcl $(PNR_ECO_NETLIST_TCL) $(TECH_DIR)/*.tcl $(TECH_DIR)/*.txt,$(ECO_HOLD_MARGIN))
+
+$(ECO_WORK)/.done: $(ECO_WORK)/.inputs
+	rm -rf $(ECO_FLOW_DIR) $(ECO_WORK)/eco.v $@
+	mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	ECO_START_ODB=$(RESULTS)/5_2_route.odb ECO_START_NETLIST=$(ECO_WORK)/start.v ECO_START_DEF=$(ECO_WORK)/start.def \
+	$(PNR_RUN) flow/eco_start.tcl 2>&1 | tee $(ECO_LOGS)/eco_start.log
+	python3 scripts/eco_netlist.py --base $(ECO_WORK)/start.v --reference $(ECO_SYNTH_DIR)/$(DESIGN_NAME).v \
+		$(addprefix --register ,$(ECO_REGISTERS)) $(foreach port,$(ECO_PORTS),--output-port '$(port)') \
+		--out $(ECO_WORK)/eco.v --report $(ECO_WORK)/eco.json 2>&1 | tee $(ECO_LOGS)/eco_netlist.log
+	ECO_START_ODB=$(RESULTS)/5_2_route.odb ECO_NETLIST=$(ECO_WORK)/eco.v $(ECO_RUN) flow/eco.tcl \
+		2>&1 | tee $(ECO_LOGS)/eco_1_edit.log
+	ECO_REGISTERS="$$(python3 -c 'import json, sys; print(" ".join("{" + r["flop"] + "}" for r in json.load(open(sys.argv[1]))["registers"]))' $(ECO_WORK)/eco.json)" \
+	$(ECO_RUN) flow/eco_finish.tcl 2>&1 | tee $(ECO_LOGS)/eco_2_finish.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_FLOW) do-finish
+	$(ECO_FLOW) do-gds
+	touch $@
+
+eco-layout: eco-synth
+	$(MAKE) --no-print-directory $(ECO_WORK)/.done
+
+eco: eco-layout
+	$(MAKE) --no-print-directory check-clock FLOW_DIR=$(ECO_FLOW_DIR) CHECK_STAGE=6_final
+
+# ECO CHECKS AND VIEWS
+# The own checks and the hand-off of the ECO layout, each in folders of its
+# own. The scan chains and the technology set-up are those of the base.
+ECO_HANDOFF_DIR ?= $(ECO_DIR)/handoff
+ECO_CHECKS = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CHECKS_DIR=$(ECO_DIR)/checks \
+	HANDOFF_DIR=$(ECO_HANDOFF_DIR) HANDOFF_TECH=0 HANDOFF_CHAINS=$(RESULTS)/4_scan_chains.json \
+	MODEL_CHECK_DIR=$(ECO_DIR)/model_check DESIGN_JSON=$(ECO_SRC)/design.json
+
+.PHONY: eco-eq eco-scan-sim eco-xprop eco-handoff eco-views eco-model
+
+eco-eq: eco-src
+	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_RESULTS)/6_final.v SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_RTL=$(ECO_SRC)/rtl \
+		EQ_WORK=$(ECO_DIR)/eqcheck
+
+eco-scan-sim:
+	$(ECO_CHECKS) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_scan_chains.json
+
+eco-xprop: eco-src
+	$(ECO_CHECKS) xprop XPROP_NETLIST=$(ECO_RESULTS)/6_final.v
+
+eco-handoff:
+	$(ECO_CHECKS) handoff
+
+eco-views:
+	$(ECO_CHECKS) handoff-views HANDOFF_VIEWS_DIR=handoff/eco
+
+eco-model:
+	$(ECO_CHECKS) check-model
+
+eco-bench: eco-src
+	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/bench
 
 # SIGN-OFF
 signoff:

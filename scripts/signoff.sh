@@ -30,13 +30,14 @@ clean_build() {
 # Only a PASS verdict signs the level off. OPEN also exits with 0, so the
 # verdict line is read.
 signoff_run() {
-    local log=$BUILD/signoff/run.log
+    local config=$1 out=$2
+    shift 2
+    local log=$out.log
     mkdir -p "$(dirname "$log")"
     local options=()
     [ "${RECORD:-0}" = 1 ] && options+=(--record)
     [ "${RELEASE:-0}" = 1 ] && options+=(--release)
-    signoff run signoff/rfc.toml -j "${SIGNOFF_JOBS:-$THREADS}" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR" --out "$SIGNOFF_OUT" \
-        "${options[@]}" 2>&1 | tee "$log"
+    signoff run "$config" -j "${SIGNOFF_JOBS:-$THREADS}" "$@" --out "$out" "${options[@]}" 2>&1 | tee "$log"
     local status=$?
     [ "$status" -eq 0 ] && [ "$(grep '^SIGNOFF ' "$log" | tail -n 1 | cut -d ' ' -f 2)" = PASS ]
 }
@@ -70,7 +71,27 @@ step "timing views against flat timing" "${project_make[@]}" check-model
 if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
     skip "whole sign-off run" SIGNOFF_SKIP_RUN
 else
-    step "whole sign-off run" signoff_run
+    step "whole sign-off run" signoff_run signoff/rfc.toml "$SIGNOFF_OUT" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR"
+fi
+
+# ECO
+# The functional ECO of release 1.3 on the routed database just built, with
+# its own checks, hand-off and sign-off. Its files lie under $BUILD/eco, where
+# its configuration finds them.
+ECO_DIR=$BUILD/eco
+ECO_RESULTS=$ECO_DIR/flow/results/asap7/rfc/base
+step "ECO: patched copies, reference synthesis, layout and clock check" "${project_make[@]}" eco
+step "ECO: testbench on the patched copies in both simulators" "${project_make[@]}" eco-bench
+step "ECO: equivalence of the ECO netlist with the patched RTL" "${project_make[@]}" eco-eq
+step "ECO: scan shift through every chain of the ECO netlist" "${project_make[@]}" eco-scan-sim
+step "ECO: four-state reset of the patched RTL and the ECO netlist" "${project_make[@]}" eco-xprop
+step "ECO: SLVT share of the ECO layout" python3 scripts/techsetup.py --vt-share "$ECO_RESULTS/6_final.def"
+step "ECO: hand-off views" "${project_make[@]}" eco-handoff
+step "ECO: timing views against flat timing" "${project_make[@]}" eco-model
+if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
+    skip "ECO: whole sign-off run" SIGNOFF_SKIP_RUN
+else
+    step "ECO: whole sign-off run" signoff_run signoff/rfc_eco.toml "$BUILD/signoff/eco"
 fi
 
 echo "signoff: $passed passed, $failed failed"

@@ -17,12 +17,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The modes are set up once, and each later round only reads the new
+# extraction, since setting them up again adds scenes.
 proc extract_and_time { } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(ECO_OUT_DIR)/eco_check.spef
   write_spef $spef
   read_spef $spef
-  source $::env(PROJECT_ROOT)/flow/modes.tcl
+  if { ![info exists ::eco_modes] } {
+    source $::env(PROJECT_ROOT)/flow/modes.tcl
+    set ::eco_modes 1
+  }
   foreach scene {slow fast shift_slow shift_fast} {
     read_spef -corner $scene $spef
   }

@@ -11,6 +11,14 @@ step "sign-off lock, design, bench, coverage and mutants" \
     signoff run signoff/rfc.toml -j "$THREADS" --only lock,design,bench,coverage,mutants --out build/ci/function
 step "testbench in the simulator" make --no-print-directory bench-sim
 
+# ECO OF RELEASE 1.3
+# The patches in eco/ applied to copies of the RTL and the testbench.
+eco_function() {
+    make --no-print-directory eco-src &&
+        signoff run signoff/rfc_eco.toml -j "$THREADS" --only lock,design,bench --out build/ci/eco_function
+}
+step "ECO: sign-off lock, design and bench of the patched copies" eco_function
+
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement with the flow checks" make --no-print-directory ci-flow THREADS="$THREADS"
 step "equivalence of the placed netlist with the RTL" make --no-print-directory eq-placed THREADS="$THREADS"

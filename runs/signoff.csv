@@ -14,3 +14,18 @@ rfc,setup_slack_ns,0.143512
 rfc,synth_cells,42185
 rfc,timed_endpoints,54372
 rfc,wire_length_um,1.16407e+06
+rfc-eco,bench_issue_rate,1
+rfc-eco,bench_issue_to_operand_cycles,5
+rfc-eco,cell_area_um2,9140.71
+rfc-eco,core_area_um2,64685.2
+rfc-eco,die_area_um2,65793.1
+rfc-eco,excepted_endpoints,2261
+rfc-eco,exceptions,18
+rfc-eco,hold_slack_ns,0.008059
+rfc-eco,max_delays_ns,1.25
+rfc-eco,period_ns,1.25
+rfc-eco,power_mw,88.8018
+rfc-eco,setup_slack_ns,0.143511
+rfc-eco,synth_cells,42242
+rfc-eco,timed_endpoints,54372
+rfc-eco,wire_length_um,1.16411e+06

@@ -69,7 +69,12 @@ help:
 	@echo "make check-model the timing views against flat timing of the netlist, per port group"
 	@echo "make triage      worst setup (SS) and hold (FF) paths by class and unit pair, flow and sign-off"
 	@echo "make stage-paths the worst routed endpoints at SS timed at each stage, slack split into clock and data"
-	@echo "make signoff     clean build to GDS, the own checks, the hand-off and the whole sign-off run (RECORD=1, RELEASE=1)"
+	@echo "make signoff     clean build to GDS, the own checks, the hand-off and the whole sign-off run, then the ECO (RECORD=1, RELEASE=1)"
+	@echo "make eco-src     the patches in eco/ applied to copies of the RTL and the testbench"
+	@echo "make eco-bench   the patched testbench on the patched copies in both simulators"
+	@echo "make eco         reference synthesis of the patched RTL and the ECO stage on the routed database"
+	@echo "make eco-eq      equivalence of the ECO netlist with the patched RTL"
+	@echo "make eco-handoff the hand-off views of the ECO layout (eco-views copies them to handoff/eco/, eco-model checks them)"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
 

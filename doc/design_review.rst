@@ -608,3 +608,143 @@ cycle early, so every access meets a closed gate; operands come back unknown
 and ``a_gate_open_for_access`` fires) and ``gate_closed_for_drains`` (drains
 meet a closed gate, so registers read back from the banks come back unknown
 in the bench's first check).
+
+STALLS and ID revision 2
+------------------------
+
+We reviewed the ECO plan of release 1.3 (Release 1.3: STALLS counts refused
+issue cycles, Plan) and the changed ``STALLS`` and ``ID`` rows against the
+requirements. The cases were worked through the plan, the RTL with its patch
+and the constraints, and checked in the bench runs of the design description on
+the patched RTL and in a few directed runs outside the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R24
+     - A flush runs with ``iss_valid`` at 0 throughout. ``STALLS`` does not
+       change, as the new row requires, but the interface still says that
+       ``STALLS`` grows during a flush and is checked only for its direction,
+       and its list of exact relations leaves ``STALLS`` out. The plan changes
+       only the two register rows, so a testbench written from the interface
+       checks the old rule and fails on correct RTL.
+     - minor
+     - The plan also rewrites the counter rules (Crailsheim-RFC interface,
+       Counters). ``STALLS`` equals the number of edges with ``iss_valid`` at
+       1 and ``iss_ready`` at 0, and ``STALLS`` + ``ISSUED`` equals the number
+       of edges with ``iss_valid`` at 1. Only ``EVICTS`` is left as a check of
+       direction, and the sentence on ``CLEAR`` with ``FLUSH`` speaks of the
+       refused cycles of the flush, which exist only while ``iss_valid`` is 1.
+     - ``test=stalls`` and ``test=apb``, with flushes under a held valid and
+       under stray instructions. Every counter check of the bench compares
+       ``STALLS`` exactly, idle flushes included.
+   * - R25
+     - ``iss_valid`` is held at 1 through a core reset of six cycles, and the
+       instruction is accepted at the fifth edge that samples ``rst_n`` high.
+       At the fourth edge the logic already runs while ``iss_ready`` is still
+       0 from the reset, so ``STALLS`` reads 1 where release 1.2 read 0. In
+       test mode the same happens at the first edge. The new row drops "while
+       the core is out of reset", and neither the row nor the plan says
+       whether this edge counts.
+     - minor
+     - No RTL change. The interface states that ``STALLS`` counts from the
+       fourth edge that samples ``rst_n`` high (the first in test mode), which
+       is the edge from which ``ISSUED`` counts, so a valid held through a core
+       reset adds one. ``STALLS`` + ``ISSUED`` then stays exact.
+     - ``test=corereset`` and ``test=resets``, whose count of refused edges
+       starts at that edge. A copy of the bench that started one edge later
+       failed both (``STALLS`` 1 against 0, and 41 against 40).
+   * - R26
+     - In a four-state simulation the scheduler leaves ``iss_valid`` unknown
+       until the fourth edge that samples ``rst_n`` high. ``ev_stall`` loads
+       the unknown at that edge, and ``STALLS`` stays unknown until the next
+       ``CLEAR`` or core reset. Release 1.2 read 0 in the same run, because a
+       refused valid never reached a counter.
+     - low
+     - No RTL change. The handshake rules state that ``iss_valid`` must be 0
+       or 1 from the fourth edge that samples ``rst_n`` high (the first in
+       test mode), also while ``iss_ready`` is 0 (Crailsheim-RFC interface,
+       Handshakes).
+     - open. The bench never drives ``iss_valid`` unknown. The case was shown
+       in a directed run outside the testbench.
+   * - R27
+     - The plan puts each new cell at the median of the cells that it connects
+       to. For the ``AND3`` these include the driver of the core reset and the
+       inverter at the head of the long wire, so the median need not lie next
+       to ``iss_ready``, as the timing argument assumes. A trial with the
+       ``AND3`` 100 um away missed setup by 2.4 ps, and the plan then only
+       stops. Its budget of about 650 ps also leaves out the delay of the
+       ``BUFx2`` driver into the port net, the 5 % derates on the path and on
+       the capture clock, and the offset of the ``ev_stall`` clock from the
+       reference pin, which is not held to 30 ps because ``ev_stall`` is not a
+       port register.
+     - moderate
+     - The ``AND3`` and the inverter are placed beside the input buffer of
+       ``iss_valid`` and the ``iss_ready`` register, and the budget is derived
+       with the missing terms. With the cells next to their pins the trial
+       gave +298.5 ps of setup at SS and +91.2 ps of hold at FF. As built,
+       the median rule puts the ``AND3`` 1.2 um from ``iss_ready``. The 100 um
+       of the trial came from the router's netlist change, which leaves a new
+       cell beside one of its pins. The budget with these terms is in the run
+       record (Release 1.3, The new paths).
+     - ``make eco`` times every path to the changed registers and through
+       the new cells in both modes at both corners on the extraction, and
+       stops on a setup miss. The sign-off slack check of ``rfc-eco``.
+   * - R28
+     - The plan times the two read data bits as ``pclk`` paths at 10 ns. Their
+       D pins also end the crossing from ``u_cdc.cdc_rdata[0]`` and ``[1]``,
+       which the functional constraints bound at 1,250 ps without clock
+       latency, and the new ``AO221`` and ``AO32`` sit on it. The trial gives
+       its figure (over 1 ns of setup) for the ``pclk`` paths only.
+     - low
+     - The plan names the crossing bound for both bits, and the stage reports
+       their worst path against it. The crossing keeps no hold check, as the
+       constraints give it.
+     - ``make eco`` reports the worst path to each D pin, which is the
+       crossing (+1,107.8 and +1,079.3 ps at SS against the 1.25 ns bound),
+       and the sign-off slack check of ``rfc-eco``.
+   * - R29
+     - The plan ends with the GDS. The chip would keep the netlist, extraction
+       and timing views of release 1.2, whose ``AO32x2`` in front of
+       ``ev_stall`` and old read data gates are not in the new layout, so its
+       LVS and flat timing fail. A scan test set generated from the 1.2
+       netlist expects ``ev_stall`` to capture 1 when ``issue_hold`` is 1 and
+       ``iss_valid`` is 0, and ``apb_prdata[0]`` to capture 1 on an ``ID``
+       read. A good die of release 1.3 fails both patterns.
+     - moderate
+     - The plan ends with the hand-off views built from the ECO database
+       (netlist, extraction, timing views, constraints, pin list and chain
+       file) and the model check on them. The integration notes say that the
+       chains are unchanged but the capture logic of ``u_tag.ev_stall`` and
+       of the ``apb_prdata[0]`` and ``[1]`` flops has changed, so the test set
+       must be generated again from the new netlist.
+     - ``make eco-handoff`` and ``make eco-model`` (views of the ECO layout,
+       committed in ``handoff/eco/``, model check passed), ``rebuilt`` in the
+       sign-off of ``rfc-eco``. Integration notes, Revision 2.
+
+These cases held. A core reset alone closes ``iss_ready`` at the third edge and
+clears ``ev_stall`` and the counters at the fourth, so the refusals and
+transfers of its first edges are dropped with the counters. An APB reset alone
+leaves ``ev_stall`` and the counters running, and the snapshot bounds held
+across it (``test=resets``). ``ev_stall`` samples the same ``iss_ready`` flop
+that drives the port, at the same edge as ``ev_issue``, with the same reset
+and one edge of delay, so every edge with ``iss_valid`` at 1 is counted once,
+in exactly one of ``ISSUED`` and ``STALLS``. Behind the skid register no
+refused edge is counted twice or missed, and the timing of ``iss_ready`` is
+that of release 1.2 (``test=stalls``). ``CLEAR`` in a refused cycle loses the
+edge before the clear edge in ``STALLS``, as in ``ISSUED`` and ``RESULTS``, so
+the relation holds across it (``test=apb``). A flush with ``iss_valid`` held
+counts each refused edge once, and with ``CLEAR`` and ``FLUSH`` together the
+first refusal comes after the clear. Hold of the new path at min 0 has margin.
+In scan the new cells lie only on the D side, the chain connections are
+unchanged, and capture in test mode takes the raw reset pin like every other
+flop. The ``ID`` change reaches only bits 1:0 of the read data (``ID`` and its
+alias 0x00E), and a read during an APB reset still ends without a response.
+Eleven of the twelve bench runs of the design description were run on the
+patched RTL with the patched bench in this review, and passed.

@@ -441,3 +441,58 @@ choose a repair by group rather than by path, since one cause usually shows
 as many endpoints of one class and unit pair. A large difference between the
 flow and the sign-off run in one group is settled before either figure is
 trusted.
+
+Functional ECO
+--------------
+
+A change after hand-off is made on the routed database, so that the layout is
+not opened again. Release 1.3 is the first such change (run record Release
+1.3). The frozen design keeps its RTL, constraints, flow scripts, set-up,
+floorplan and outline, and ``make`` still rebuilds its database bit for bit.
+The RTL and testbench changes are patches in ``eco/``, and the ECO has its own
+sign-off configuration (``signoff/rfc_eco.toml``). A next change follows the
+same steps:
+
+1. Write the RTL change and the testbench change as patches in ``eco/``.
+   ``make eco-src`` applies them to copies in ``build/eco/src`` and writes the
+   copies' design description. ``make eco-bench`` runs the patched bench on
+   the copies in both simulators. The patched bench is run once on the
+   unpatched RTL, where it must fail on the change.
+2. ``make eco-synth`` synthesizes the patched RTL alone with the synthesis
+   script of the base. That netlist is the reference for the edit and for
+   equivalence.
+3. Name the changed registers in the Makefile (``ECO_REGISTERS`` by RTL name,
+   ``ECO_PORTS`` for a register found by tracing back from an output port).
+4. ``make eco`` writes the netlist and DEF of the start database
+   (``5_2_route.odb`` of the base, routed and repaired, before filler cells),
+   copies the fan-in cones of the changed registers from the reference into
+   that netlist (``scripts/eco_netlist.py``), and has the router take the
+   edited netlist on. The router keeps every cell that still serves, so the
+   cones shrink to the gates that are really new, and it removes what no
+   longer serves. New cells go to the median of the cells that they connect
+   to and are legalized with every start cell locked. Global routing reroutes
+   the nets whose pins changed, and detailed routing follows. The new paths
+   are then timed on the extraction, in both modes at both corners. A hold
+   miss under the set-up's hold margin gets hold buffers in front of the
+   changed register's D pin, and a setup miss stops the stage, because
+   mending it would change start cells. Filler cells and the flow's own final
+   stages follow, and the own clock check runs on the result.
+5. ``make eco-eq`` proves the ECO netlist equal to the patched RTL with scan
+   held off. ``make eco-scan-sim``, ``eco-xprop``, ``eco-handoff``,
+   ``eco-views`` and ``eco-model`` give the own checks and the hand-off views
+   of the ECO layout (``handoff/eco/``).
+6. The sign-off configuration of the ECO includes the locked limits. Its
+   ``[frozen]`` table holds ports, pins, pin order, outline, clock tree and
+   placement against the start DEF, and lists the cells that the change
+   removes, with the reason. Its targets on cells added, removed, resized and
+   moved and on nets rerouted are set from the plan before the run.
+   ``make signoff`` builds the base and the ECO and signs off both.
+
+The ECO's limits are those of the router's netlist change and of detailed
+routing on a routed design. The netlist change pairs cells by name, so it
+must be given the routed netlist with the change in it. Given the
+synthesized netlist alone, it takes that netlist's cell kinds and undoes the
+scan swap (Tools, Notes). Detailed routing may also move wires of neighbours
+of the changed nets, which the sign-off counts as rerouted. A change that
+needs a new register, a port, a clock or a new scan connection is not covered
+by these steps.

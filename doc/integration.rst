@@ -33,6 +33,54 @@ these runs:
 The figures of release 1.0 (``closure-3``, ``record-1``) and release 1.1
 (``gate-6``, ``record-2``) stand in their run records.
 
+Revision 2
+----------
+
+Release 1.3 is revision 2 of the block, made as a functional ECO on the
+routed layout of release 1.2 (layout ``eco-1``, run record Release 1.3).
+Software tells the revisions apart by ``ID`` bits 7:0, which read 0x01 in
+revision 1 and 0x02 in revision 2. The only other change seen from outside is
+what ``STALLS`` counts (Crailsheim-RFC interface, Revisions).
+
+For the chip nothing else changes at the ports. Ports, pins, pin order,
+outline, abstract and clock tree are those of release 1.2, and the sign-off
+of the ECO holds them frozen against its start. The committed abstract,
+pin order and both modes' constraints of revision 2 (``handoff/eco/``) are
+equal to those of revision 1. Five cells were added and four removed, so the
+netlist, the extraction, the GDS and the timing views are new. The timing
+views of revision 2 differ in the arcs of the ports whose paths changed
+(``iss_valid`` in particular), and the chip must take all six views of one
+revision together. The scan chains and their order are those of release 1.2,
+but the capture logic of three flops changed (``u_tag.ev_stall`` and the
+flops of ``apb_prdata[0]`` and ``[1]``), so the test set must be generated
+again from the netlist of revision 2.
+
+The ECO's figures come from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it is
+   * - ``eco-1``
+     - The ECO layout of release 1.3, ``make eco`` on ``5_2_route.odb`` of
+       ``margin-11``. Its final DEF has the SHA-256 ``48c4b107d176...``. The
+       flow gives setup WNS +118.8 ps at SS and hold WNS +10.9 ps at FF, with
+       53,571 standard cells.
+   * - ``record-4``
+     - The whole sign-off of ``rfc-eco`` (``signoff/rfc_eco.toml``) on
+       ``eco-1``, recorded. It ended in SIGNOFF PASS with 31 checks passed,
+       the frozen table and the ECO's targets among them. Setup +143.5 ps at
+       SS and hold +8.1 ps at FF as in ``record-3``, power of the workload
+       88.80 mW (89.21 mW), IR drop 0.85%, clock latency 285.5 ps and skew
+       43.3 ps.
+
+Where this document gives a figure of ``margin-11`` or ``record-3``, revision
+2 has the same figure within the precision given, except the power (88.80
+mW, 126.9 mA a copy) and the timing of the ports whose paths changed. The run
+record gives the table of both.
+
 Hand-off views
 --------------
 
@@ -107,6 +155,13 @@ The views that the chip reads first are kept in the repository, in
 ``margin-11``. ``make handoff-views`` builds the views and copies these six
 there for a commit. The GDS, the netlist, the extraction, the chain list and
 the set-up are not kept, and ``make handoff`` makes them.
+
+The views of revision 2 stand in ``handoff/eco/`` under the same names,
+written from ``eco-1`` by ``make eco-views``. ``make eco-handoff`` writes all
+views of the ECO layout to ``build/eco/handoff``, without the set-up, which is
+that of release 1.2, and with the chain list of ``margin-11``. The sign-off of
+``rfc-eco`` holds ``handoff/eco/`` equal to them, and ``make eco-model`` runs
+the timing model check on them.
 
 The sign-off run holds each committed view equal to the one that it builds
 from the same checkout, so a view that no longer matches the layout stops the

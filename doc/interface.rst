@@ -278,6 +278,9 @@ The issue port and both result ports use the same valid and ready rule:
 - Ready is a flop output. It does not depend on valid in the same cycle.
 - Every ready is 0 while the core is in reset and until the block is ready
   after it.
+- ``iss_valid`` must be 0 or 1, never unknown, from the fourth ``clk`` edge
+  that samples ``rst_n`` high (the first in test mode), also while
+  ``iss_ready`` is 0, because ``STALLS`` counts the cycles in which it is 1.
 
 ``opnd_valid`` is a plain strobe with no ready. It is 1 for exactly one cycle
 for each accepted instruction, and the ``opnd_*`` payload is unspecified while
@@ -624,7 +627,7 @@ Offsets are byte offsets on ``apb_paddr``. Every register is 32 bits wide.
      - R
      - 
      - Bits 31:16 read 0x5246, bits 15:8 read ``ENTRIES`` and bits 7:0 read
-       0x01 (0x52460C01 at twelve entries).
+       the revision, 0x02 (0x52460C02 at twelve entries).
    * - 0x010
      - ``ISSUED``
      - R
@@ -662,7 +665,8 @@ Offsets are byte offsets on ``apb_paddr``. Every register is 32 bits wide.
      - ``STALLS``
      - R
      - 0
-     - ``clk`` cycles with ``iss_ready`` at 0 while the core is out of reset.
+     - ``clk`` cycles in which ``iss_valid`` is 1 and ``iss_ready`` is 0,
+       the issue cycles that the block refused.
    * - 0x02C
      - ``CONFLICTS``
      - R
@@ -682,19 +686,54 @@ taken at one cycle between the start and the end of the access, so each read is
 consistent in itself, but two reads are two different snapshots. Events in the
 cycle in which ``CLEAR`` takes effect are lost. With ``CLEAR`` and ``FLUSH``
 written together, the counters are cleared in the cycle the flush starts, so
-the flush's own events (``EVICTS``, ``STALLS``) are counted afterwards.
+the flush's own events (``EVICTS``, and ``STALLS`` while an instruction waits
+at the port) are counted afterwards.
 
 These relations hold and can be checked exactly when read in a quiet block:
 
 - ``ISSUED`` equals the number of issue handshakes.
+- ``STALLS`` equals the number of ``clk`` cycles with ``iss_valid`` at 1 and
+  ``iss_ready`` at 0.
 - ``RESULTS`` equals the number of handshakes on both result ports.
 - ``HITS`` + ``MISSES`` equals the sum over accepted instructions of their
   distinct enabled sources.
 - ``CONFLICTS`` equals the sum of ``k(n)``.
 
-``STALLS`` and ``EVICTS`` depend on the internal state and are checked only for
-their direction (``STALLS`` grows during a flush, ``EVICTS`` grows when a flush
-writes dirty entries back).
+``ISSUED`` and ``STALLS`` count the same cycles at the port: each cycle in
+which ``iss_valid`` is 1 adds to exactly one of them. Both take a cycle in at
+the edge that ends it and add it one edge later, so ``CLEAR`` loses the same
+cycle from both. After a core reset both
+count from the cycle that ends at the fourth edge that samples ``rst_n`` high,
+the first edge at which the core logic runs. ``iss_ready`` is still 0 in that
+cycle, so an instruction offered from the end of the reset adds one to
+``STALLS`` before it is accepted at the fifth edge. In test mode the count
+starts at the first edge that samples ``rst_n`` high.
+``EVICTS`` depends on the internal state and is checked only for its
+direction (it grows when a flush writes dirty entries back).
+
+Revisions
+---------
+
+``ID`` bits 7:0 give the revision. Revision 2 differs from revision 1 in
+``STALLS`` alone, and no port or other register changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - revision
+     - ``ID`` at twelve entries
+     - ``STALLS`` counts
+     - release
+   * - 1
+     - 0x52460C01
+     - every ``clk`` cycle with ``iss_ready`` at 0 while the core is out of
+       reset, idle cycles included
+     - 1.0 to 1.2
+   * - 2
+     - 0x52460C02
+     - the ``clk`` cycles with ``iss_valid`` at 1 and ``iss_ready`` at 0
+     - 1.3
 
 Errors
 ------

@@ -22,7 +22,7 @@ overflow and DRC are the router's.
    closure-1, chains stitched after the tree (before a56c581), 12, GDS (extracted), "42,126", "54,097", +164.5, 0, +10.3, 0, 0, --
    closure-2, capacitance fitted again (before a56c581), 12, GDS (extracted), "42,126", "54,169", +180.7, 0, +10.5, 0, 0, 48.8% placed
    closure-3, commit a56c581, 12, GDS (extracted), "42,126", "54,003", +183.1, 0, +10.3, 0, 0, 48.8% placed
-   gate-1, SRAM clock gates (commit 72180b0), 12, detailed routing (stopped), "42,201", "55,464" at global route, +159.9 at global route, 0, +7.9 at global route, --, --, --
+   gate-1, SRAM clock gates (commit 72180b0), 12, detailed routing (stopped), "42,201", "55,464 at global route", +159.9 at global route, 0, +7.9 at global route, --, --, --
    gate-2, gate fed one tree level higher, 12, GDS (extracted), "42,201", "56,646", +167.3, 0, +10.5, 0, 0, --
    gate-3, gate sized up in place of the macro clock buffers, 12, GDS (extracted), "42,201", "54,488", +188.1, 0, -1.0, 0, 0, --
    gate-6, commit 772f112, 12, GDS (extracted), "42,201", "54,528", +188.1, 0, +10.2, 0, 0, 48.3% placed
@@ -34,6 +34,7 @@ overflow and DRC are the router's.
    margin-10, trial margins 82/16/0 and placer seed 2, 12, GDS (extracted), "42,201", "54,673", +174.4, 0, +10.2, 0, 0, --
    margin-11, commit 84dbed7, 12, GDS (extracted), "42,201", "53,570", +118.8, 0, +10.9, 0, 0, 48.7% placed
    margin-12, commit 84dbed7 and placer seed 2, 12, GDS (extracted), "42,201", "55,327", +174.3, 0, +10.7, 0, 0, --
+   eco-1, ECO of release 1.3 on margin-11 (commit cf97e85), 12, GDS (extracted), "42,201", "53,571", +118.8, 0, +10.9, 0, 0, --
 
 Records:
 
@@ -65,6 +66,12 @@ Records:
   operand output hold buffers, the layouts ``margin-1`` to ``margin-12`` with
   the losses behind the refit (``stage_paths_margin-11.csv`` for the final
   one), and the recorded and release runs.
+- ``eco.rst``: release 1.3, the functional ECO of ``STALLS`` and ``ID``: the
+  plan and its review, the patched testbench on the old RTL, the edit, the
+  new paths, the sign-off of ``rfc-eco`` and the release run.
+- ``layout_eco.png``: the routed layout of ``eco-1`` (release 1.3), drawn as
+  ``layout_final.png`` is, and ``layout_eco_small.png`` at 600 pixels. It
+  differs from ``margin-11`` in nine cells.
 - ``layout_final.png``: the routed layout of ``margin-11`` (release 1.2), drawn by
   ``make picture CHECK_STAGE=6_final`` without metal and fill, and
   ``layout_final_small.png``, the same at 600 pixels from the same target.

@@ -12,7 +12,7 @@ of `ENTRIES` = 12 entries in flops with three operand read ports, two result
 write ports, a fill port and a victim port, and a six-entry write-back buffer.
 An APB register set on its own clock gives counters and a flush.
 
-![routed layout](runs/layout_final_small.png)
+![routed layout](runs/layout_eco_small.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`).
@@ -23,55 +23,65 @@ of release 1.0 as its reason: each bank's two SRAM macros are now clocked
 through a clock gate that opens only at the edges at which the bank reads or
 drains (commit 72180b0, `runs/power.rst`). Release 1.2 changes only the
 flow and the technology set-up, so that the stage margins hold again
-(`runs/margins.rst`).
+(`runs/margins.rst`). Release 1.3 is revision 2 of the block, a functional
+ECO on the routed layout of release 1.2: `STALLS` counts the issue cycles
+that the block refused, and `ID` reads 0x52460C02 (`runs/eco.rst`). The RTL
+of release 1.2 stays frozen, and the change is a pair of patches in `eco/`
+that `make` applies to copies.
 
 Targets and results
 -------------------
 
-Figures come from the layout `margin-11` of release 1.2 and the recorded run
-`record-3` on it (`make signoff RECORD=1` from a clean checkout of commit
-9805d82, which rebuilt `margin-11` bit for bit; `runs/margins.rst`).
+Figures come from the layout `eco-1` of release 1.3, the functional ECO on
+`margin-11` of release 1.2, and its recorded sign-off `record-4`
+(`runs/eco.rst`). The ECO redoes no stage of the flow, so the stage margins
+and the correlation are those of `margin-11` and `record-3`
+(`runs/margins.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +143.5 ps at SS, hold WNS +8.1 ps at FF, in both modes and at three corners | record-3 |
-| power of the sustained workload (goal) | at most 100 mW | 89.21 mW (release 1.0: 117.27 mW) | record-3 |
-| issue rate of the sustained workload | 1.0 | 1.000000 | record-3 |
-| issue to operands without a bank conflict | at most 8 cycles | 5 | record-3 |
-| placed instances (standard cells after placement and repair) | about 50,000 | 49,465 (53,570 after the trees, hold repair and routing) | margin-11 |
-| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | margin-11, record-3 |
-| SLVT share of cells | at most 25% | 3.5% placed, 4.2% routed | margin-11 |
-| core clock insertion, skew over every sink | 350 ps, 80 ps | 327.9 ps, 51.4 ps with the SRAM clock pins (own check); sign-off: latency 285 ps, skew 43 ps over registers | margin-11, record-3 |
-| static IR drop | 3% per rail | 0.85% (5.93 mV) | record-3 |
+| core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +143.5 ps at SS, hold WNS +8.1 ps at FF, in both modes and at three corners | record-4 |
+| power of the sustained workload (goal) | at most 100 mW | 88.80 mW (release 1.0: 117.27 mW) | record-4 |
+| issue rate of the sustained workload | 1.0 | 1.000000 | record-4 |
+| issue to operands without a bank conflict | at most 8 cycles | 5 | record-4 |
+| placed instances (standard cells after placement and repair) | about 50,000 | 49,465 (53,571 after the trees, hold repair, routing and the ECO) | margin-11, eco-1 |
+| outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | record-4 |
+| SLVT share of cells | at most 25% | 3.5% placed, 4.2% routed | margin-11, eco-1 |
+| core clock insertion, skew over every sink | 350 ps, 80 ps | 327.9 ps, 51.4 ps with the SRAM clock pins (own check); sign-off: latency 285 ps, skew 43 ps over registers | eco-1, record-4 |
+| static IR drop | 3% per rail | 0.85% (5.92 mV) | record-4 |
 | pre-route RC against extraction, M2 to M7 | within 5% | R equal, C within 3.6% (M5) | margin-11 |
 | setup WNS at global route against extraction | within 30 ps | -26.6 ps (92.2 against 118.8 ps) | margin-11 |
 | stage slack less margin against the routed result | within 25 ps | -5.5 ps placement, +1.0 ps tree, -6.6 ps global route | margin-11 |
-| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-3 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-3 |
-| review findings planted as faults | every finding with a fix in the RTL | 16 of 16 caught (12 of release 1.0 and 4 on the SRAM clock gates) | record-3 |
+| ECO: cells added, removed, resized, moved; nets rerouted | 8, 6, 0, 0; 60 (set from the plan) | 5, 4, 0, 0; 26, with ports, pins, pin order, outline, clock tree and placement frozen | record-4 |
+| testbench coverage | 90% of lines and branches | 100% lines, 99.1% branches | record-4 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-4 |
+| review findings planted as faults | every finding with a fix in the RTL | 18 of 18 caught (12 of release 1.0, 4 on the SRAM clock gates, 2 that drop an ECO patch) | record-4 |
 
 Status
 ------
 
-The block is **signed off** by the sign-off command. `record-3` rebuilt the
-layout from a clean checkout and ended in SIGNOFF PASS with 30 checks passed,
-`frozen`, `antenna` and `levels` not applicable and `record` written (67 min
-at 12 cores). All eleven own checks of `make signoff` passed, the stage
-margins of the technology set-up among them. `signoff/pending` lists nothing;
-until the margins held on `margin-11` it listed their miss under the key
-`stage-margins`.
+The block is **signed off** by the sign-off command at both configurations.
+Release 1.2 (`rfc`) ended in SIGNOFF PASS in `record-3` and `release-3`, with
+all eleven own checks of `make signoff`, the stage margins among them. The
+ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
+checks passed, its frozen table and its targets among them. The clean run of
+both levels from the release commit is recorded in the Release 1.3 section.
+`signoff/pending` lists nothing.
 
 Closed:
 
 - specification, interface, the plan review, the second review (R15 to R17),
   the review of the write-back buffer as built (R18 to R20, R18 closed by an
-  interface rule on the lanes and the load unit at a core reset) and the
-  review of the SRAM clock gates (R21 to R23), with the findings planted as
-  faults, in `doc/`; the Murphi models, the pipeline model and the Python
-  reference model in `model/`
+  interface rule on the lanes and the load unit at a core reset), the review
+  of the SRAM clock gates (R21 to R23) and the review of the ECO plan (R24 to
+  R29), with the findings planted as faults, in `doc/`; the Murphi models,
+  the pipeline model and the Python reference model in `model/`
 - the RTL with the SRAM clock gates and their assertions, and the testbench
   of twelve runs (locked) passing in Verilator and in the simulator; the bank
   activity of the workload (`make activity`)
+- revision 2 as patches in `eco/` (`STALLS` counts refused issue cycles, `ID`
+  0x52460C02), the patched testbench passing on the patched copies and
+  failing on the RTL of release 1.2 (`make eco-bench`)
 - constraints for both modes, the technology set-up with stage margins fitted
   over twelve layouts, the floorplan and power grid generators, scan with 17
   chains stitched again after the tree
@@ -81,14 +91,22 @@ Closed:
   own wires, hold repair in both modes with the route repair reading the
   constraints on the extracted routes, routing, fill and GDS (`make gds`);
   no hold buffer on an output port
-- the hand-off views in `handoff/`, rebuilt equal by `make handoff`, and the
-  timing model check against flat timing (`make check-model`)
+- the functional ECO on the routed database (`make eco`): the patched RTL
+  synthesized alone, the changed cones copied into the routed netlist and
+  taken on by the router, new cells next to their pins with every start cell
+  locked, incremental routing, new paths timed, fill and GDS; its equivalence
+  with the patched RTL (`make eco-eq`) and its own checks
+- the hand-off views in `handoff/` (release 1.2) and `handoff/eco/`
+  (revision 2), rebuilt equal by `make handoff` and `make eco-handoff`, and
+  the timing model check against flat timing on both
 - `make signoff`: the clean rebuild, the own checks, the hand-off and the
-  whole sign-off run
-- CI: the sign-off checks lock, design, bench, coverage and mutants, the flow
-  through detailed placement with its checks, equivalence of the placed
-  netlist with the RTL, the early sign-off on the placed DEF, the floorplan,
-  count, scan shift and four-state checks
+  whole sign-off run of the base, then the ECO with its checks, hand-off and
+  sign-off run
+- CI: the sign-off checks lock, design, bench, coverage and mutants, those
+  of lock, design and bench on the ECO's patched copies, the flow through
+  detailed placement with its checks, equivalence of the placed netlist with
+  the RTL, the early sign-off on the placed DEF, the floorplan, count, scan
+  shift and four-state checks
 
 Open:
 
@@ -98,17 +116,62 @@ Open:
   38.6 ps under the routed one, against 30 ps, on two of nine layouts
   (`margin-10`, and `margin-12` with the placer's second seed). On `margin-11`
   it lies 26.6 ps under (`doc/flow.rst`, Correlation and margin records)
+- during the placement stages the timer drops the crossing exceptions after
+  the scan swap, because the constraints name the flops as synthesis wrote
+  them and the swap replaces those instances; the tree stage reads the
+  constraints again, and sign-off times them (`runs/margins.rst`, Not
+  checked)
 - routed setup is lower than in release 1.1 (+143.5 ps at sign-off against
   +204.7 ps), because the tree stage no longer resizes what placement sized
 - the mutant at `rtl/rfc_arb.sv:54` survives: it forces an idle read of bank
   5, which reloads a read register that nothing uses before the next real
   read, so no port shows it
+- R26 of the review: an unknown `iss_valid` after a reset makes `STALLS`
+  unknown in a four-state simulation; the interface forbids it, and no test
+  drives it
 - the timing views leave out the exceptions that a timing model cannot carry,
   and the SRAM's figures rest on a typical-only view, so power, IR drop and
   the paths through the macros are estimates
 - the sign-off configuration adds the 4 mW per macro of the requirements on
   top of the SRAM view's own 0.59 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
+
+Release 1.3
+-----------
+
+Release 1.3 is revision 2 of the block, made as a functional ECO on the
+routed database of release 1.2, so that the layout was not opened again. The
+RTL, constraints, flow scripts, set-up, floorplan and outline of release 1.2
+stay frozen, and `make` still rebuilds `margin-11` bit for bit. The run
+record is `runs/eco.rst` (the plan and its review, the patched testbench on
+the old RTL, the edit, the new paths, `record-4`, base against ECO).
+
+What changed from release 1.2:
+
+- `STALLS` counts the `clk` cycles with `iss_valid` at 1 and `iss_ready` at
+  0, the issue cycles that the block refused, exactly as `ISSUED` counts
+  handshakes; `ID` bits 7:0 read 0x02 (0x52460C02). Patches `eco/rtl.patch`
+  and `eco/tb.patch`, applied by `make eco-src` to copies
+- `make eco`: the ECO stage on `5_2_route.odb` of `margin-11`, with five
+  cells added and four removed, no start cell moved, 26 nets rerouted, no
+  hold buffer added; equivalence with the patched RTL proved
+- `signoff/rfc_eco.toml` (`rfc-eco`): the locked limits, a `[frozen]` table
+  against the start, the ECO's targets, its views in `handoff/eco/`, and two
+  more planted faults that each drop one ECO patch
+- documents: the revisions in the interface (Counters, Revisions,
+  Handshakes), the review R24 to R29, the integration notes (Revision 2) and
+  the ECO flow for the next change (`doc/flow.rst`, Functional ECO)
+
+| target | limit | release 1.2 (`record-3`) | release 1.3 (`record-4`) |
+|---|---|---|---|
+| setup WNS at SS, hold WNS at FF | 0 | +143.5 ps, +8.1 ps | +143.5 ps, +8.1 ps |
+| new paths, setup at SS and hold at FF | 0 | | +296.0 ps, +43.0 ps |
+| power of the sustained workload | at most 100 mW | 89.21 mW | 88.80 mW |
+| static IR drop | 3% | 0.85% | 0.85% |
+| insertion, skew over every sink (own check) | 350 ps, 80 ps | 327.9 ps, 51.4 ps | 327.9 ps, 51.4 ps |
+| routed cells, hold buffers | | 53,570, 3,663 | 53,571, 3,663 |
+| cells added, removed, moved; nets rerouted | 8, 6, 0; 60 | | 5, 4, 0; 26 |
+| planted faults caught | all | 16 of 16 | 18 of 18 |
 
 Release 1.2
 -----------
@@ -250,7 +313,7 @@ each step. Everything that names those tools stands in `tools/`.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks (the test command; `.ci/run` installs what is missing and runs it) |
-| `make signoff` | a clean build to GDS, the own checks, the hand-off views and the whole sign-off run (`RECORD=1` records the run, `RELEASE=1` applies the release bars, `SIGNOFF_JOBS` sets its cores) |
+| `make signoff` | a clean build to GDS, the own checks, the hand-off views and the whole sign-off run, then the same for the ECO (`RECORD=1` records the runs, `RELEASE=1` applies the release bars, `SIGNOFF_JOBS` sets their cores) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make activity` | the share of cycles in which each bank reads, drains and clocks its macros, from the workload on the RTL |
 | `make synth` | synthesis to `build/synth/rfc.v` |
@@ -260,10 +323,15 @@ each step. Everything that names those tools stands in `tools/`.
 | `make stage-paths` | the worst routed endpoints timed again at every stage, each slack split into its clock and data parts |
 | `make handoff` | GDS, netlist, SPEF, LEF, slow and fast Liberty, both modes' SDC, pin order and the technology set-up in `build/handoff` |
 | `make handoff-views` | the hand-off, and a copy of the views that integration reads in `handoff/` (committed) |
+| `make eco-src`, `make eco-bench` | the ECO patches applied to copies in `build/eco/src`, and the patched testbench on them in both simulators |
+| `make eco` | the reference synthesis of the patched RTL and the ECO stage on the routed database of `build/flow`, with the clock check |
+| `make eco-eq`, `eco-scan-sim`, `eco-xprop` | equivalence of the ECO netlist with the patched RTL, scan shift and four-state checks on it |
+| `make eco-handoff`, `eco-views`, `eco-model` | the hand-off views of the ECO layout, their copy in `handoff/eco/`, and the timing model check on them |
 | `make check-model` | the timing views in a wrapper against flat timing of the netlist, per port group, and the clock insertion |
 | `make triage` | the worst setup paths at SS and hold paths at FF by path class and unit pair, from the flow and from a sign-off run |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/rfc.toml` | the whole sign-off, on the layout of `build/flow` (`-D flow=FOLDER` for another) |
+| `signoff run signoff/rfc_eco.toml` | the whole sign-off of the ECO, on the layout of `build/eco/flow` |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 Open items of the sign-off stand in `signoff/pending`, and run records in

@@ -294,3 +294,51 @@ What failed or was not checked
 - The DRC deck ran on 140 of the 696 windows of the die, as in every
   sign-off run, and not in particular on the windows of the new cells.
 - The base was not signed off again between ``record-3`` and the release run.
+
+Release run (release-4)
+-----------------------
+
+``SIGNOFF_JOBS=12 RELEASE=1 make signoff THREADS=8`` from a clean checkout of
+the release commit 8d00437 with an empty build folder (119 min). It rebuilt
+``margin-11`` bit for bit (final DEF ``f239a28000b7...``) and passed the
+ten steps before the base's sign-off run (the clean build, the own checks and
+the hand-off). The base's whole sign-off run then failed one check:
+
+.. code-block:: text
+
+   ERROR faults       4 of 16 items passed, 217 s
+           error r15_lane_results_unbounded: the project could not be copied: [Errno 28] No space left on device: ...
+   SIGNOFF FAIL rfc (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, levels
+
+The sign-off copies the project, build folder included, for each planted
+fault, and the disk filled while the layouts of earlier work (about 57 GB)
+still lay beside it. Every other check passed, ``record`` with 17 of 17
+figures within 2% of ``record-3``. The ECO then rebuilt ``eco-1`` bit for bit
+(final DEF ``48c4b107d176...``), passed its eight own checks and hand-off
+steps, and its whole sign-off run ended in SIGNOFF PASS under the release bars:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 493 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 482 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfc-eco: 32 passed; not applicable: antenna, levels
+
+``make signoff`` ended with ``signoff: 19 passed, 1 failed``. With the old
+layouts removed (78 GB free), the base's whole sign-off run was repeated on
+the same checkout and build folder with the command that ``make signoff``
+runs (``signoff run signoff/rfc.toml --release``), as ``release-4b``.
+It ended in SIGNOFF PASS under the release bars (61 min), and used up to
+21 GB of disk for the fault copies:
+
+.. code-block:: text
+
+   PASS  faults       16 of 16 items passed, 534 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfc: 31 passed; not applicable: frozen, antenna, levels
+
+So both levels of release 1.3 are signed off from one clean checkout of the
+release commit: ``rfc-eco`` in ``release-4``, ``rfc`` in ``release-4b`` on
+the build that ``release-4`` made.
+

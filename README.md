@@ -64,9 +64,9 @@ The block is **signed off** by the sign-off command at both configurations.
 Release 1.2 (`rfc`) ended in SIGNOFF PASS in `record-3` and `release-3`, with
 all eleven own checks of `make signoff`, the stage margins among them. The
 ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
-checks passed, its frozen table and its targets among them. The clean run of
-both levels from the release commit is recorded in the Release 1.3 section.
-`signoff/pending` lists nothing.
+checks passed, its frozen table and its targets among them, and under the
+release bars in `release-4`. The clean run of both from the release commit
+is recorded in the Release 1.3 section. `signoff/pending` lists nothing.
 
 Closed:
 
@@ -139,7 +139,7 @@ Open:
 Release 1.3
 -----------
 
-Release 1.3 is revision 2 of the block, made as a functional ECO on the
+Release 1.3 is commit 8d00437, revision 2 of the block, made as a functional ECO on the
 routed database of release 1.2, so that the layout was not opened again. The
 RTL, constraints, flow scripts, set-up, floorplan and outline of release 1.2
 stay frozen, and `make` still rebuilds `margin-11` bit for bit. The run
@@ -172,6 +172,25 @@ What changed from release 1.2:
 | routed cells, hold buffers | | 53,570, 3,663 | 53,571, 3,663 |
 | cells added, removed, moved; nets rerouted | 8, 6, 0; 60 | | 5, 4, 0; 26 |
 | planted faults caught | all | 16 of 16 | 18 of 18 |
+
+`make signoff RELEASE=1` from a clean checkout of 8d00437 with an empty build
+folder (`release-4`, 119 min) rebuilt `margin-11` and `eco-1` bit for bit,
+passed every own check and hand-off step of both, and ended in SIGNOFF PASS
+for `rfc-eco` under the release bars (32 checks passed, `record` within 2% on
+all 17 figures). The base's sign-off run in it failed only its fault check,
+because the disk filled while the sign-off copied the project for the
+planted faults (`signoff: 19 passed, 1 failed`). Repeated on the same build
+with space freed (`release-4b`, 61 min), it ended in SIGNOFF PASS under the
+release bars with 31 checks passed, faults 16 of 16 and `record` within 2%
+on all 17 figures (`runs/eco.rst`, Release run). The sign-off needs about 25 GB free beyond the build folder for those
+copies. CI in a fresh clone of e3613fa, the last commit before the release
+that changed more than documents and run records: `ci: 10 passed, 0 failed`
+(18 min).
+
+Releases 1.0 (commit 16d9c22), 1.1 (99060a5) and 1.2 (d5fcbfd) stay
+buildable from their commits (`git worktree add ../rfc-1.2 d5fcbfd`, then
+`make signoff` there with an empty `build/`); none was rebuilt for release
+1.3.
 
 Release 1.2
 -----------

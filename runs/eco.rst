@@ -342,3 +342,7 @@ So both levels of release 1.3 are signed off from one clean checkout of the
 release commit: ``rfc-eco`` in ``release-4``, ``rfc`` in ``release-4b`` on
 the build that ``release-4`` made.
 
+CI (``.ci/run`` in a fresh clone with an empty home folder) gave ``ci: 10
+passed, 0 failed`` at e3613fa (18 min) and at d6a8065, the commit of this
+record (20 min), with the new step for the lock, design and bench of the
+ECO's patched copies.

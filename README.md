@@ -34,7 +34,9 @@ Targets and results
 
 Figures come from the layout `eco-1` of release 1.3, the functional ECO on
 `margin-11` of release 1.2, and its recorded sign-off `record-4`
-(`runs/eco.rst`). The ECO redoes no stage of the flow, so the stage margins
+(`runs/eco.rst`). `make eco` gives the same final DEF of `eco-1` from commit
+cf97e85 on, and `release-4` rebuilt it bit for bit from the release commit
+8d00437. The ECO redoes no stage of the flow, so the stage margins
 and the correlation are those of `margin-11` and `record-3`
 (`runs/margins.rst`).
 
@@ -183,9 +185,10 @@ planted faults (`signoff: 19 passed, 1 failed`). Repeated on the same build
 with space freed (`release-4b`, 61 min), it ended in SIGNOFF PASS under the
 release bars with 31 checks passed, faults 16 of 16 and `record` within 2%
 on all 17 figures (`runs/eco.rst`, Release run). The sign-off needs about 25 GB free beyond the build folder for those
-copies. CI in a fresh clone of e3613fa, the last commit before the release
-that changed more than documents and run records: `ci: 10 passed, 0 failed`
-(18 min).
+copies. CI in a fresh clone with an empty home folder: `ci: 10 passed, 0
+failed` at e3613fa, the last commit before the release that changed more
+than documents and run records (18 min), and at d6a8065, the release record
+(20 min). Later commits change only this README and the run record.
 
 Releases 1.0 (commit 16d9c22), 1.1 (99060a5) and 1.2 (d5fcbfd) stay
 buildable from their commits (`git worktree add ../rfc-1.2 d5fcbfd`, then

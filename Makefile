@@ -75,6 +75,11 @@ help:
 	@echo "make eco         reference synthesis of the patched RTL and the ECO stage on the routed database"
 	@echo "make eco-eq      equivalence of the ECO netlist with the patched RTL"
 	@echo "make eco-handoff the hand-off views of the ECO layout (eco-views copies them to handoff/eco/, eco-model checks them)"
+	@echo "make compact     the compact derivative of revision 2 to GDS in $(COMPACT_DIR) (compact-floorplan, compact-place,"
+	@echo "                 compact-cts, compact-route for its stages)"
+	@echo "make compact-checks  floorplan, outline and scan targets and placed counts of the derivative"
+	@echo "make compact-rc, compact-margins, compact-handoff, compact-views, compact-model, compact-eq, compact-scan-sim,"
+	@echo "                 compact-xprop, compact-picture  the base's checks and views for the derivative"
 	@echo "make clean-flow  remove the layout databases, keeping synthesis"
 	@echo "Variables: THREADS=$(THREADS), ENTRIES (cache entries, default from the RTL)"
 
@@ -106,11 +111,11 @@ $(SYNTH_DIR)/.inputs: FORCE | $(SYNTH_DONT_USE)
 # FLOORPLAN SCRIPTS
 # The outline follows the synthesized cell area until it is frozen.
 $(FLOORPLAN_DIR)/.inputs: FORCE | $(SYNTH_DIR)/$(DESIGN_NAME).v $(DONT_USE_FILE)
-	$(call stamp,floorplan/floorplan.py floorplan/*.tcl $(SYNTH_DIR)/$(DESIGN_NAME).v $(TECH_DIR)/tracks.tcl,)
+	$(call stamp,floorplan/floorplan.py floorplan/*.tcl $(SYNTH_DIR)/$(DESIGN_NAME).v $(TECH_DIR)/tracks.tcl,$(FLOORPLAN_ARGS))
 
 $(FLOORPLAN_DIR)/floorplan.mk: $(FLOORPLAN_DIR)/.inputs
 	python3 floorplan/floorplan.py --netlist $(SYNTH_DIR)/$(DESIGN_NAME).v --tracks $(TECH_DIR)/tracks.tcl \
-		--out $(FLOORPLAN_DIR)
+		--out $(FLOORPLAN_DIR) $(FLOORPLAN_ARGS)
 
 # LAYOUT
 # When the inputs of a stage change, its database is removed, and the flow
@@ -126,7 +131,7 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	PROJECT_ROOT=$(CURDIR) SYNTH_NETLIST=$(abspath $(SYNTH_DIR)/$(DESIGN_NAME).v) \
 	TECH_DIR=$(abspath $(TECH_DIR)) FLOORPLAN_DIR=$(abspath $(FLOORPLAN_DIR)) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
-	DONT_USE_CELLS="$(DONT_USE_CELLS)" MAKE_TRACKS=$(abspath $(TECH_DIR))/tracks.tcl \
+	DONT_USE_CELLS="$(DONT_USE_CELLS)" MAKE_TRACKS=$(abspath $(TECH_DIR))/tracks.tcl $(FLOW_SETTINGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/.synth.inputs: FORCE | $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -147,7 +152,7 @@ $(RESULTS)/.floorplan: $(RESULTS)/.synth $(RESULTS)/.floorplan.inputs
 	touch $@
 
 $(RESULTS)/.place.inputs: FORCE
-	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/global_place_post.tcl,)
+	$(call stamp,flow/scan_procs.tcl flow/scan_stitch.tcl flow/global_place_post.tcl,$(FLOW_SETTINGS))
 
 $(RESULTS)/.place: $(RESULTS)/.floorplan $(RESULTS)/.place.inputs
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
@@ -235,7 +240,7 @@ check-clock:
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --def $(RESULTS)/$(CHECK_STAGE).def --floorplan $(FLOORPLAN_DIR)/floorplan.json \
-		--flow-config flow/config.mk
+		--flow-config flow/config.mk $(CHECK_FLOORPLAN_ARGS)
 
 # PICTURE
 picture:
@@ -261,7 +266,7 @@ xprop:
 
 check-counts:
 	python3 scripts/check_counts.py --def $(RESULTS)/$(CHECK_STAGE).def --lef $(TECH_LEF) \
-		--lef $(call cell_lef,LVT) --lef $(call cell_lef,SLVT) --lef $(SRAM_LEF)
+		--lef $(call cell_lef,LVT) --lef $(call cell_lef,SLVT) --lef $(SRAM_LEF) $(CHECK_COUNTS_ARGS)
 
 # CORRELATION AND MARGINS
 # Both compare the technology set-up with the routed, extracted layout of
@@ -566,6 +571,85 @@ eco-model:
 
 eco-bench: eco-src
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_SRC)/design.json BENCH_DIR=$(ECO_DIR)/bench
+
+# COMPACT DERIVATIVE
+# Revision 2 in the smaller slot of the chip floorplan. It takes the patched
+# copies and their synthesis from the ECO, and a technology set-up that the
+# same script generates into a folder of its own, so that its records stay
+# apart from the base's. Only the floorplan's parameters and the flow settings
+# that follow from them differ from the base (doc/specification.rst, Compact
+# derivative).
+COMPACT_DIR      ?= $(BUILD)/compact
+COMPACT_RESULTS   = $(CURDIR)/$(COMPACT_DIR)/flow/results/asap7/$(DESIGN_NAME)/base
+COMPACT_SLOT      = 210.0 252.0
+COMPACT_CHANNEL   = 10
+COMPACT_STRIP     = 25
+COMPACT_NORTH     = 16
+COMPACT_PLACED    = 0.72
+COMPACT_FLOORPLAN = --slot $(COMPACT_SLOT) --channel $(COMPACT_CHANNEL) --east-strip $(COMPACT_STRIP) \
+	--north-extend $(COMPACT_NORTH)
+COMPACT_SETTINGS ?= PLACE_DENSITY=0.60
+COMPACT_CHECK_FLOORPLAN = --slot $(COMPACT_SLOT) --start-utilization 0.58 0.62 --placed-utilization $(COMPACT_PLACED) \
+	--east-strip $(COMPACT_STRIP) --north-extend $(COMPACT_NORTH)
+
+COMPACT_MAKE = $(MAKE) --no-print-directory TECH_DIR=$(COMPACT_DIR)/tech SYNTH_DIR=$(ECO_SYNTH_DIR) \
+	FLOORPLAN_DIR=$(COMPACT_DIR)/floorplan FLOW_DIR=$(COMPACT_DIR)/flow RTL_FILES="$(ECO_RTL_FILES)" \
+	FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN)" FLOW_SETTINGS="$(COMPACT_SETTINGS)" \
+	CHECK_FLOORPLAN_ARGS="$(COMPACT_CHECK_FLOORPLAN)" CHECK_COUNTS_ARGS="--utilization $(COMPACT_PLACED)" \
+	CHECKS_DIR=$(COMPACT_DIR)/checks HANDOFF_DIR=$(COMPACT_DIR)/handoff MODEL_CHECK_DIR=$(COMPACT_DIR)/model_check \
+	DESIGN_JSON=$(ECO_SRC)/design.json EQ_RTL=$(ECO_SRC)/rtl EQ_WORK=$(COMPACT_DIR)/eqcheck
+
+.PHONY: compact compact-floorplan compact-place compact-cts compact-route compact-checks compact-scan-sim \
+	compact-xprop compact-eq compact-rc compact-margins compact-handoff compact-views compact-model compact-picture
+
+compact-floorplan: eco-src
+	$(COMPACT_MAKE) floorplan
+
+compact-place: eco-src
+	$(COMPACT_MAKE) place
+	$(COMPACT_MAKE) check-floorplan CHECK_STAGE=3_place
+
+compact-cts: eco-src
+	$(COMPACT_MAKE) cts
+
+compact-route: eco-src
+	$(COMPACT_MAKE) route
+
+compact: eco-src
+	$(COMPACT_MAKE) gds
+
+# Checks of the floorplan and the counts after placement, as for the base,
+# against the derivative's own targets.
+compact-checks:
+	$(COMPACT_MAKE) check-floorplan CHECK_STAGE=3_place
+	$(COMPACT_MAKE) check-counts CHECK_STAGE=3_place
+
+compact-scan-sim:
+	$(COMPACT_MAKE) scan-sim SCAN_NETLIST=$(COMPACT_RESULTS)/6_final.v SCAN_CHAINS=$(COMPACT_RESULTS)/4_scan_chains.json
+
+compact-xprop: eco-src
+	$(COMPACT_MAKE) xprop XPROP_NETLIST=$(COMPACT_RESULTS)/6_final.v
+
+compact-eq: eco-src
+	$(COMPACT_MAKE) eq EQ_NETLIST=$(COMPACT_RESULTS)/6_final.v
+
+compact-rc:
+	$(COMPACT_MAKE) check-rc
+
+compact-margins:
+	$(COMPACT_MAKE) check-margins
+
+compact-handoff:
+	$(COMPACT_MAKE) handoff
+
+compact-views:
+	$(COMPACT_MAKE) handoff-views HANDOFF_VIEWS_DIR=handoff/compact
+
+compact-model:
+	$(COMPACT_MAKE) check-model
+
+compact-picture:
+	$(COMPACT_MAKE) picture CHECK_STAGE=6_final
 
 # SIGN-OFF
 signoff:

@@ -224,7 +224,12 @@ def size_outline(args, library, counts):
         taps_per_row = width / args.tap_distance + 2 + cut_rows * 2 * 6
         tap_area = rows * taps_per_row * tap_width * row_height
 
-    if args.outline != ["none"]:
+    if args.slot:
+        # The largest core on the placement grid whose die fits the slot.
+        width = snap_down(args.slot[0] - 2 * args.core_margin, site_width)
+        height = snap_down(args.slot[1] - 2 * args.core_margin, row_height)
+        source = "slot"
+    elif args.outline != ["none"]:
         if len(args.outline) != 2:
             fail("--outline takes a width and a height, or 'none'")
         width, height = (float(value) for value in args.outline)
@@ -432,8 +437,8 @@ def place_pins(args, library, outline, regions, ports):
                     horizontal["y_pitch"], horizontal["y_offset"])
     add("east", groups["east"], list(reversed(east_y)), args.pin_layer_h)
 
-    north_x = spread(len(groups["north"]), strip[0] + corner, strip[2] - corner, vertical["x_pitch"],
-                     vertical["x_offset"])
+    north_x = spread(len(groups["north"]), strip[0] - args.north_extend + corner, strip[2] - corner,
+                     vertical["x_pitch"], vertical["x_offset"])
     add("north", groups["north"], north_x, args.pin_layer_v)
 
     south_x = spread(len(groups["south"]), strip[0] + corner, strip[2] - corner, vertical["x_pitch"],
@@ -607,11 +612,15 @@ def main():
     parser.add_argument("--aspect", type=float, default=ASPECT)
     parser.add_argument("--outline", nargs="+", metavar="SIZE", default=list(CORE_UM),
                         help="core width and height in um, fixed at RTL freeze, or 'none'")
+    parser.add_argument("--slot", type=float, nargs=2, metavar="UM",
+                        help="largest die width and height; the core is the largest that fits")
     parser.add_argument("--channel", type=float, default=CHANNEL_UM)
     parser.add_argument("--clock-gap", type=float, default=CLOCK_GAP_UM)
     parser.add_argument("--east-strip", type=float, default=EAST_STRIP_UM)
     parser.add_argument("--core-margin", type=float, default=CORE_MARGIN_UM)
     parser.add_argument("--tap-distance", type=float, default=TAP_DISTANCE_UM)
+    parser.add_argument("--north-extend", type=float, default=0.0,
+                        help="how far west of the east strip the north pins may reach, in um")
     parser.add_argument("--pin-layer-h", default="M4", help="pin layer on the west and east edges")
     parser.add_argument("--pin-layer-v", default="M5", help="pin layer on the north and south edges")
     parser.add_argument("--pin-length", type=float, default=0.24)
@@ -638,13 +647,15 @@ def main():
     margin = args.core_margin
     core = [um(margin), um(margin), um(margin + outline["core_width_um"]), um(margin + outline["core_height_um"])]
     die = [0.0, 0.0, um(core[2] + margin), um(core[3] + margin)]
+    if args.slot and (die[2] > args.slot[0] + 1e-6 or die[3] > args.slot[1] + 1e-6):
+        fail(f"die {die[2]} x {die[3]} um does not fit the slot {args.slot[0]} x {args.slot[1]} um")
     placed, regions = place_macros(args, library, outline, macros, macro_master)
     pins = place_pins(args, library, outline, regions, ports)
     grid = derive_grid(args, library, outline, regions, macro_master)
 
     plan = {
         "top": args.top,
-        "provisional": outline["source"] != "fixed",
+        "provisional": outline["source"] == "utilization",
         "outline": outline,
         "die": die,
         "core": core,
@@ -659,7 +670,7 @@ def main():
         "power_only_layers": ["M8", "M9"],
     }
     write_outputs(args, plan)
-    print(f"floorplan: core {outline['core_width_um']} x {outline['core_height_um']} um, "
+    print(f"floorplan: die {die[2]} x {die[3]} um, core {outline['core_width_um']} x {outline['core_height_um']} um, "
           f"utilization {outline['utilization']:.3f}, aspect {outline['aspect']}, "
           f"east strip {regions['east_strip_width_um']} um, band {regions['band_height_um']} um, "
           f"straps M5/M6 {grid['straps']['M5']['pitch_um']} um, M8/M9 {grid['straps']['M9']['pitch_um']} um, "

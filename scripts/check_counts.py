@@ -55,6 +55,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="placed DEF")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_MAX, help="placed utilization at most")
     args = parser.parse_args()
 
     for path in [args.def_path] + args.lef:
@@ -105,9 +106,9 @@ def main():
         ("cells", CELLS[0] <= len(cells) <= CELLS[1],
          f"{len(cells)} standard cells without taps, fill and decap (target {CELLS[0]} to {CELLS[1]})"),
         ("macros", len(macros) == MACROS, f"{len(macros)} macros (target {MACROS})"),
-        ("utilization", utilization <= UTILIZATION_MAX,
+        ("utilization", utilization <= args.utilization,
          f"{utilization:.3f} ({used:.0f} um2 of cells, taps and macros over a core of {core_area:.0f} um2,"
-         f" at most {UTILIZATION_MAX})"),
+         f" at most {args.utilization})"),
         ("aspect", ASPECT[0] <= aspect <= ASPECT[1],
          f"{aspect:.3f} (outline {width:.3f} x {height:.3f} um, target {ASPECT[0]} to {ASPECT[1]})"),
         ("SLVT share", share <= SLVT_SHARE_MAX, f"{100 * share:.1f}% ({slvt} of {len(cells)} cells, at most {100 * SLVT_SHARE_MAX:.0f}%)"),

@@ -163,7 +163,7 @@ def box_of(component, masters):
 
 
 # CHECKS
-def check_outline(design, masters, plan):
+def check_outline(design, masters, plan, targets):
     xs = [row[0] for row in design["rows"]] + [row[2] for row in design["rows"]]
     ys = [row[1] for row in design["rows"]]
     row_height = max((masters[c["master"]]["size"][1] for c in design["components"].values()
@@ -182,15 +182,21 @@ def check_outline(design, masters, plan):
             continue
         area += master["size"][0] * master["size"][1]
     utilization = area / (width * height)
-    report("utilization", utilization <= PLACED_UTILIZATION_MAX,
-           f"{utilization:.3f} placed (cells, taps and macros over the core), at most {PLACED_UTILIZATION_MAX}")
+    report("utilization", utilization <= targets.placed_utilization,
+           f"{utilization:.3f} placed (cells, taps and macros over the core), at most {targets.placed_utilization}")
     if plan:
+        low, high = targets.start_utilization
         start = plan["outline"]["utilization"]
-        report("starting utilization", START_UTILIZATION[0] <= start <= START_UTILIZATION[1],
-               f"{start:.3f} from the synthesized netlist (target {START_UTILIZATION[0]} to {START_UTILIZATION[1]})")
+        report("starting utilization", low <= start <= high,
+               f"{start:.3f} from the synthesized netlist (target {low} to {high})")
         planned = plan["core"]
         same = all(abs(a - b) < 0.01 for a, b in zip(planned, core))
         report("outline matches floorplan", same, f"placed core {[round(v, 3) for v in core]}, planned {planned}")
+    if targets.slot:
+        die = design["die"]
+        fits = die[2] - die[0] <= targets.slot[0] + 1e-6 and die[3] - die[1] <= targets.slot[1] + 1e-6
+        report("die in slot", fits, f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um "
+               f"({(die[2] - die[0]) * (die[3] - die[1]):.0f} um2), slot {targets.slot[0]} x {targets.slot[1]} um")
     return core
 
 
@@ -200,7 +206,7 @@ def macro_key(name):
     return (int(bank.group(1)), half.group(1)) if bank and half else None
 
 
-def check_macros(design, masters, core):
+def check_macros(design, masters, core, targets):
     macros = {name: c for name, c in design["components"].items()
               if masters[c["master"]]["class"].startswith("BLOCK")}
     boxes = {}
@@ -246,7 +252,7 @@ def check_macros(design, masters, core):
     report("clock gap", CLOCK_GAP_UM[0] <= gap <= CLOCK_GAP_UM[1],
            f"{gap:.3f} um between banks 5 and 6 (target {CLOCK_GAP_UM[0]} to {CLOCK_GAP_UM[1]})")
     strip = core[2] - max(box[2] for box in boxes.values())
-    report("east strip", strip >= EAST_STRIP_MIN_UM, f"{strip:.3f} um free of macros (at least {EAST_STRIP_MIN_UM})")
+    report("east strip", strip >= targets.east_strip, f"{strip:.3f} um free of macros (at least {targets.east_strip})")
 
     off_track = []
     for name, component in macros.items():
@@ -288,7 +294,7 @@ def check_keepouts(design, masters, boxes):
            + (f", first {inside[:3]}" if inside else ""))
 
 
-def check_pins(design, boxes, core):
+def check_pins(design, boxes, core, targets):
     die = design["die"]
     band = (max(b[3] for k, b in boxes.items() if k[0] >= 4), min(b[1] for k, b in boxes.items() if k[0] < 4))
     strip_x = max(b[2] for b in boxes.values())
@@ -310,8 +316,8 @@ def check_pins(design, boxes, core):
             wrong.append(f"{name} on the {edge} edge (expected {expected})")
         elif edge == "west" and not band[0] < pin["y"] < band[1]:
             wrong.append(f"{name} outside the band")
-        elif edge == "north" and pin["x"] < strip_x:
-            wrong.append(f"{name} not over the east strip")
+        elif edge == "north" and pin["x"] < strip_x - targets.north_extend:
+            wrong.append(f"{name} more than {targets.north_extend} um west of the east strip")
         elif name in ("clk", "pclk") and not gap[0] < pin["x"] < gap[1]:
             wrong.append(f"{name} not in the clock gap")
     report("pin sides", not wrong, "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else "")
@@ -493,6 +499,12 @@ def main():
     parser.add_argument("--floorplan", help="floorplan.json written by floorplan/floorplan.py")
     parser.add_argument("--flow-config", required=True, help="flow make settings (config.mk)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files")
+    parser.add_argument("--start-utilization", type=float, nargs=2, default=START_UTILIZATION, metavar="FRACTION")
+    parser.add_argument("--placed-utilization", type=float, default=PLACED_UTILIZATION_MAX, metavar="FRACTION")
+    parser.add_argument("--east-strip", type=float, default=EAST_STRIP_MIN_UM, metavar="UM")
+    parser.add_argument("--north-extend", type=float, default=0.0, metavar="UM",
+                        help="how far west of the east strip the north pins may lie")
+    parser.add_argument("--slot", type=float, nargs=2, metavar="UM", help="largest die width and height")
     args = parser.parse_args()
 
     for path in [args.def_path, args.flow_config] + ([args.floorplan] if args.floorplan else []):
@@ -513,11 +525,11 @@ def main():
     plan = json.loads(Path(args.floorplan).read_text()) if args.floorplan else None
     settings = read_make_settings(args.flow_config)
 
-    core = check_outline(design, masters, plan)
-    boxes = check_macros(design, masters, core)
+    core = check_outline(design, masters, plan, args)
+    boxes = check_macros(design, masters, core, args)
     if boxes:
         check_keepouts(design, masters, boxes)
-        check_pins(design, boxes, core)
+        check_pins(design, boxes, core, args)
     check_scan(design, masters)
     check_layers(design, settings)
 

@@ -1153,6 +1153,210 @@ frozen layout (+10.8 ps in the flow against +6.8 ps at sign-off, both at FF).
 The remaining 6 ps are kept for the chip, whose flat timing reads hold inside a
 block a few picoseconds worse than the block alone.
 
+Compact derivative
+------------------
+
+The chip floorplan offers a derivative of revision 2 a slot of 210.0 um by
+252.0 um (52,920 um2), 19.6 % under the die of release 1.2. The derivative,
+level ``rfc-compact``, keeps the function, the ports and their edges, the port
+budgets, clocks, modes, constraints, scan with 17 chains, the SRAM clock gates
+and the technology set-up. Only the floorplan and the flow settings that
+follow from it are its own. The floorplan script and the checks take these as
+parameters, and the base's values stay their defaults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - parameter
+     - base
+     - derivative
+   * - outline
+     - fixed core, 232.146 x 278.64 um
+     - largest core in the slot
+   * - bank channel
+     - 12 um
+     - 10 um
+   * - east strip, at least
+     - 30 um
+     - 25 um
+   * - north pins west of the strip, at most
+     - 0
+     - 16 um
+   * - placed utilization, at most
+     - 0.60
+     - 0.72
+   * - starting utilization
+     - 0.46 to 0.50
+     - 0.58 to 0.62
+   * - placement density
+     - 0.60
+     - 0.60
+
+Outline
+~~~~~~~
+
+The die edge lies 1.08 um outside the core, as in the base. The largest core on
+the placement grid inside the slot is
+``floor((210.0 - 2.16) / 0.054) = 3,848`` sites (207.792 um) by
+``floor((252.0 - 2.16) / 0.270) = 925`` rows (249.75 um). The die is then
+209.952 um by 251.91 um (52,889 um2, 1.200:1). The synthesis of the patched
+copies gives 8,016 um2 of standard cells counted as scan flops, the taps
+557 um2 and the macros 22,472 um2, a starting utilization of
+
+``(8,016 + 557 + 22,472) um2 / 51,896 um2 = 59.8 %``
+
+against 48 % in the base. The tap area is the script's estimate for the
+outline; the layout holds 264 um2 of taps, so the figure is on the safe side. The placed utilization may rise by the same 12
+points as the base's limit allows, to 72 %.
+
+Banks, channels and the band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The banks keep their order, rows, orientations and pin edges. The two rows of
+macros take ``2 x 84 = 168 um`` of the height, so the logic band is 81.72 um
+tall (110.6 um in the base). Four banks and the 6 um clock gap do not fit the
+width with 12 um channels and a 30 um east strip
+(``4 x (2 x 16.72 + 12) + 6 + 30 = 217.8 um`` against 207.79 um). We use the
+narrowest channel of the plan, 10 um, which leaves an east strip of 27.72 um.
+In the generated floorplan the south row ends at x = 181.15 um (three banks of
+43.52 um, the last of 43.45 um and the gap of 6.12 um from the core edge at
+1.08 um), so the strip is ``208.87 - 181.15 = 27.72 um``. The north row has no
+clock gap and ends 6.05 um further west.
+
+In the routed layout of release 1.2 (``margin-11``), the most vertical wires
+through a channel, counted at the middle of the macro row, were 86 on M5, 82 on
+M3 and 56 on M7 (bank 7). A 10 um channel holds 208 M5, 277 M3 and 156 M7
+tracks, of which its two M5 strap pairs take 20, so the narrowest channel keeps
+more than half its tracks free. The
+cells in the east strip of that layout took 1,865 um2 over 12,250 um2 (15 %),
+and the band west of x = 60 um held almost none, so the narrower strip and the
+lower band take area that release 1.2 left empty.
+
+Wires across the band
+~~~~~~~~~~~~~~~~~~~~~
+
+The crossbar's terms and the three operand read ports run east along the
+band. In ``margin-11`` the busiest vertical cut (x = 150 um) crossed 1,310
+wires on M4, 1,056 on M6 and 795 on M2 inside the band, and 895 on M6 over the
+macro rows, where M4 is blocked. Across the derivative's band and macro rows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 20
+
+   * - layer, region
+     - tracks
+     - wires in ``margin-11``
+     - use
+   * - M4, band
+     - 1,702
+     - 1,310
+     - 77 %
+   * - M6, band (straps take 15.6 %)
+     - 1,078
+     - 1,056
+     - 98 %
+   * - M6, over the macro rows
+     - 2,201
+     - 895
+     - 41 %
+   * - M2, band (one track a row is the rail)
+     - 1,816
+     - 795
+     - 44 %
+   * - M4 and M6 together
+     - 4,982
+     - 3,261
+     - 65 %
+
+M6 inside the band is full at the old wire count, so about 300 wires must move
+to M6 over the macro rows or to M4. The layers together keep a third of their
+tracks free, and global routing must show no overflow before detailed routing
+starts.
+
+Pins
+~~~~
+
+Names and edges stay. The pin order of the east edge stays in lane order, and
+the places change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 10 15 30 30
+
+   * - edge
+     - pins
+     - layer
+     - derivative
+     - base
+   * - east
+     - 1,049
+     - M4
+     - 0.192 um (every fourth track), y 25.4 to 226.6 um
+     - 0.24 um over 252 um
+   * - north
+     - 269
+     - M5
+     - 0.144 um (every third track), x 167.7 to 206.3 um
+     - 0.144 um over the strip
+   * - south
+     - 121
+     - M5
+     - 0.192 um, x 183.7 to 206.4 um, clocks in the gap
+     - 0.336 um
+   * - west
+     - 38
+     - M4
+     - 1.92 um within the band
+     - 
+
+The east edge offers ``249.75 - 4 = 245.75 um`` between its corner keep-outs,
+0.234 um a pin, and pins stand on M4 tracks (0.048 um), so the pitch is
+0.192 um. Three free tracks remain between pins for their escape. The north
+pins at the base's pitch need 38.7 um, so they reach 13.4 um west of the strip,
+over the east end of bank 3's high macro. Their wires cross that macro on M5,
+which it does not block. The load return registers sit by the tag unit, as in
+the base, 200 to 250 um of wire from the north pins, and the first placement
+met the budget of 509 ps with +216 ps to spare. Some north and south pins lie
+closer to an M5 strap than a signal wire may run (R32 of the plan review), so
+their wires leave with a jog, which the router must show without a violation.
+
+Power grid
+~~~~~~~~~~
+
+The strap plan is the base's, and the script derives it again for the new
+outline. The macros' current density (4.07 uA/um2) is still the worst, so every
+strap term is unchanged. The same cell power on the smaller area between the
+macros raises the logic density from 0.81 to 1.17 uA/um2, which moves only the
+rail terms. The estimate is 4.33 mV (0.62 % of 0.70 V) with the M8 and M9
+mesh at 16.2 um, against 4.28 mV in the base. At the west corners of banks 0
+and 4 the outer M5 strap serves 6.65 um of the macro and the VDD M8 line runs
+12.15 um to the core edge without an M9 feed, which gives 5.15 mV there (R31
+of the plan review), still under the design target of 5.25 mV and far under the
+block's share of 10.5 mV. The sign-off drop analysis judges the layout.
+
+Clock tree
+~~~~~~~~~~
+
+The clock pins stay in the gap between banks 5 and 6 (x 88.1 to 94.2 um). The
+SRAM clock pins of bank 0 lie about 240 um of wire from them, against 261 um in
+the base. The farthest registers are the load return registers in the
+north-east corner of the east strip, about 354 um away (126 um of trunk, 110 um
+of spine east and 117 um up the strip). At the base's segment delays that is
+about 343 ps against the cap of 350 ps (R30 of the plan review), so the
+insertion over every sink must be read on the extracted layout. The first tree
+gave 311 ps.
+
+Placement and hold
+~~~~~~~~~~~~~~~~~~
+
+The placement density stays at 0.60. The cells take about 30 % of the free
+area, and the first placement was judged on its congestion before any change.
+Hold repair should add about as many buffers as in the base (3,663 in
+``margin-11``), since the SRAM inputs, the scan paths and the clock structure
+are the same.
+
 Model checking
 --------------
 

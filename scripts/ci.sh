@@ -19,6 +19,15 @@ eco_function() {
 }
 step "ECO: sign-off lock, design and bench of the patched copies" eco_function
 
+# COMPACT DERIVATIVE
+compact_function() {
+    make --no-print-directory eco-src &&
+        signoff run signoff/rfc_compact.toml -j "$THREADS" --only lock,design --out build/ci/compact_function
+}
+step "compact: sign-off lock and design" compact_function
+step "compact: floorplan through detailed placement with the floorplan check" \
+    make --no-print-directory compact-place THREADS="$THREADS"
+
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement with the flow checks" make --no-print-directory ci-flow THREADS="$THREADS"
 step "equivalence of the placed netlist with the RTL" make --no-print-directory eq-placed THREADS="$THREADS"

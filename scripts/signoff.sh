@@ -94,5 +94,26 @@ else
     step "ECO: whole sign-off run" signoff_run signoff/rfc_eco.toml "$BUILD/signoff/eco"
 fi
 
+# COMPACT DERIVATIVE
+# Revision 2 in the smaller slot, laid out afresh from the patched copies'
+# synthesis with a floorplan of its own, then checked, handed off and signed
+# off as the base is. Its files lie under $BUILD/compact.
+COMPACT_RESULTS=$BUILD/compact/flow/results/asap7/rfc/base
+step "compact: layout to GDS and clock check" "${project_make[@]}" compact
+step "compact: floorplan, scan and outline targets, placed counts" "${project_make[@]}" compact-checks
+step "compact: equivalence of the final netlist with the patched RTL" "${project_make[@]}" compact-eq
+step "compact: scan shift through every chain of the final netlist" "${project_make[@]}" compact-scan-sim
+step "compact: four-state reset of the patched RTL and the final netlist" "${project_make[@]}" compact-xprop
+step "compact: SLVT share of the final layout" python3 scripts/techsetup.py --vt-share "$COMPACT_RESULTS/6_final.def"
+step "compact: RC correlation and global-route WNS against extraction" "${project_make[@]}" compact-rc
+step "compact: stage margins against the routed result" "${project_make[@]}" compact-margins
+step "compact: hand-off views" "${project_make[@]}" compact-handoff
+step "compact: timing views against flat timing" "${project_make[@]}" compact-model
+if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
+    skip "compact: whole sign-off run" SIGNOFF_SKIP_RUN
+else
+    step "compact: whole sign-off run" signoff_run signoff/rfc_compact.toml "$BUILD/signoff/compact"
+fi
+
 echo "signoff: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

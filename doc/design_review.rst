@@ -748,3 +748,105 @@ flop. The ``ID`` change reaches only bits 1:0 of the read data (``ID`` and its
 alias 0x00E), and a read during an APB reset still ends without a response.
 Eleven of the twelve bench runs of the design description were run on the
 patched RTL with the patched bench in this review, and passed.
+
+Compact derivative
+------------------
+
+We reviewed the plan of the compact derivative (Crailsheim-RFC specification,
+Compact derivative) against the requirements, with the generated floorplan,
+the kit's LEFs and track grid, and the first placement and clock tree of
+``compact-1``. The cases were the pins of each edge and layer, the tracks
+across the band and through the channels, the drop at the macro corners, the
+farthest clock sinks against the insertion cap, and the port budgets with the
+new pin places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R30
+     - The plan takes the SRAM clock pins of bank 0 (240 um from ``clk``) as
+       the farthest sinks and expects about 275 ps. The placement puts 380
+       registers more than 300 um from ``clk``, the farthest
+       (``u_data.ldr_pin_q[29]``) 354 um away in the north-east corner of the
+       strip, which the plan's segment delays put at about 343 ps. The first
+       tree gave 311.3 ps, and the base's insertion grew by 16 to 38 ps from
+       the tree to global routing.
+     - moderate
+     - The plan derives the insertion from the north-east corner and has it
+       read over every sink on the extracted layout. The tree is not
+       changed, since the routed layout stays under the cap.
+     - Clock check of ``compact-1`` on the extraction: 322.4 ps, skew
+       56.6 ps over 11,951 sinks. ``clocks`` in the sign-off of
+       ``rfc-compact``.
+   * - R31
+     - Each macro has three M5 straps of each net, and the outer one serves
+       up to 6.65 um of the macro. At the west corners of banks 0 and 4 the
+       VDD M8 line also runs 12.15 um to the core edge without an M9 feed.
+       The plan's model then gives 5.15 mV there, against its estimate of
+       4.33 mV (4.64 mV next to the strip, 4.57 mV next to the clock gap).
+     - moderate
+     - No grid change, because 5.15 mV stays under the design target of
+       5.25 mV and far under the block's share of 10.5 mV. The plan gives
+       the corner figure.
+     - ``ir`` in the sign-off of ``rfc-compact``, with 4 mW a macro.
+   * - R32
+     - A signal on M5 must stand 0.144 um from a strap's centre. 25 of the
+       269 north pins and 11 of the 121 south pins stand closer, four of them
+       (``ldr_data[239:236]``) over bank 3's high macro, where M4 is blocked,
+       so their wires must jog. Skipping the strap tracks would take the
+       north pins 16.3 um west of the strip.
+     - moderate
+     - No change to the pin spread. The router reached every pin with a jog,
+       and the plan states the case.
+     - Detailed routing of ``compact-1``: 0 violations. ``drc`` and
+       ``routing`` in the sign-off of ``rfc-compact``.
+   * - R33
+     - The plan puts the load return registers about 85 um from the north
+       pins. They sit by the tag unit, 198 to 251 um of wire away
+       (``ldr_reg[3]`` through three buffers).
+     - moderate
+     - The plan gives the real distance. The budget of 509 ps still holds
+       (+216 ps at placement).
+     - Port budgets in the sign-off of ``rfc-compact``.
+   * - R34
+     - The band's 2,119 M2 tracks include a rail track in every row (1,816
+       are free), and the channel's 208 M5 tracks include 20 under its two
+       strap pairs.
+     - low
+     - Counts corrected in the plan. The margins still hold.
+     - Global routing of ``compact-1``: no edge short of tracks.
+   * - R35
+     - The plan gives the logic current density as 0.73 rising to
+       1.02 uA/um2. The generator uses 0.81 and 1.17 uA/um2.
+     - low
+     - Figures corrected. The drop estimate already used 1.17 uA/um2.
+     - 
+   * - R36
+     - The plan's sum for the east strip gives 27.63 um, not the 27.72 um
+       that it states.
+     - low
+     - The sum is written from the generated macro places.
+     - Floorplan check of ``compact-1``: 27.722 um.
+   * - R37
+     - The starting utilization counts 557 um2 of taps from the outline
+       estimate. The layout holds 264 um2, which gives 59.3 %, not 59.8 %.
+     - low
+     - No change, since the figure errs on the safe side. The plan says so.
+     - Floorplan check of ``compact-1``.
+
+These cases held. The east pins fit on M4 at 0.192 um with three free tracks
+between them and no straps on that layer, and the west pins lie inside the band.
+``clk`` and ``pclk`` stand 0.91 um clear of the gap's strap pair. Every channel
+keeps 188 M5, 278 M3 and 148 M7 tracks free of straps and via stacks against at
+most 86, 82 and 56 wires in the base, and every channel row piece holds a whole
+M5 pair. With five ``BUFx2`` on each of the 276 macro inputs of a bank, the
+fullest channel would be 54 % full. The placed utilization was 61.4 % after hold
+repair, and every port budget had +216 to +330 ps at placement (farthest paths:
+130 um from ``iss_valid``, 230 um for the lane results, 299 um for
+``opnd_data2[19]``).

@@ -577,8 +577,8 @@ eco-bench: eco-src
 # copies and their synthesis from the ECO, and a technology set-up that the
 # same script generates into a folder of its own, so that its records stay
 # apart from the base's. Only the floorplan's parameters and the flow settings
-# that follow from them differ from the base (doc/specification.rst, Compact
-# derivative).
+# that follow from them differ from the base (Crailsheim-RFC specification,
+# Compact derivative).
 COMPACT_DIR      ?= $(BUILD)/compact
 COMPACT_RESULTS   = $(CURDIR)/$(COMPACT_DIR)/flow/results/asap7/$(DESIGN_NAME)/base
 COMPACT_SLOT      = 210.0 252.0
@@ -649,7 +649,7 @@ compact-model:
 	$(COMPACT_MAKE) check-model
 
 compact-picture:
-	$(COMPACT_MAKE) picture CHECK_STAGE=6_final
+	$(COMPACT_MAKE) picture CHECK_STAGE=6_final BUILD=$(COMPACT_DIR)
 
 # SIGN-OFF
 signoff:

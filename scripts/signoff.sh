@@ -28,14 +28,18 @@ clean_build() {
 }
 
 # Only a PASS verdict signs the level off. OPEN also exits with 0, so the
-# verdict line is read.
+# verdict line is read. RECORD=1 records every level's run, and a list of
+# levels (RECORD="rfc-compact") records only those, so that the others are
+# still compared with their records.
 signoff_run() {
-    local config=$1 out=$2
-    shift 2
+    local config=$1 out=$2 level=$3
+    shift 3
     local log=$out.log
     mkdir -p "$(dirname "$log")"
     local options=()
-    [ "${RECORD:-0}" = 1 ] && options+=(--record)
+    if [ "${RECORD:-0}" = 1 ] || [[ " ${RECORD:-} " == *" $level "* ]]; then
+        options+=(--record)
+    fi
     [ "${RELEASE:-0}" = 1 ] && options+=(--release)
     signoff run "$config" -j "${SIGNOFF_JOBS:-$THREADS}" "$@" --out "$out" "${options[@]}" 2>&1 | tee "$log"
     local status=$?
@@ -71,7 +75,7 @@ step "timing views against flat timing" "${project_make[@]}" check-model
 if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
     skip "whole sign-off run" SIGNOFF_SKIP_RUN
 else
-    step "whole sign-off run" signoff_run signoff/rfc.toml "$SIGNOFF_OUT" -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR"
+    step "whole sign-off run" signoff_run signoff/rfc.toml "$SIGNOFF_OUT" rfc -D flow="$FLOW_DIR" -D synth="$SYNTH_DIR"
 fi
 
 # ECO
@@ -91,7 +95,7 @@ step "ECO: timing views against flat timing" "${project_make[@]}" eco-model
 if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
     skip "ECO: whole sign-off run" SIGNOFF_SKIP_RUN
 else
-    step "ECO: whole sign-off run" signoff_run signoff/rfc_eco.toml "$BUILD/signoff/eco"
+    step "ECO: whole sign-off run" signoff_run signoff/rfc_eco.toml "$BUILD/signoff/eco" rfc-eco
 fi
 
 # COMPACT DERIVATIVE
@@ -113,7 +117,7 @@ step "compact: timing views against flat timing" "${project_make[@]}" compact-mo
 if [ "${SIGNOFF_SKIP_RUN:-0}" = 1 ]; then
     skip "compact: whole sign-off run" SIGNOFF_SKIP_RUN
 else
-    step "compact: whole sign-off run" signoff_run signoff/rfc_compact.toml "$BUILD/signoff/compact"
+    step "compact: whole sign-off run" signoff_run signoff/rfc_compact.toml "$BUILD/signoff/compact" rfc-compact
 fi
 
 echo "signoff: $passed passed, $failed failed, $listed failed and listed in signoff/pending"

@@ -552,60 +552,70 @@ except ``techsetup.mk``, which names the folder.
 The set-up on the second floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The set-up was not refitted for the derivative. Its records on ``compact-1``
-against those of ``margin-11``:
+The set-up was not refitted for the derivative. Its records on the two routed
+layouts of the derivative against those of ``margin-11``, from ``make
+compact-rc`` and ``make compact-margins``:
 
-.. list-table:: Records of ``compact-1`` (``make compact-rc``, ``make compact-margins``)
+.. list-table::
    :header-rows: 1
-   :widths: 40 15 22 23
+   :widths: 34 12 18 18 18
 
    * - figure
      - limit
      - ``margin-11``
      - ``compact-1``
-   * - C of M2 to M7, set-up against extraction
-     - within 5 %
-     - +1.4, +3.0, +1.3, +3.6, -0.3, +2.0 %
-     - -2.3, +1.2, **-5.6**, +3.7, -3.7, **+5.0** %
+     - ``compact-2``
+   * - C of M2 to M7, set-up against extraction (%)
+     - within 5
+     - +1.4, +3.0, +1.3, +3.6, -0.3, +2.0
+     - -2.3, +1.2, **-5.6**, +3.7, -3.7, **+5.0**
+     - -1.0, -0.7, **-6.9**, -1.0, -4.9, +4.5
    * - setup WNS, global route against routed
      - within 30 ps
-     - -26.6 ps (92.2 against 118.8)
-     - -14.3 ps (124.8 against 139.1)
+     - -26.6 ps
+     - -14.3 ps
+     - -12.0 ps
    * - placement, WNS less 72 ps against routed
      - within 25 ps
      - -5.5 ps
-     - +5.3 ps (216.4)
+     - +5.3 ps
+     - -3.2 ps
    * - clock tree, WNS less 14 ps against routed
      - within 25 ps
      - +1.0 ps
-     - **-29.0 ps** (124.1)
+     - **-29.0 ps**
+     - -23.9 ps
    * - global route, WNS plus 20 ps against routed
      - within 25 ps
      - -6.6 ps
      - +5.7 ps
+     - +8.0 ps
 
-Three figures miss, and they stand in ``signoff/pending``. R is equal on every
-layer.
+R is equal on every layer. ``compact-2`` differs from ``compact-1`` only in
+the port buffers that its repairs hold (run record Release 1.4), and the
+figures moved by up to 5 points of capacitance and 13 ps of tree slack between
+the two.
 
-- M4 capacitance. The band is 26 % lower and M4 cannot cross the macros, so
-  its occupancy rose from 0.153 to 0.170 and the extracted capacitance per um
-  rose by 7 %. The set-up's pattern has one occupancy a layer, fitted to a
-  layout of the base.
-- M7 capacitance. 16.6 % of the M7 length runs over the macro rows, against
-  11.0 % in the base. There the layers below hold only the straps and the
-  macro's own obstructions, so the extracted capacitance per um fell by 3 %
-  although the occupancy rose.
-- Clock tree margin. The tree stage's worst path is the enable of a buffer
-  group's write data clock gate (from ``u_tag.is_q[32]``), 124.1 ps at the
-  tree, which the tree stage estimates 28.7 ps slower than it routes. The
-  routed WNS comes from other paths, so the tree stage gained 15.0 ps to the
-  routed result where the margin expects a loss of 14 ps. Over the base's
-  layouts the tree stage lost 1.4 to 27.3 ps.
+- M4 capacitance misses on both, and stands in ``signoff/pending``. The band
+  is 26 % lower and M4 cannot cross the macros, so its occupancy rose from
+  0.153 to 0.169 and its extracted capacitance per um by 7 to 9 %. The
+  set-up's pattern has one occupancy a layer, fitted to a layout of the base.
+- M7 capacitance lies at the limit (+5.0 % and +4.5 %). 16.6 % and 19.8 % of
+  the M7 length run over the macro rows (11.0 % in the base), where the
+  layers below are nearly empty, and its extracted capacitance per um fell by
+  2 to 3 %.
+- The tree margin missed on ``compact-1`` (-29.0 ps) and held on
+  ``compact-2`` (-23.9 ps). The tree stage's worst path on ``compact-1``, the
+  enable of a buffer group's write data clock gate from ``u_tag.is_q[32]``,
+  routes 28.7 ps faster than the tree stage estimates it, while the routed
+  WNS comes from other paths. On the derivative the tree stage gains 10 to
+  15 ps to the routed result where the margin expects a loss of 14 ps, and
+  over the base's layouts it lost 1.4 to 27.3 ps.
 
 The next revision of the set-up would fit over both floorplans. A capacitance
-fit that centres the errors of the pair of layouts leaves M4 within 3.5 % and
-M7 within 1.5 % on each. A tree margin of 6 ps, the middle of -15.0 to +27.3 ps, stays
-within 25 ps on every layout seen so far. The placement and global-route
-margins and the global-route correlation hold on both floorplans and need no
-change. The set-up of every block would change, so the records of ``rfc`` and
-``rfc-compact`` would be made again with it.
+fit that centres the errors of the base and the derivative leaves M4 within
+4.1 % and M7 within 1.5 % on each. A tree margin of 6 ps, the middle of
+-15.0 to +27.3 ps, stays within 22 ps on every layout seen so far. The
+placement and global-route margins and the global-route correlation hold on
+both floorplans and need no change. The set-up of every block would change,
+so the records of ``rfc`` and ``rfc-compact`` would be made again with it.

@@ -81,6 +81,160 @@ Where this document gives a figure of ``margin-11`` or ``record-3``, revision
 mW, 126.9 mA a copy) and the timing of the ports whose paths changed. The run
 record gives the table of both.
 
+Compact derivative
+------------------
+
+Release 1.4 adds a derivative of revision 2 for the smaller slot of the chip
+floorplan (layout ``compact-2``, run record Release 1.4). Its function,
+``ID`` (0x52460C02), ports, port budgets, clocks, modes, constraints and scan
+chains are those of revision 2, and only the outline and the places inside it
+change. The two layouts of revision 2 are interchangeable at the ports, but
+not at the pins, so a copy takes all views of one layout together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - revision 2 (``eco-1``)
+     - compact derivative (``compact-2``)
+   * - die
+     - 234.306 x 280.80 um (65,793 um2)
+     - 209.952 x 251.91 um (52,889 um2)
+   * - sites and rows of the die
+     - 4,339 and 1,040
+     - 3,888 and 933
+   * - east pins (``opnd_*``, ``lres_*``), M4
+     - 0.240 um pitch, y 14.7 to 266.2 um
+     - 0.192 um pitch, y 25.4 to 226.6 um
+   * - north pins (``ldr_*``), M5
+     - 0.144 um pitch, x 191.9 to 230.5 um
+     - 0.144 um pitch, x 167.7 to 206.3 um
+   * - south pins (APB, resets, test, scan), M5
+     - 0.336 um pitch over the east strip
+     - 0.192 um pitch, x 183.7 to 206.4 um
+   * - ``clk``, ``pclk``, M5
+     - x 94.140 and 96.156 um
+     - x 90.108 and 92.124 um
+   * - west pins (``iss_*``), M4
+     - y 96.0 to 184.8 um
+     - y 90.7 to 161.8 um
+   * - M9 supply straps
+     - 15 ``VSS`` and 14 ``VDD``
+     - 13 of each, first ``VSS`` at x = 5.13 um and ``VDD`` at 13.23 um
+   * - M8 supply straps
+     - 18 ``VSS`` and 17 ``VDD``
+     - 16 of each, first ``VSS`` at y = 1.593 um and ``VDD`` at 7.377 um
+   * - views
+     - ``handoff/eco/``, ``make eco-handoff``
+     - ``handoff/compact/``, ``make compact-handoff``
+
+The edges and the order along each edge are those of the base, lanes 0 to 7
+from north to south on the east edge, so the pin order file of the derivative
+(``handoff/compact/rfc_pins.txt``) differs only in positions. The strap
+pitches, widths and offsets from the south-west corner are the base's, and the
+straps again end 1.08 um inside the die, so the chip grid joins them from
+above as for the base. The legal orientations, the 2 um keep-out around the
+outline and the obstruction of M1 to M9 are those of the base. A pin of a
+mirrored copy lies at 209.952 - x (MY) or 251.91 - y (MX), and the other die
+size moves the track phase of mirrored copies. The lower-left corner of a copy
+must lie at these offsets, modulo 0.048 um, from the chip's origin:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - orientation
+     - x offset (um)
+     - y offset (um)
+     - on the site and row grid too
+   * - R0
+     - 0
+     - 0
+     - x = 0.432 n, y = 2.16 n
+   * - MX
+     - 0
+     - 0.018
+     - x = 0.432 n, y = 1.89 + 2.16 n
+   * - MY
+     - 0.024
+     - 0
+     - x = 0.216 + 0.432 n, y = 2.16 n
+   * - R180
+     - 0.024
+     - 0.018
+     - x = 0.216 + 0.432 n, y = 1.89 + 2.16 n
+
+The derivative's core holds 925 rows, an odd number, so its outer rails are
+``VSS`` at the south edge and ``VDD`` at the north, and a copy in MX or R180
+has them the other way round. The 2 um keep-out keeps the chip's rows clear of
+them in every orientation.
+
+Power and current are those of revision 2 within the precision of the
+estimates. The sign-off of ``compact-1`` (``record-5``) gave 88.92 mW for the
+sustained workload, 73.13 mW of it in the macros as sign-off counts them
+(Power), which is 127.0 mA a copy at 0.70 V, and a static drop of 0.64 %
+(4.48 mV) from the M9 pins, against 88.80 mW and 0.85 % for ``eco-1``. The
+chip grid should carry the same 128 mA a copy (168 mA where every bank is
+busy at every edge) and keep its own drop to the block's M9 pins within
+1.5 % (10.5 mV), as for the base. These figures rest on the typical-only
+SRAM view and the assumed macro power, and are estimates.
+
+The timing views of the derivative carry its own insertion of ``clk``. From
+``make compact-model`` on ``compact-2`` (11,951 sinks, SRAM clock pins
+included):
+
+.. list-table:: Arrival of ``clk`` at its sinks, ``compact-2``
+   :header-rows: 1
+   :widths: 22 13 13 13 13
+
+   * - corner
+     - earliest, derated (ps)
+     - latest, derated (ps)
+     - earliest, nominal (ps)
+     - latest, nominal (ps)
+   * - SS, 0.63 V, 100 C
+     - 228.6
+     - 311.4
+     - 240.6
+     - 296.6
+   * - TT, 0.70 V, 25 C
+     - 175.3
+     - 240.1
+     - 184.6
+     - 228.7
+   * - FF
+     - 145.1
+     - 206.5
+     - 152.7
+     - 196.7
+
+The latest arrival is 16.5 ps earlier than that of revision 2 at SS, so the
+scheduler and the lanes balance to the copy's own views. The model check
+passed on the derivative's views with a largest unlisted difference of
+8.5 ps (``apb_*`` outputs, setup), and its known differences are those of the
+base.
+
+The derivative's own figures come from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - what it is
+   * - ``compact-2``
+     - The layout of the derivative, ``make compact`` from the synthesis of
+       the patched copies, with the port buffers held through the repairs.
+       Its final DEF has the SHA-256 ``fd3c489f1454...``. The flow gives
+       setup WNS +147.3 ps at SS and hold WNS +10.6 ps at FF, with 54,894
+       standard cells and 4,837 hold buffers.
+   * - ``record-5``
+     - The whole sign-off of ``rfc-compact`` on ``compact-1``, recorded. It
+       failed sign-off's port buffer check on ``lres_valid``, which
+       ``compact-2`` mends, and passed every other check. Its figures were
+       not kept.
+
 Hand-off views
 --------------
 

@@ -1192,6 +1192,9 @@ parameters, and the base's values stay their defaults.
    * - placement density
      - 0.60
      - 0.60
+   * - buffers on port nets held through the repairs
+     - no
+     - yes
 
 Outline
 ~~~~~~~
@@ -1353,6 +1356,9 @@ Placement and hold
 
 The placement density stays at 0.60. The cells take about 30 % of the free
 area, and the first placement was judged on its congestion before any change.
+The repairs after placement hold the buffers on port nets, the scan ports
+aside, because sign-off requires a buffer between each port and its logic
+and the setup repair removed one on the first layout.
 Hold repair should add about as many buffers as in the base (3,663 in
 ``margin-11``), since the SRAM inputs, the scan paths and the clock structure
 are the same.

@@ -35,6 +35,8 @@ overflow and DRC are the router's.
    margin-11, commit 84dbed7, 12, GDS (extracted), "42,201", "53,570", +118.8, 0, +10.9, 0, 0, 48.7% placed
    margin-12, commit 84dbed7 and placer seed 2, 12, GDS (extracted), "42,201", "55,327", +174.3, 0, +10.7, 0, 0, --
    eco-1, ECO of release 1.3 on margin-11 (commit cf97e85), 12, GDS (extracted), "42,201", "53,571", +118.8, 0, +10.9, 0, 0, --
+   compact-1, compact derivative (commit 465aa13), 12, GDS (extracted), "42,258", "54,545", +139.1, 0, +10.8, 0, 0, 60.7% placed
+   compact-2, port buffers held (commit dfca96b), 12, GDS (extracted), "42,258", "54,894", +147.3, 0, +10.6, 0, 0, 60.7% placed
 
 Records:
 
@@ -72,6 +74,14 @@ Records:
 - ``layout_eco.png``: the routed layout of ``eco-1`` (release 1.3), drawn as
   ``layout_final.png`` is, and ``layout_eco_small.png`` at 600 pixels. It
   differs from ``margin-11`` in nine cells.
+- ``compact.rst``: release 1.4, the compact derivative: the plan and its
+  review, the layouts ``compact-1`` and ``compact-2`` with the sign-off
+  failure of the first and its fix, the set-up's records on the second
+  floorplan, the base and the ECO rebuilt, the sign-off of ``rfc-compact`` and
+  the release run.
+- ``layout_compact.png``: the routed layout of ``compact-2`` (release 1.4),
+  drawn by ``make compact-picture``, and ``layout_compact_small.png`` at 600
+  pixels.
 - ``layout_final.png``: the routed layout of ``margin-11`` (release 1.2), drawn by
   ``make picture CHECK_STAGE=6_final`` without metal and fill, and
   ``layout_final_small.png``, the same at 600 pixels from the same target.

@@ -27,7 +27,10 @@ flow and the technology set-up, so that the stage margins hold again
 ECO on the routed layout of release 1.2: `STALLS` counts the issue cycles
 that the block refused, and `ID` reads 0x52460C02 (`runs/eco.rst`). The RTL
 of release 1.2 stays frozen, and the change is a pair of patches in `eco/`
-that `make` applies to copies.
+that `make` applies to copies. Release 1.4 adds the compact derivative
+`rfc-compact`, revision 2 laid out afresh for a smaller slot of the chip
+floorplan, a die of 209.952 x 251.91 um (52,889 um2, 19.6% under the base),
+with the base's constraints, scan and technology set-up (`runs/compact.rst`).
 
 Targets and results
 -------------------
@@ -59,6 +62,24 @@ and the correlation are those of `margin-11` and `record-3`
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | record-4 |
 | review findings planted as faults | every finding with a fix in the RTL | 18 of 18 caught (12 of release 1.0, 4 on the SRAM clock gates, 2 that drop an ECO patch) | record-4 |
 
+The compact derivative (`rfc-compact`) has the targets of the base, and its
+die must fit the slot of 210.0 x 252.0 um. Its figures come from the layout
+`compact-2` (`runs/compact.rst`) and, for the sign-off, from its run in the
+release run `release-5` (Release 1.4).
+
+| target | limit | compact derivative | run |
+|---|---|---|---|
+| die in the slot | 210.0 x 252.0 um, at most 52,920 um2 | 209.952 x 251.91 um (52,889 um2), core 207.792 x 249.75 um, 1.200:1 | compact-2 |
+| starting utilization | about 60% (the slot's) | 59.8%, placed 60.7% (at most 72%) | compact-2 |
+| setup WNS at SS, hold WNS at FF (flow, extracted) | 0 | +147.3 ps, +10.6 ps | compact-2 |
+| placed instances | about 50,000 | 49,563 (54,894 after the trees, hold repair and routing) | compact-2 |
+| SLVT share of cells | at most 25% | 1.6% placed, 3.5% routed | compact-2 |
+| core clock insertion, skew over every sink (own check) | 350 ps, 80 ps | 311.4 ps, 48.7 ps | compact-2 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C of M4 -6.9% (**fails**, listed in `signoff/pending`), M7 +4.5%, others within 4.9% | compact-2 |
+| setup WNS at global route against extraction | within 30 ps | -12.0 ps (135.3 against 147.3 ps) | compact-2 |
+| stage slack less margin against the routed result | within 25 ps | -3.2 ps placement, -23.9 ps tree, +8.0 ps global route | compact-2 |
+| hand-off views against flat timing | within 10 ps | 8.5 ps | compact-2 |
+
 Status
 ------
 
@@ -68,15 +89,21 @@ all eleven own checks of `make signoff`, the stage margins among them. The
 ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
 checks passed, its frozen table and its targets among them, and under the
 release bars in `release-4`. The clean run of both from the release commit
-is recorded in the Release 1.3 section. `signoff/pending` lists nothing.
+is recorded in the Release 1.3 section. The compact derivative of release 1.4
+(`rfc-compact`) is signed off by its run in the release run `release-5`
+(Release 1.4), with every own check but one: the set-up's M4 capacitance
+misses the extraction by 6.9% against 5%, which stands in `signoff/pending`
+(`compact-rc-correlation`). The set-up is not refitted in this release.
 
 Closed:
 
 - specification, interface, the plan review, the second review (R15 to R17),
   the review of the write-back buffer as built (R18 to R20, R18 closed by an
   interface rule on the lanes and the load unit at a core reset), the review
-  of the SRAM clock gates (R21 to R23) and the review of the ECO plan (R24 to
-  R29), with the findings planted as faults, in `doc/`; the Murphi models,
+  of the SRAM clock gates (R21 to R23), the review of the ECO plan (R24 to
+  R29) and the review of the compact derivative's plan (R30 to R37, none in
+  the RTL), with the RTL findings planted as faults, in `doc/`; the Murphi
+  models,
   the pipeline model and the Python reference model in `model/`
 - the RTL with the SRAM clock gates and their assertions, and the testbench
   of twelve runs (locked) passing in Verilator and in the simulator; the bank
@@ -101,17 +128,34 @@ Closed:
 - the hand-off views in `handoff/` (release 1.2) and `handoff/eco/`
   (revision 2), rebuilt equal by `make handoff` and `make eco-handoff`, and
   the timing model check against flat timing on both
+- the compact derivative (`make compact`): the floorplan script, the
+  floorplan and count checks taking the slot, channel, strip and pin reach as
+  parameters with the base's values as defaults; the derivative's layout from
+  the patched copies' synthesis, its own checks, the set-up's records on it,
+  and its views in `handoff/compact/`
 - `make signoff`: the clean rebuild, the own checks, the hand-off and the
-  whole sign-off run of the base, then the ECO with its checks, hand-off and
-  sign-off run
+  whole sign-off run of the base, then the ECO and the compact derivative,
+  each with its checks, hand-off and sign-off run
 - CI: the sign-off checks lock, design, bench, coverage and mutants, those
-  of lock, design and bench on the ECO's patched copies, the flow through
-  detailed placement with its checks, equivalence of the placed netlist with
-  the RTL, the early sign-off on the placed DEF, the floorplan, count, scan
-  shift and four-state checks
+  of lock, design and bench on the ECO's patched copies, those of lock and
+  design of the compact derivative and its flow through detailed placement
+  with the floorplan check, the flow through detailed placement with its
+  checks, equivalence of the placed netlist with the RTL, the early sign-off
+  on the placed DEF, the floorplan, count, scan shift and four-state checks
 
 Open:
 
+- the technology set-up on the compact derivative: its M4 capacitance lies
+  6.9% under the extraction of `compact-2` (5.6% on `compact-1`), against 5%,
+  because the lower band crowds M4, which cannot cross the macros; M7 lies at
+  +4.5% (+5.0% on `compact-1`), and the tree margin held on `compact-2`
+  (-23.9 ps) but not on `compact-1` (-29.0 ps). The set-up is not refitted in
+  release 1.4, and the flow notes (The set-up on the second floorplan) say
+  what its next revision would fit
+- the base's flow can lose a port buffer in the placement repair, as
+  `compact-1` did on `lres_valid`; the derivative holds its port buffers
+  (`KEEP_PORT_BUFFERS`), while the frozen base keeps its flow, whose layout
+  has every port buffer
 - the stage margins and the global-route correlation hold on `margin-11`, but
   not on every layout of its flow: the placement losses spread over 55 ps, 5
   ps more than one margin can cover, and the global-route figure lay up to
@@ -137,6 +181,46 @@ Open:
 - the sign-off configuration adds the 4 mW per macro of the requirements on
   top of the SRAM view's own 0.59 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
+
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative, revision 2 in the slot of 210.0 x
+252.0 um that the chip floorplan offers, 19.6% under the die of release 1.2,
+about 0.26 mm2 over the 20 copies. The RTL, testbench, constraints, set-up
+and scripts of the base and the ECO stay as they were, and `make` still
+rebuilds `margin-11` and `eco-1` bit for bit. The run record is
+`runs/compact.rst` (the plan and its review, the layouts `compact-1` and
+`compact-2`, the sign-off failure of `compact-1` and its fix, the set-up on
+the second floorplan).
+
+What changed from release 1.3:
+
+- `floorplan/floorplan.py` takes the slot, the bank channel, the least strip
+  and the north pins' reach as parameters; the floorplan and count checks
+  take the derivative's targets; the base's values stay the defaults
+- `make compact` and its checks and views (`COMPACT_*` in the Makefile), with
+  the set-up generated into `build/compact/tech`, equal to the base's
+- `KEEP_PORT_BUFFERS`, a flow setting of the derivative that holds the
+  buffers on port nets through the repairs (`compact-1` lost the one of
+  `lres_valid` and failed sign-off's port buffer check)
+- `signoff/rfc_compact.toml` (`rfc-compact`): the locked limits with the
+  slot's die area, the patched copies, the derivative's layout, its views in
+  `handoff/compact/` and the faults of `rfc-eco`
+- `make signoff` builds, checks, hands off and signs off the derivative after
+  the ECO, counts a miss listed in `signoff/pending` apart, and records only
+  the levels that `RECORD` names; CI adds the derivative's lock and design
+  checks and its flow through detailed placement with the floorplan check
+- documents: the plan in the specification (Compact derivative), the review
+  R30 to R37, the integration notes (Compact derivative) and the flow notes
+  (Derivative outlines, The set-up on the second floorplan)
+
+The release run is `make signoff RELEASE=1 RECORD=rfc-compact` from a clean
+checkout of the release commit with an empty build folder, so that the run of
+`rfc-compact` is also its recorded run, while the base and the ECO are held
+to their records of release 1.3. The sign-off copies the project, build
+folder included, for each planted fault, and needs about 25 GB free beyond
+the build folder for those copies.
 
 Release 1.3
 -----------
@@ -335,7 +419,7 @@ each step. Everything that names those tools stands in `tools/`.
 | command | what it does |
 |---|---|
 | `make ci` | the continuous-integration checks (the test command; `.ci/run` installs what is missing and runs it) |
-| `make signoff` | a clean build to GDS, the own checks, the hand-off views and the whole sign-off run, then the same for the ECO (`RECORD=1` records the runs, `RELEASE=1` applies the release bars, `SIGNOFF_JOBS` sets their cores) |
+| `make signoff` | a clean build to GDS, the own checks, the hand-off views and the whole sign-off run, then the same for the ECO and for the compact derivative (`RECORD=1` records the runs, `RELEASE=1` applies the release bars, `SIGNOFF_JOBS` sets their cores) |
 | `make bench` | every testbench run in the simulator and in Verilator |
 | `make activity` | the share of cycles in which each bank reads, drains and clocks its macros, from the workload on the RTL |
 | `make synth` | synthesis to `build/synth/rfc.v` |
@@ -349,11 +433,16 @@ each step. Everything that names those tools stands in `tools/`.
 | `make eco` | the reference synthesis of the patched RTL and the ECO stage on the routed database of `build/flow`, with the clock check |
 | `make eco-eq`, `eco-scan-sim`, `eco-xprop` | equivalence of the ECO netlist with the patched RTL, scan shift and four-state checks on it |
 | `make eco-handoff`, `eco-views`, `eco-model` | the hand-off views of the ECO layout, their copy in `handoff/eco/`, and the timing model check on them |
+| `make compact` | the compact derivative from the patched copies' synthesis to GDS in `build/compact`, with the clock check (`compact-floorplan`, `compact-place`, `compact-cts`, `compact-route` stop at a stage) |
+| `make compact-checks`, `compact-rc`, `compact-margins` | the floorplan, outline, scan and count targets of the derivative, and the set-up's correlation and margin records on its layout |
+| `make compact-eq`, `compact-scan-sim`, `compact-xprop` | equivalence of the derivative's netlist with the patched RTL, scan shift and four-state checks on it |
+| `make compact-handoff`, `compact-views`, `compact-model` | the derivative's hand-off views, their copy in `handoff/compact/`, and the timing model check on them |
 | `make check-model` | the timing views in a wrapper against flat timing of the netlist, per port group, and the clock insertion |
 | `make triage` | the worst setup paths at SS and hold paths at FF by path class and unit pair, from the flow and from a sign-off run |
 | `make model` | the Murphi models (outside CI) |
 | `signoff run signoff/rfc.toml` | the whole sign-off, on the layout of `build/flow` (`-D flow=FOLDER` for another) |
 | `signoff run signoff/rfc_eco.toml` | the whole sign-off of the ECO, on the layout of `build/eco/flow` |
+| `signoff run signoff/rfc_compact.toml` | the whole sign-off of the compact derivative, on the layout of `build/compact/flow` |
 
 `build/` is a scratch folder; every result is rebuilt from the committed files.
 Open items of the sign-off stand in `signoff/pending`, and run records in

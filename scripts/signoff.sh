@@ -15,6 +15,14 @@ project_make=(make --no-print-directory THREADS="$THREADS" BUILD="$BUILD" TECH_D
 
 source "$(dirname "$0")/steps.sh"
 
+# A release holds every level to its record, and the sign-off command will
+# not write a record in the same run, so the two are refused together before
+# the build.
+if [ "${RELEASE:-0}" = 1 ] && [ -n "${RECORD:-}" ] && [ "${RECORD:-0}" != 0 ]; then
+    echo "signoff: RELEASE=1 compares every level with its record and cannot also write one (RECORD=$RECORD)"
+    exit 1
+fi
+
 # A skipped step counts as failed, so that a shortened run never reads as a
 # pass.
 skip() {

@@ -171,14 +171,19 @@ has them the other way round. The 2 um keep-out keeps the chip's rows clear of
 them in every orientation.
 
 Power and current are those of revision 2 within the precision of the
-estimates. The sign-off of ``compact-1`` (``record-5``) gave 88.92 mW for the
-sustained workload, 73.13 mW of it in the macros as sign-off counts them
-(Power), which is 127.0 mA a copy at 0.70 V, and a static drop of 0.64 %
-(4.48 mV) from the M9 pins, against 88.80 mW and 0.85 % for ``eco-1``. The
+estimates. The sign-off of ``compact-2`` (``record-6``) gave 89.01 mW for the
+sustained workload, 73.16 mW of it in the macros as sign-off counts them
+(Power), which is 127.2 mA a copy at 0.70 V, and a static drop of 0.79 %
+(5.55 mV) from the M9 pins, against 88.80 mW and 0.85 % for ``eco-1``. The
 chip grid should carry the same 128 mA a copy (168 mA where every bank is
 busy at every edge) and keep its own drop to the block's M9 pins within
 1.5 % (10.5 mV), as for the base. These figures rest on the typical-only
 SRAM view and the assumed macro power, and are estimates.
+
+Hold at FF is +5.7 ps at sign-off in ``record-6``, against +8.1 ps for
+revision 2, so the derivative leaves the chip less of the few picoseconds by
+which flat timing reads hold inside a block worse than the block alone. The
+chip should time a copy of the derivative flat for hold.
 
 The timing views of the derivative carry its own insertion of ``clk``. From
 ``make compact-model`` on ``compact-2`` (11,951 sinks, SRAM clock pins
@@ -234,6 +239,12 @@ The derivative's own figures come from these runs:
        failed sign-off's port buffer check on ``lres_valid``, which
        ``compact-2`` mends, and passed every other check. Its figures were
        not kept.
+   * - ``record-6``
+     - The whole sign-off of ``rfc-compact`` on ``compact-2``, recorded, on
+       the build of the release run ``release-5`` from a clean checkout of
+       34f44f2. SIGNOFF PASS with 30 checks passed. Setup +169.0 ps at SS
+       and hold +5.7 ps at FF in both modes, clock latency 269.7 ps, skew
+       43.7 ps and port skew 23.2 ps.
 
 Hand-off views
 --------------

@@ -1210,8 +1210,9 @@ copies gives 8,016 um2 of standard cells counted as scan flops, the taps
 ``(8,016 + 557 + 22,472) um2 / 51,896 um2 = 59.8 %``
 
 against 48 % in the base. The tap area is the script's estimate for the
-outline; the layout holds 264 um2 of taps, so the figure is on the safe side. The placed utilization may rise by the same 12
-points as the base's limit allows, to 72 %.
+outline. The layout holds 264 um2 of taps, so the figure errs on the safe
+side. The placed utilization may rise by the same 12 points as the base's
+limit allows, to 72 %.
 
 Banks, channels and the band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1230,9 +1231,9 @@ clock gap and ends 6.05 um further west.
 In the routed layout of release 1.2 (``margin-11``), the most vertical wires
 through a channel, counted at the middle of the macro row, were 86 on M5, 82 on
 M3 and 56 on M7 (bank 7). A 10 um channel holds 208 M5, 277 M3 and 156 M7
-tracks, of which its two M5 strap pairs take 20, so the narrowest channel keeps
-more than half its tracks free. The
-cells in the east strip of that layout took 1,865 um2 over 12,250 um2 (15 %),
+tracks, of which its two M5 strap pairs take 20, so the narrowest channel
+keeps more than half its tracks free. The cells in the east strip of that
+layout took 1,865 um2 over 12,250 um2 (15 %),
 and the band west of x = 60 um held almost none, so the narrower strip and the
 lower band take area that release 1.2 left empty.
 
@@ -1269,7 +1270,7 @@ macro rows, where M4 is blocked. Across the derivative's band and macro rows:
      - 795
      - 44 %
    * - M4 and M6 together
-     - 4,982
+     - 4,981
      - 3,261
      - 65 %
 
@@ -1358,10 +1359,11 @@ The placement density stays at 0.60. The cells take about 30 % of the free
 area, and the first placement was judged on its congestion before any change.
 The repairs after placement hold the buffers on port nets, the scan ports
 aside, because sign-off requires a buffer between each port and its logic
-and the setup repair removed one on the first layout.
-Hold repair should add about as many buffers as in the base (3,663 in
-``margin-11``), since the SRAM inputs, the scan paths and the clock structure
-are the same.
+and the setup repair removed one on the first layout. Hold repair should add
+about as many buffers as in the base (3,663 in ``margin-11``), since the SRAM
+inputs, the scan paths and the clock structure are the same. The layouts of
+the derivative took 4,456 and 4,837, most of the difference on short register
+paths and at the input ports (run record Release 1.4).
 
 Model checking
 --------------

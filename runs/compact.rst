@@ -154,6 +154,17 @@ Layout compact-2
    global route, +135.3, --, "no edge short of tracks, 499 edges over the adjusted capacity, total use 33.4 %", +124.8
    routed and extracted, +147.3, +10.6, "54,894 cells, 4,837 hold buffers, 0 router violations", +139.1
 
+Hold buffers by class, from the flow's report:
+
+.. csv-table::
+   :header: class, ``margin-11``, ``compact-1``, ``compact-2``
+
+   register to register, "1,355", "1,734", "2,050"
+   input port, "1,826", "2,235", "2,061"
+   SRAM input, 465, 453, 702
+   "shift path, crossing", 17, 34, 24
+   total, "3,663", "4,456", "4,837"
+
 Its final DEF has the SHA-256 ``fd3c489f1454...``. The floorplan check passed
 its 18 checks and the count check passed (49,563 cells, utilization 0.607,
 SLVT 1.6 % placed, 3.5 % routed). The own clock check gave an insertion of
@@ -212,3 +223,84 @@ final DEF hashes of release 1.3: ``f239a28000b7...`` for ``margin-11`` and
 ``48c4b107d176...`` for ``eco-1``. The floorplan script with its defaults wrote
 ``floorplan.json``, ``settings.tcl`` and the pin order of ``margin-11`` equal
 to the files of that layout.
+
+Sign-off of compact-2 (record-6)
+--------------------------------
+
+``signoff run signoff/rfc_compact.toml --record`` on ``compact-2``, on the
+build of the release run ``release-5`` from a clean checkout of 34f44f2 (43
+min at 12 cores), ended in SIGNOFF PASS with 30 checks passed (``frozen``,
+``antenna``, ``levels`` and ``record`` not applicable, 15 figures written to
+``signoff.csv`` under ``rfc-compact``). From its report:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 2 s
+   PASS  rebuilt      6 of 6 items passed, 5 s
+   PASS  electrical   13 of 13 items passed, 524 s
+   PASS  slack        36 of 36 items passed, 526 s
+   PASS  ir           2 of 2 items passed, 1692 s
+   PASS  clocks       16 of 16 items passed, 2255 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       18 of 18 items passed, 337 s
+   figures: ... die_area_um2=52889 ... power_mw=89.009 period_ns=1.25 setup_slack_ns=0.16902 hold_slack_ns=0.005652 ...
+   SIGNOFF PASS rfc-compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+Revision 2 against its derivative:
+
+.. csv-table::
+   :header: figure, limit, release 1.3 (``eco-1``\, ``record-4``), release 1.4 (``compact-2``\, ``record-6``)
+
+   die, "at most 52,920 um2 (derivative)", "234.306 x 280.80 um (65,793 um2)", "209.952 x 251.91 um (52,889 um2)"
+   setup WNS at SS\, both modes, 0, +143.5 ps, +169.0 ps
+   hold WNS at FF\, both modes, 0, +8.1 ps, +5.7 ps
+   power of the workload, at most 100 mW, 88.80 mW, 89.01 mW
+   static IR drop, 3%, 0.85% (5.92 mV), 0.79% (5.55 mV)
+   "clock latency, skew, port skew (sign-off)", , "285.5, 43.3, 20.8 ps", "269.7, 43.7, 23.2 ps"
+   "insertion, skew over every sink (own check)", "350, 80 ps", "327.9, 51.4 ps", "311.4, 48.7 ps"
+   routed standard cells, , "53,571", "54,894"
+   hold buffers, , "3,663", "4,837"
+   wire length, , "1,164,110 um", "1,101,531 um"
+   SLVT share routed, 25%, 4.2%, 3.5%
+   router and DRC violations, 0, "0, 0", "0, 0"
+   "coverage, lines and branches", 90%, "100%, 99.1%", "100%, 99.1%"
+   mutants caught, "26 of 30, 14 of 20", "30, 19 of 20", "30, 19 of 20"
+   planted faults caught, all, 18 of 18, 18 of 18
+   timing views against flat timing, 10 ps, 8.7 ps, 8.5 ps
+
+Setup gains 25.5 ps, because the band is shorter and the farthest paths lose
+wire. Hold at FF drops to +5.7 ps, against +10.6 ps in the flow, which leaves
+the chip less room than the base's +8.1 ps, since flat timing at the chip
+reads hold inside a block a few picoseconds worse than the block alone. The
+worst hold endpoint was not traced in this run. The surviving mutant is that
+of every release (``rfc_arb.sv:54``, on the patched copy). The fault copies
+left out 155 built files of over 1 MB, as the sign-off notes, which no
+planted fault's build needs.
+
+Release run (release-5)
+-----------------------
+
+``SIGNOFF_JOBS=12 RELEASE=1 RECORD=rfc-compact make signoff THREADS=8`` from a
+clean checkout of the release candidate 34f44f2 with an empty build folder
+(108 min). It was meant to record the derivative's first passing sign-off in
+the release run itself, while the base and the ECO were held to their
+records of release 1.3. The sign-off command refuses that:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS rfc-eco: 32 passed; not applicable: antenna, levels
+   === compact: RC correlation and global-route WNS against extraction: FAILED, listed in signoff/pending as compact-rc-correlation
+   === compact: timing views against flat timing: passed
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   signoff: 29 passed, 1 failed, 1 failed and listed in signoff/pending
+
+The run rebuilt all three layouts bit for bit (``f239a28000b7...``,
+``48c4b107d176...``, ``fd3c489f1454...``). The base and the ECO ended in
+SIGNOFF PASS under the release bars, with their planted faults (16 and 18)
+caught and ``record`` within 2 % on all 17 figures of release 1.3. Every own
+check of the derivative passed but the listed M4 capacitance, and its views
+were rebuilt equal to ``handoff/compact/``. ``make signoff`` now refuses
+``RELEASE=1`` with ``RECORD`` before it builds anything. Free space on the
+disk fell from 100 GB to 61 GB at its lowest, during the base's fault copies
+while a CI run shared the disk.

@@ -64,14 +64,20 @@ and the correlation are those of `margin-11` and `record-3`
 
 The compact derivative (`rfc-compact`) has the targets of the base, and its
 die must fit the slot of 210.0 x 252.0 um. Its figures come from the layout
-`compact-2` (`runs/compact.rst`) and, for the sign-off, from its run in the
-release run `release-5` (Release 1.4).
+`compact-2` (`runs/compact.rst`) and its recorded sign-off `record-6`, which
+ran on the build of `release-5` from a clean checkout of 34f44f2 (Release
+1.4).
 
 | target | limit | compact derivative | run |
 |---|---|---|---|
 | die in the slot | 210.0 x 252.0 um, at most 52,920 um2 | 209.952 x 251.91 um (52,889 um2), core 207.792 x 249.75 um, 1.200:1 | compact-2 |
 | starting utilization | about 60% (the slot's) | 59.8%, placed 60.7% (at most 72%) | compact-2 |
-| setup WNS at SS, hold WNS at FF (flow, extracted) | 0 | +147.3 ps, +10.6 ps | compact-2 |
+| setup WNS at SS, hold WNS at FF, both modes, three corners | 0 | +169.0 ps, +5.7 ps (flow: +147.3 ps, +10.6 ps) | record-6 |
+| power of the sustained workload (goal) | at most 100 mW | 89.01 mW | record-6 |
+| static IR drop | 3% per rail | 0.79% (5.55 mV) | record-6 |
+| clock latency, skew, port skew (sign-off) | | 269.7 ps, 43.7 ps, 23.2 ps | record-6 |
+| DRC, router violations | 0 | 0, 0 | record-6 |
+| testbench coverage, mutants caught, planted faults | 90%; 26 of 30, 14 of 20; all | 100% lines, 99.1% branches; 30 of 30, 19 of 20; 18 of 18 | record-6 |
 | placed instances | about 50,000 | 49,563 (54,894 after the trees, hold repair and routing) | compact-2 |
 | SLVT share of cells | at most 25% | 1.6% placed, 3.5% routed | compact-2 |
 | core clock insertion, skew over every sink (own check) | 350 ps, 80 ps | 311.4 ps, 48.7 ps | compact-2 |
@@ -90,10 +96,12 @@ ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
 checks passed, its frozen table and its targets among them, and under the
 release bars in `release-4`. The clean run of both from the release commit
 is recorded in the Release 1.3 section. The compact derivative of release 1.4
-(`rfc-compact`) is signed off by its run in the release run `release-5`
-(Release 1.4), with every own check but one: the set-up's M4 capacitance
-misses the extraction by 6.9% against 5%, which stands in `signoff/pending`
-(`compact-rc-correlation`). The set-up is not refitted in this release.
+(`rfc-compact`) ended in SIGNOFF PASS in `record-6` with 30 checks passed,
+and passed every own check but one in `release-5`: the set-up's M4
+capacitance misses the extraction by 6.9% against 5%, which stands in
+`signoff/pending` (`compact-rc-correlation`). The set-up is not refitted in
+this release. Release 1.4 still needs its clean release run of all three
+levels (Release 1.4).
 
 Closed:
 
@@ -152,6 +160,9 @@ Open:
   (-23.9 ps) but not on `compact-1` (-29.0 ps). The set-up is not refitted in
   release 1.4, and the flow notes (The set-up on the second floorplan) say
   what its next revision would fit
+- hold of the derivative at FF is +5.7 ps at sign-off (`record-6`), against
+  +10.6 ps in the flow and +8.1 ps for revision 2, which leaves less room for
+  the chip's flat timing; its worst endpoint was not traced
 - the base's flow can lose a port buffer in the placement repair, as
   `compact-1` did on `lres_valid`; the derivative holds its port buffers
   (`KEEP_PORT_BUFFERS`), while the frozen base keeps its flow, whose layout
@@ -215,12 +226,25 @@ What changed from release 1.3:
   R30 to R37, the integration notes (Compact derivative) and the flow notes
   (Derivative outlines, The set-up on the second floorplan)
 
-The release run is `make signoff RELEASE=1 RECORD=rfc-compact` from a clean
-checkout of the release commit with an empty build folder, so that the run of
-`rfc-compact` is also its recorded run, while the base and the ECO are held
-to their records of release 1.3. The sign-off copies the project, build
-folder included, for each planted fault, and needs about 25 GB free beyond
-the build folder for those copies.
+Release 1.4 is not yet released. The candidate 34f44f2 went through `make
+signoff RELEASE=1` from a clean checkout with an empty build folder
+(`release-5`, 108 min, with `RECORD=rfc-compact`, which the sign-off command
+refuses in a release). It rebuilt `margin-11`, `eco-1` and `compact-2` bit for
+bit, and `rfc` and `rfc-eco` ended in SIGNOFF PASS under the release bars with
+`record` within 2% on all 17 figures. The derivative passed every own check
+but the listed M4 capacitance, and its sign-off stopped before it began:
+"CI and releases compare figures with the record; write it in a run of your
+own". Its recorded sign-off then ran on the same build (`record-6`,
+43 min, SIGNOFF PASS with 30 checks passed, faults 18 of 18, 15 figures
+written to `runs/signoff.csv`). The clean release run of all three levels with the derivative's
+record committed is the next step. `make signoff` now refuses `RELEASE=1`
+with `RECORD`. The sign-off copies the project, build folder included, for
+each planted fault: free space fell by 39 GB at its lowest in `release-5`,
+so the run needs about 40 GB free. CI in a fresh clone with an empty home
+folder: `ci: 12 passed, 0 failed` at 34f44f2 (17 min, 23 min at dba2447 with
+a sign-off run beside it); the derivative adds its lock and design checks and
+its flow through detailed placement with the floorplan check, about 4
+minutes.
 
 Release 1.3
 -----------

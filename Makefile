@@ -552,7 +552,7 @@ ECO_CHECKS = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) CHECKS_DIR=$(
 
 eco-eq: eco-src
 	$(MAKE) --no-print-directory eq EQ_NETLIST=$(ECO_RESULTS)/6_final.v SYNTH_DIR=$(ECO_SYNTH_DIR) EQ_RTL=$(ECO_SRC)/rtl \
-		EQ_WORK=$(ECO_DIR)/eqcheck
+		EQ_WORK=$(ECO_DIR)/equivalence
 
 eco-scan-sim:
 	$(ECO_CHECKS) scan-sim SCAN_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_CHAINS=$(RESULTS)/4_scan_chains.json
@@ -597,7 +597,7 @@ COMPACT_MAKE = $(MAKE) --no-print-directory TECH_DIR=$(COMPACT_DIR)/tech SYNTH_D
 	FLOORPLAN_ARGS="$(COMPACT_FLOORPLAN)" FLOW_SETTINGS="$(COMPACT_SETTINGS)" \
 	CHECK_FLOORPLAN_ARGS="$(COMPACT_CHECK_FLOORPLAN)" CHECK_COUNTS_ARGS="--utilization $(COMPACT_PLACED)" \
 	CHECKS_DIR=$(COMPACT_DIR)/checks HANDOFF_DIR=$(COMPACT_DIR)/handoff MODEL_CHECK_DIR=$(COMPACT_DIR)/model_check \
-	DESIGN_JSON=$(ECO_SRC)/design.json EQ_RTL=$(ECO_SRC)/rtl EQ_WORK=$(COMPACT_DIR)/eqcheck
+	DESIGN_JSON=$(ECO_SRC)/design.json EQ_RTL=$(ECO_SRC)/rtl EQ_WORK=$(COMPACT_DIR)/equivalence
 
 .PHONY: compact compact-floorplan compact-place compact-cts compact-route compact-checks compact-scan-sim \
 	compact-xprop compact-eq compact-rc compact-margins compact-handoff compact-views compact-model compact-picture

@@ -136,15 +136,16 @@ The fix is a setting of the derivative's flow (``KEEP_PORT_BUFFERS=1`` in
 ``COMPACT_SETTINGS``): before the setup repair after placement, every buffer
 on a port net is marked do-not-touch, so that no later repair removes or
 resizes it. The scan ports are left free, because the chains are stitched
-again through their buffers at the tree stage (the first trial stopped there
-with ``ODB-0370``, a do-not-touch buffer on a ``scan_out`` net). The base
+again through their buffers at the tree stage (the first trial stopped
+there, because the restitch could not disconnect the held buffer of a
+``scan_out`` port). The base
 leaves the setting unset, so its layout does not change.
 
 Layout compact-2
 ----------------
 
 ``make compact`` with ``KEEP_PORT_BUFFERS=1``, from the placement repair on
-(6 min at 8 threads). The repair held 1,428 buffers on port nets.
+(6 min at 8 threads). The repair held 1,410 buffers on port nets.
 
 .. csv-table::
    :header: stage, "setup WNS at SS (ps)", "hold WNS at FF (ps)", other figures, ``compact-1``

@@ -234,11 +234,12 @@ bit, and `rfc` and `rfc-eco` ended in SIGNOFF PASS under the release bars with
 `record` within 2% on all 17 figures. The derivative passed every own check
 but the listed M4 capacitance, and its sign-off stopped before it began:
 "CI and releases compare figures with the record; write it in a run of your
-own". Its recorded sign-off then ran on the same build (`record-6`,
-43 min, SIGNOFF PASS with 30 checks passed, faults 18 of 18, 15 figures
-written to `runs/signoff.csv`). The clean release run of all three levels with the derivative's
-record committed is the next step. `make signoff` now refuses `RELEASE=1`
-with `RECORD`. The sign-off copies the project, build folder included, for
+own". Its recorded sign-off then ran on the same build (`record-6`, 43 min,
+SIGNOFF PASS with 30 checks passed, faults 18 of 18, 15 figures written to
+`runs/signoff.csv`). The clean release run of all three levels, `make signoff
+RELEASE=1` from a clean checkout of the commit that holds that record, is the
+next step (about 150 min at 12 cores). `make signoff` now refuses
+`RELEASE=1` with `RECORD`. The sign-off copies the project, build folder included, for
 each planted fault: free space fell by 39 GB at its lowest in `release-5`,
 so the run needs about 40 GB free. CI in a fresh clone with an empty home
 folder: `ci: 12 passed, 0 failed` at 34f44f2 (17 min, 23 min at dba2447 with

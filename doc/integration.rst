@@ -245,6 +245,12 @@ The derivative's own figures come from these runs:
        34f44f2. SIGNOFF PASS with 30 checks passed. Setup +169.0 ps at SS
        and hold +5.7 ps at FF in both modes, clock latency 269.7 ps, skew
        43.7 ps and port skew 23.2 ps.
+   * - ``release-6``
+     - The release run of release 1.4, ``make signoff RELEASE=1`` from a
+       clean checkout of 10f67f4: ``compact-2`` rebuilt bit for bit and
+       SIGNOFF PASS under the release bars, every figure equal to
+       ``record-6``. The worst hold endpoint at FF (+5.7 ps) is a write data
+       pin of a bank's SRAM, inside the block; no port is on it.
 
 Hand-off views
 --------------

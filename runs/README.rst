@@ -77,8 +77,9 @@ Records:
 - ``compact.rst``: release 1.4, the compact derivative: the plan and its
   review, the layouts ``compact-1`` and ``compact-2`` with the sign-off
   failure of the first and its fix, the set-up's records on the second
-  floorplan, the base and the ECO rebuilt, the sign-off of ``rfc-compact`` and
-  the release run.
+  floorplan, the base and the ECO rebuilt, the sign-off of ``rfc-compact``,
+  the earlier releases rebuilt from their commits, and the release runs
+  ``release-5`` and ``release-6``.
 - ``layout_compact.png``: the routed layout of ``compact-2`` (release 1.4),
   drawn by ``make compact-picture``, and ``layout_compact_small.png`` at 600
   pixels.

@@ -273,7 +273,8 @@ Setup gains 25.5 ps, because the band is shorter and the farthest paths lose
 wire. Hold at FF drops to +5.7 ps, against +10.6 ps in the flow, which leaves
 the chip less room than the base's +8.1 ps, since flat timing at the chip
 reads hold inside a block a few picoseconds worse than the block alone. The
-worst hold endpoint was not traced in this run. The surviving mutant is that
+worst hold endpoint was traced in the sign-off of ``release-6`` (Release
+run (release-6)). The surviving mutant is that
 of every release (``rfc_arb.sv:54``, on the patched copy). The fault copies
 left out 155 built files of over 1 MB, as the sign-off notes, which no
 planted fault's build needs.
@@ -305,3 +306,75 @@ were rebuilt equal to ``handoff/compact/``. ``make signoff`` now refuses
 ``RELEASE=1`` with ``RECORD`` before it builds anything. Free space on the
 disk fell from 100 GB to 61 GB at its lowest, during the base's fault copies
 while a CI run shared the disk.
+
+Earlier releases rebuilt
+------------------------
+
+Each earlier release was built again from its own commit in a fresh worktree
+with an empty build folder, on the machine of ``release-6`` and beside it
+(``make gds`` and ``make handoff`` at 8 threads, and for release 1.3 also
+``make eco`` and ``make eco-handoff``; 12 to 24 min each). Every build
+reached GDS with the final DEF of its release, and every timing view, abstract, constraint file and pin order
+that ``make handoff`` wrote equalled the file committed in that release's
+``handoff/``:
+
+.. csv-table::
+   :header: release, commit, layout, final DEF (sha256), hand-off views
+
+   1.0, 16d9c22, ``closure-3``, ``fff23d71734b...`` (as in ``release-1``), "6 of 6 equal"
+   1.1, 99060a5, ``gate-6``, ``61194c596d84...`` (as in ``release-2``), "6 of 6 equal"
+   1.2, d5fcbfd, ``margin-11``, ``f239a28000b7...`` (that of release 1.3), "6 of 6 equal"
+   1.3, 8d00437, "``margin-11``, ``eco-1``", "``f239a28000b7...``, ``48c4b107d176...``", "6 of 6 and 6 of 6 (``handoff/eco/``) equal"
+
+In each, ``make handoff`` wrote the views and then stopped at its last step
+with an error, as it should without the correlation records of the same
+layout (``make check-rc`` and ``make check-margins``, which ``make signoff``
+runs first and these builds did not). No sign-off run was made on the
+earlier releases here.
+
+Release run (release-6)
+-----------------------
+
+``SIGNOFF_JOBS=12 RELEASE=1 make signoff THREADS=8`` from a clean checkout of
+10f67f4, the first commit that holds the ``record-6`` rows, with an empty
+build folder (254 min; for its first 95 min a CI run and the rebuilds of the
+earlier releases shared the machine). It rebuilt all three layouts bit for
+bit (``f239a28000b7...``, ``48c4b107d176...``, ``fd3c489f1454...``), passed
+every own check of the base and the ECO and every own check of the
+derivative but the listed M4 capacitance, wrote every view equal to the
+committed ones, and ended in SIGNOFF PASS under the release bars at all three
+levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS rfc: 31 passed; not applicable: frozen, antenna, levels
+   SIGNOFF PASS rfc-eco: 32 passed; not applicable: antenna, levels
+   === compact: RC correlation and global-route WNS against extraction: FAILED, listed in signoff/pending as compact-rc-correlation
+   === compact: stage margins against the routed result: passed
+   === compact: hand-off views: passed
+   === compact: timing views against flat timing: passed
+   PASS  rebuilt      6 of 6 items passed, 8 s
+   PASS  slack        36 of 36 items passed, 1022 s
+   PASS  drc          3 of 3 items passed, 2536 s
+   PASS  faults       18 of 18 items passed, 461 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS rfc-compact: 31 passed; not applicable: frozen, antenna, levels
+   signoff: 30 passed, 0 failed, 1 failed and listed in signoff/pending
+
+Every figure of the three levels equals its record (``record-3`` for
+``rfc``, ``record-4`` for ``rfc-eco``, ``record-6`` for ``rfc-compact``):
+setup +143.5, +143.5 and +169.0 ps, hold +8.1, +8.1 and +5.7 ps, power
+89.21, 88.80 and 89.01 mW. Planted faults caught: 16 of 16, 18 of 18 and 18
+of 18. Free space, read at intervals during the run, was 119 GB at its start
+and 80 GB at its lowest reading, with the earlier releases' builds on the
+same disk.
+
+The derivative's worst hold endpoint at FF, in both modes, is the write data
+pin ``wd_in[104]`` of ``u_bank[6].u_sram_low``, launched by
+``u_wbb.g_group[1].wdata_q[104]`` through one inverter (arrival 269.9 ps).
+The macro's clock comes through the bank's clock gate at 206.2 ps, 49.8 ps
+after the write-back buffer's gated clock reaches the launching register,
+and the macro's view asks 55.0 ps of hold, so the path has 5.7 ps to spare.
+No hold buffer stands on the path; the flow's own worst hold figure on this
+layout is +10.6 ps. The next endpoint is the same kind of pin on ``u_bank[3].u_sram_high``.
+At TT the worst hold endpoint is a register (+17.8 ps), at SS +25.2 ps.

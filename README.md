@@ -65,8 +65,8 @@ and the correlation are those of `margin-11` and `record-3`
 The compact derivative (`rfc-compact`) has the targets of the base, and its
 die must fit the slot of 210.0 x 252.0 um. Its figures come from the layout
 `compact-2` (`runs/compact.rst`) and its recorded sign-off `record-6`, which
-ran on the build of `release-5` from a clean checkout of 34f44f2 (Release
-1.4).
+ran on the build of `release-5` from a clean checkout of 34f44f2; the release
+run `release-6` gave every sign-off figure again (Release 1.4).
 
 | target | limit | compact derivative | run |
 |---|---|---|---|
@@ -89,7 +89,7 @@ ran on the build of `release-5` from a clean checkout of 34f44f2 (Release
 Status
 ------
 
-The block is **signed off** by the sign-off command at both configurations.
+The block is **signed off** by the sign-off command at its three configurations.
 Release 1.2 (`rfc`) ended in SIGNOFF PASS in `record-3` and `release-3`, with
 all eleven own checks of `make signoff`, the stage margins among them. The
 ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
@@ -100,8 +100,9 @@ is recorded in the Release 1.3 section. The compact derivative of release 1.4
 and passed every own check but one in `release-5`: the set-up's M4
 capacitance misses the extraction by 6.9% against 5%, which stands in
 `signoff/pending` (`compact-rc-correlation`). The set-up is not refitted in
-this release. Release 1.4 still needs its clean release run of all three
-levels (Release 1.4).
+this release. The release run of release 1.4 (`release-6`, from a clean
+checkout of 10f67f4) ended in SIGNOFF PASS under the release bars at all
+three levels (Release 1.4).
 
 Closed:
 
@@ -160,9 +161,12 @@ Open:
   (-23.9 ps) but not on `compact-1` (-29.0 ps). The set-up is not refitted in
   release 1.4, and the flow notes (The set-up on the second floorplan) say
   what its next revision would fit
-- hold of the derivative at FF is +5.7 ps at sign-off (`record-6`), against
-  +10.6 ps in the flow and +8.1 ps for revision 2, which leaves less room for
-  the chip's flat timing; its worst endpoint was not traced
+- hold of the derivative at FF is +5.7 ps at sign-off (`record-6`,
+  `release-6`), against +10.6 ps in the flow and +8.1 ps for revision 2,
+  which leaves less room for the chip's flat timing; the worst endpoint is a
+  write data pin of bank 6's SRAM, whose clock gate clocks it 49.8 ps after
+  the write-back buffer's register and whose view asks 55 ps of hold
+  (`runs/compact.rst`, Release run (release-6))
 - the base's flow can lose a port buffer in the placement repair, as
   `compact-1` did on `lres_valid`; the derivative holds its port buffers
   (`KEEP_PORT_BUFFERS`), while the frozen base keeps its flow, whose layout
@@ -226,26 +230,37 @@ What changed from release 1.3:
   R30 to R37, the integration notes (Compact derivative) and the flow notes
   (Derivative outlines, The set-up on the second floorplan)
 
-Release 1.4 is not yet released. The candidate 34f44f2 went through `make
-signoff RELEASE=1` from a clean checkout with an empty build folder
-(`release-5`, 108 min, with `RECORD=rfc-compact`, which the sign-off command
-refuses in a release). It rebuilt `margin-11`, `eco-1` and `compact-2` bit for
-bit, and `rfc` and `rfc-eco` ended in SIGNOFF PASS under the release bars with
-`record` within 2% on all 17 figures. The derivative passed every own check
-but the listed M4 capacitance, and its sign-off stopped before it began:
-"CI and releases compare figures with the record; write it in a run of your
-own". Its recorded sign-off then ran on the same build (`record-6`, 43 min,
-SIGNOFF PASS with 30 checks passed, faults 18 of 18, 15 figures written to
-`runs/signoff.csv`). The clean release run of all three levels, `make signoff
-RELEASE=1` from a clean checkout of the commit that holds that record, is the
-next step (about 150 min at 12 cores). `make signoff` now refuses
-`RELEASE=1` with `RECORD`. The sign-off copies the project, build folder included, for
-each planted fault: free space fell by 39 GB at its lowest in `release-5`,
-so the run needs about 40 GB free. CI in a fresh clone with an empty home
-folder: `ci: 12 passed, 0 failed` at 34f44f2 (17 min, 23 min at dba2447 with
-a sign-off run beside it); the derivative adds its lock and design checks and
-its flow through detailed placement with the floorplan check, about 4
-minutes.
+Release 1.4 is commit 10f67f4. `SIGNOFF_JOBS=12 RELEASE=1 make signoff
+THREADS=8` from a clean checkout of it with an empty build folder
+(`release-6`, 254 min, of which the first 95 shared the machine with a CI run
+and the rebuilds of the earlier releases) rebuilt `margin-11`, `eco-1` and
+`compact-2` bit for bit, passed every own check and hand-off step of the
+three levels but the derivative's listed M4 capacitance, and ended in
+SIGNOFF PASS under the release bars at `rfc` (31 checks passed, faults 16 of
+16), `rfc-eco` (32, faults 18 of 18) and `rfc-compact` (31, faults 18 of 18),
+with `record` equal on all 17 figures of each level: `signoff: 30 passed, 0
+failed, 1 failed and listed in signoff/pending` (`runs/compact.rst`, Release
+run (release-6)). The derivative's record is `record-6`. The candidate
+34f44f2 had gone through the same run before (`release-5`, 108 min), in
+which the sign-off command refused to write the derivative's record in a
+release run; `make signoff` now refuses `RELEASE=1` with `RECORD` before it
+builds.
+
+The sign-off copies the project, build folder included, for each planted
+fault, so the run needs about 40 GB free: free space fell by 39 GB at its
+lowest in `release-5`, and from 119 GB to 80 GB at the lowest reading in
+`release-6`. CI in a fresh clone with an empty home folder: `ci: 12 passed,
+0 failed` at 10f67f4 (27 min beside the release run; 17 min alone at
+34f44f2); the derivative adds its lock and design checks and its flow
+through detailed placement with the floorplan check, about 4 minutes. Later
+commits change only documents and run records.
+
+Releases 1.0 (commit 16d9c22), 1.1 (99060a5), 1.2 (d5fcbfd) and 1.3
+(8d00437) were each built again from their own commit with an empty build
+folder beside `release-6`: each gave the final DEF of its release
+(`closure-3`, `gate-6`, `margin-11`, and `margin-11` with `eco-1`), and
+`make handoff` wrote views equal to those committed in that release
+(`runs/compact.rst`, Earlier releases rebuilt). No sign-off ran on them.
 
 Release 1.3
 -----------

@@ -9,8 +9,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # TEST CONTROLS
-# Shift mode holds scan_en high, so every flop loads from its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode holds test_mode high, so the tester drives every flop reset from the raw pins past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -78,6 +76,10 @@ set_input_delay {*}$core -max 5000 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
 set_output_delay {*}$core -max 5000 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
+# scan_en falls after the last shift edge and rises after the capture edge, both on clk at the shift period, so
+# its paths to the scan muxes, the clock gates' test enables and the SRAM enable masks are timed against clk.
+set_input_delay {*}$core -max 5000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 set_input_delay {*}$apb -max 5000 [get_ports {scan_in[16]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb -max 5000 [get_ports {scan_out[16]}]

@@ -20,13 +20,18 @@ eco_function() {
 step "ECO: sign-off lock, design and bench of the patched copies" eco_function
 
 # COMPACT DERIVATIVE
+# Revision 3 in the compact outline: the patches of revisions 2 and 3 applied
+# to copies, their bench, and the layout through detailed placement.
 compact_function() {
-    make --no-print-directory eco-src &&
-        signoff run signoff/rfc_compact.toml -j "$THREADS" --only lock,design --out build/ci/compact_function
+    make --no-print-directory revision3-src &&
+        signoff run signoff/rfc_compact.toml -j "$THREADS" --only lock,design,bench --out build/ci/compact_function
 }
-step "compact: sign-off lock and design" compact_function
+step "compact: sign-off lock, design and bench of revision 3" compact_function
 step "compact: floorplan through detailed placement with the floorplan check" \
     make --no-print-directory compact-place THREADS="$THREADS"
+step "compact: early sign-off on the placed design" \
+    signoff run signoff/rfc_compact.toml -j "$THREADS" --early build/compact/flow/results/asap7/rfc/base/3_place.def \
+    --out build/ci/compact_early
 
 # LAYOUT THROUGH PLACEMENT
 step "flow through detailed placement with the flow checks" make --no-print-directory ci-flow THREADS="$THREADS"

@@ -10,6 +10,16 @@ synth = "$synth/rfc.v"
 def = "$flow/results/asap7/rfc/base/6_final.def"
 gds = "$flow/results/asap7/rfc/base/6_final.gds"
 
+# MODES
+# The shift constraints of releases 1.2 to 1.4, with which this layout is built.
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/release_1.2/rfc_shift.sdc"]
+
 # HAND-OFF VIEWS
 # make handoff-views copies the views that chip integration reads into handoff/.
 [[rebuilt]]

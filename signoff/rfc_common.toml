@@ -3,15 +3,6 @@
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.sv"]
 
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/rfc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rfc_shift.sdc"]
-
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

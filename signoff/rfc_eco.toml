@@ -42,6 +42,16 @@ max = 0
 figure = "nets_rerouted"
 max = 60
 
+# MODES
+# The shift constraints of releases 1.2 to 1.4, with which this layout is built.
+[[mode]]
+name = "func"
+sdc = ["constraints/rfc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/release_1.2/rfc_shift.sdc"]
+
 # HAND-OFF VIEWS
 # make eco-views copies the views that chip integration reads into handoff/eco/.
 [[rebuilt]]

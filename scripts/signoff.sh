@@ -117,8 +117,12 @@ step "compact: equivalence of the final netlist with the patched RTL" "${project
 step "compact: scan shift through every chain of the final netlist" "${project_make[@]}" compact-scan-sim
 step "compact: four-state reset of the patched RTL and the final netlist" "${project_make[@]}" compact-xprop
 step "compact: SLVT share of the final layout" python3 scripts/techsetup.py --vt-share "$COMPACT_RESULTS/6_final.def"
-listed_step compact-rc-correlation "compact: RC correlation and global-route WNS against extraction" \
-    "${project_make[@]}" compact-rc
+# The derivative's M7 capacitance and global-route WNS are listed in
+# signoff/pending, so each is judged in a step of its own and every other
+# figure fails as usual.
+step "compact: RC correlation but the M7 capacitance against extraction" "${project_make[@]}" compact-rc
+listed_step compact-m7-capacitance "compact: M7 capacitance against extraction" "${project_make[@]}" compact-rc-listed
+listed_step compact-grt-correlation "compact: global-route WNS against extraction" "${project_make[@]}" compact-grt
 listed_step compact-stage-margins "compact: stage margins against the routed result" "${project_make[@]}" compact-margins
 step "compact: hand-off views" "${project_make[@]}" compact-handoff
 step "compact: timing views against flat timing" "${project_make[@]}" compact-model

@@ -599,7 +599,18 @@ def fit_occupancy(out, files, openroad, threads, measured, source):
     return 0 if all(abs(error) < RC_TOLERANCE for error in errors.values()) else 1
 
 
-def correlate(out, platform, openroad, threads, def_file, extra_lefs):
+def listed_figures(names):
+    """LAYER:QUANTITY names of figures whose miss is listed apart, such as M4:capacitance."""
+    figures = set()
+    for name in names:
+        layer, _, quantity = name.partition(":")
+        if layer not in SIGNAL_LAYERS or quantity not in ("resistance", "capacitance"):
+            raise KitError(f"no correlation figure {name}: give LAYER:resistance or LAYER:capacitance, M2 to M7")
+        figures.add((layer, quantity))
+    return figures
+
+
+def correlate(out, platform, openroad, threads, def_file, extra_lefs, listed):
     if not (out / "record.json").is_file():
         raise KitError(f"no record.json in {out}: generate the set-up first")
     record = json.loads((out / "record.json").read_text())
@@ -610,10 +621,12 @@ def correlate(out, platform, openroad, threads, def_file, extra_lefs):
 
     rows = {}
     failed = []
+    counted = []
     for layer in SIGNAL_LAYERS:
         used = record["rc"]["layers"][layer]
         if layer not in measured:
             failed.append(f"{layer}: no routed wire")
+            counted.append(failed[-1])
             continue
         found = measured[layer]
         row = {"used_ohm_per_um": used["ohm_per_um"], "used_ff_per_um": used["ff_per_um"],
@@ -625,6 +638,8 @@ def correlate(out, platform, openroad, threads, def_file, extra_lefs):
             row[f"{name}_error"] = error
             if abs(error) > RC_TOLERANCE:
                 failed.append(f"{layer} {name} {100 * error:+.1f}%")
+                if (layer, name) not in listed:
+                    counted.append(failed[-1])
         rows[layer] = row
     result = {"def": str(def_file), "def_sha256": digest(def_file), "command": " ".join(command),
               "tolerance": RC_TOLERANCE, "set_up": record["outputs"]["rc.tcl"]["sha256"],
@@ -636,6 +651,31 @@ def correlate(out, platform, openroad, threads, def_file, extra_lefs):
         print(f"{layer:5} {row['used_ohm_per_um']:7.2f} {row['extracted_ohm_per_um']:12.2f} "
               f"{100 * row['resistance_error']:+6.1f}% {row['used_ff_per_um']:8.4f} {row['extracted_ff_per_um']:12.4f} "
               f"{100 * row['capacitance_error']:+6.1f}% {occupancy:>10}")
+    for line in failed:
+        apart = "" if line in counted else " (listed apart)"
+        print(f"techsetup: RC correlation fails on {line}{apart}", file=sys.stderr)
+    return 0 if not counted else 1
+
+
+def judge_listed(out, def_file, listed):
+    """The listed figures alone, from the correlation record of def_file."""
+    if not listed:
+        raise KitError("--judge-listed needs at least one --listed figure")
+    path = out / "correlation.json"
+    if not path.is_file():
+        raise KitError(f"no {path}: run the correlation first")
+    result = json.loads(path.read_text())
+    if result.get("def_sha256") != digest(def_file):
+        raise KitError(f"{path} is not from {def_file}")
+    failed = []
+    for layer, quantity in sorted(listed):
+        row = result["layers"].get(layer)
+        if row is None or f"{quantity}_error" not in row:
+            raise KitError(f"{path} has no {quantity} of {layer}")
+        error = row[f"{quantity}_error"]
+        print(f"{layer} {quantity} {100 * error:+.1f}% against {100 * result['tolerance']:.0f}%")
+        if abs(error) > result["tolerance"]:
+            failed.append(f"{layer} {quantity} {100 * error:+.1f}%")
     for line in failed:
         print(f"techsetup: RC correlation fails on {line}", file=sys.stderr)
     return 0 if not failed else 1
@@ -709,6 +749,11 @@ def main():
                         help="compare the generated RC with the extraction of a routed layout instead")
     parser.add_argument("--calibrate", type=Path, metavar="ROUTED_DEF",
                         help="fit the pattern occupancy to the extraction of a routed layout")
+    parser.add_argument("--listed", action="append", default=[], metavar="LAYER:QUANTITY",
+                        help="a figure whose miss is listed apart: --correlate records it but leaves it out of "
+                             "its status, and --judge-listed judges it alone")
+    parser.add_argument("--judge-listed", type=Path, metavar="ROUTED_DEF",
+                        help="judge the --listed figures of the correlation record of a routed layout")
     parser.add_argument("--lef", type=Path, action="append", default=[], help="more LEF files for a routed DEF")
     parser.add_argument("--vt-share", type=Path, metavar="LAYOUT_DEF",
                         help="count the standard cells of a layout by threshold flavour against the SLVT cap")
@@ -718,6 +763,13 @@ def main():
     arguments = parser.parse_args()
     if arguments.vt_share:
         return vt_share(arguments.vt_share)
+    try:
+        listed = listed_figures(arguments.listed)
+        if arguments.judge_listed:
+            return judge_listed(arguments.out.resolve(), arguments.judge_listed.resolve(), listed)
+    except KitError as error:
+        print(f"techsetup: {error}", file=sys.stderr)
+        return 1
     if arguments.check_stages:
         if arguments.routed is None:
             parser.error("--check-stages needs --routed")
@@ -737,7 +789,7 @@ def main():
                              arguments.threads, arguments.calibrate.resolve(), arguments.lef)
         if arguments.correlate:
             return correlate(arguments.out.resolve(), arguments.platform.resolve(), arguments.openroad,
-                             arguments.threads, arguments.correlate.resolve(), arguments.lef)
+                             arguments.threads, arguments.correlate.resolve(), arguments.lef, listed)
         record = write_outputs(arguments.out.resolve(), arguments.platform.resolve(), arguments.openroad,
                                arguments.threads)
     except KitError as error:

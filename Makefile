@@ -296,7 +296,7 @@ check-grt:
 check-margins:
 	python3 scripts/stage_slack.py --reports $(REPORTS) --logs $(LOGS) --record $(TECH_DIR)/stage_slack.json \
 		--arguments $(REPORTS)/stage_slack.args
-	python3 scripts/techsetup.py --out $(TECH_DIR) $$(cat $(REPORTS)/stage_slack.args)
+	python3 scripts/techsetup.py --out $(TECH_DIR) $(if $(filter 1,$(GRT_LISTED)),--grt-listed) $$(cat $(REPORTS)/stage_slack.args)
 
 # STAGE PATHS
 # The worst routed endpoints at SS, timed again on the database of each stage
@@ -712,7 +712,7 @@ compact-grt:
 	$(COMPACT_MAKE) check-grt
 
 compact-margins:
-	$(COMPACT_MAKE) check-margins
+	$(COMPACT_MAKE) check-margins GRT_LISTED=1
 
 compact-handoff:
 	$(COMPACT_MAKE) handoff

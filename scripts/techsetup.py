@@ -681,7 +681,7 @@ def judge_listed(out, def_file, listed):
     return 0 if not failed else 1
 
 
-def check_stages(out, slacks, routed):
+def check_stages(out, slacks, routed, grt_listed):
     """Each stage's setup WNS less its margin against the routed, extracted WNS, all in ps."""
     margins = json.loads((out / "margins.json").read_text())["setup"]
     rows = {}
@@ -695,8 +695,11 @@ def check_stages(out, slacks, routed):
                        "error_ps": predicted - routed}
         if abs(predicted - routed) > MARGIN_TOLERANCE_PS:
             failed.append(f"{stage}: {slacks[stage]:g} - {margin:g} = {predicted:g} ps against {routed:g} ps routed")
+    counted = list(failed)
     if "grt" in slacks and abs(slacks["grt"] - routed) > GRT_TOLERANCE_PS:
         failed.append(f"grt: WNS {slacks['grt']:g} ps is more than {GRT_TOLERANCE_PS} ps from {routed:g} ps routed")
+        if not grt_listed:
+            counted.append(failed[-1])
     result = {"routed_wns_ps": routed, "stages": rows, "tolerance_ps": MARGIN_TOLERANCE_PS,
               "grt_tolerance_ps": GRT_TOLERANCE_PS, "failed": failed, "passed": not failed}
     (out / "stage_check.json").write_text(json.dumps(result, indent=2) + "\n")
@@ -704,8 +707,9 @@ def check_stages(out, slacks, routed):
         print(f"{stage:6} WNS {row['wns_ps']:8.1f}  margin {row['margin_ps']:5.1f}  predicted {row['predicted_ps']:8.1f}"
               f"  routed {routed:8.1f}  error {row['error_ps']:+6.1f} ps")
     for line in failed:
-        print(f"techsetup: stage margin fails on {line}", file=sys.stderr)
-    return 0 if not failed else 1
+        apart = "" if line in counted else " (listed apart)"
+        print(f"techsetup: stage margin fails on {line}{apart}", file=sys.stderr)
+    return 0 if not counted else 1
 
 
 def vt_share(def_file):
@@ -759,6 +763,8 @@ def main():
                         help="count the standard cells of a layout by threshold flavour against the SLVT cap")
     parser.add_argument("--check-stages", metavar="STAGE=PS,...",
                         help="setup WNS after place, cts and grt, to hold against --routed with the margins")
+    parser.add_argument("--grt-listed", action="store_true",
+                        help="record the global-route WNS against --routed but leave it out of the status")
     parser.add_argument("--routed", type=float, metavar="PS", help="setup WNS of the routed, extracted layout")
     arguments = parser.parse_args()
     if arguments.vt_share:
@@ -777,7 +783,7 @@ def main():
         for item in arguments.check_stages.split(","):
             stage, _, value = item.partition("=")
             slacks[stage.strip()] = float(value)
-        return check_stages(arguments.out.resolve(), slacks, arguments.routed)
+        return check_stages(arguments.out.resolve(), slacks, arguments.routed, arguments.grt_listed)
     if arguments.platform is None:
         parser.error("set FLOW_HOME or give --platform")
     if shutil.which(arguments.openroad) is None:

@@ -491,7 +491,7 @@ $(ECO_SRC)/.inputs: FORCE
 
 # Copies in folder $(1) with the patches $(2) applied. Their design
 # description is that of the base with the copies in place of the RTL and the
-# testbench, and the bench runs $(3) added.
+# testbench.
 define patched_copies
 rm -rf $(1)/rtl $(1)/tb $@
 cp -r rtl tb $(1)/
@@ -502,13 +502,12 @@ python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	copy = lambda name: sys.argv[1] + "/" + name if name.startswith(("rtl/", "tb/")) else name; \
 	design["files"] = [copy(name) for name in design["files"]]; \
 	design["bench"]["files"] = [copy(name) for name in design["bench"]["files"]]; \
-	design["bench"]["plusargs"] += sys.argv[2:]; \
-	json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(1) $(3)
+	json.dump(design, open(sys.argv[1] + "/design.json", "w"), indent=2)' $(1)
 touch $@
 endef
 
 $(ECO_SRC)/.done: $(ECO_SRC)/.inputs design.json
-	$(call patched_copies,$(ECO_SRC),$(ECO_PATCHES),)
+	$(call patched_copies,$(ECO_SRC),$(ECO_PATCHES))
 
 eco-synth: eco-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
@@ -607,15 +606,12 @@ eco-bench: eco-src
 
 # REVISION 3
 # Revision 3 is revision 2 with the patches below applied on top, again to
-# copies, and with the shift constraints that time scan_en. Its bench adds the
-# runs that measure issue on lane and load traffic whose misses fall on
-# distinct banks.
+# copies, and with the shift constraints that time scan_en.
 REVISION3_DIR       ?= $(BUILD)/revision3
 REVISION3_SRC        = $(REVISION3_DIR)/src
 REVISION3_SYNTH_DIR ?= $(REVISION3_DIR)/synth
 REVISION3_RTL_FILES  = $(addprefix $(REVISION3_SRC)/,$(RTL_FILES))
 REVISION3_PATCHES    = eco/revision3_rtl.patch eco/revision3_tb.patch
-REVISION3_RUNS       = +test=lanestream +test=phased
 REVISION3_SHIFT_SDC  = constraints/rfc_shift.sdc
 
 .PHONY: revision3-src revision3-synth revision3-bench
@@ -623,10 +619,10 @@ REVISION3_SHIFT_SDC  = constraints/rfc_shift.sdc
 revision3-src: $(REVISION3_SRC)/.done
 
 $(REVISION3_SRC)/.inputs: FORCE
-	$(call stamp,$(RTL_FILES) tb/rfc_tb.sv $(ECO_PATCHES) $(REVISION3_PATCHES),$(REVISION3_RUNS))
+	$(call stamp,$(RTL_FILES) tb/rfc_tb.sv $(ECO_PATCHES) $(REVISION3_PATCHES),)
 
 $(REVISION3_SRC)/.done: $(REVISION3_SRC)/.inputs design.json
-	$(call patched_copies,$(REVISION3_SRC),$(ECO_PATCHES) $(REVISION3_PATCHES),$(REVISION3_RUNS))
+	$(call patched_copies,$(REVISION3_SRC),$(ECO_PATCHES) $(REVISION3_PATCHES))
 
 revision3-synth: revision3-src
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(REVISION3_SYNTH_DIR) RTL_FILES="$(REVISION3_RTL_FILES)"

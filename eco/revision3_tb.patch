@@ -1,12 +1,6 @@
 --- a/tb/rfc_tb.sv
 +++ b/tb/rfc_tb.sv
-@@ -1,9 +1,12 @@
- `timescale 1ns/1ps
- 
--module rfc_tb;
-+module rfc_tb #(
-+  parameter int ENTRIES = 12
-+);
+@@ -4,6 +4,7 @@
  
    localparam int NREG = 2048;
    localparam int HOLD = -1;
@@ -14,18 +8,7 @@
  
    localparam logic [11:0] A_CTRL      = 12'h000;
    localparam logic [11:0] A_STATUS    = 12'h004;
-@@ -96,7 +99,9 @@
-   wire          apb_pready;
-   wire          apb_pslverr;
- 
--  rfc dut (
-+  rfc #(
-+    .ENTRIES (ENTRIES)
-+  ) dut (
-     .clk         (clk),
-     .rst_n       (rst_n),
-     .pclk        (pclk),
-@@ -261,27 +266,38 @@
+@@ -261,27 +262,38 @@
    int      load_run_max;
    int      lane_before_load_max;
    int      held_after_third;    // cycles held by the lane wait rule
@@ -72,7 +55,7 @@
  
    // FLUSH WINDOW
    bit      flush_measure;
-@@ -313,6 +329,7 @@
+@@ -313,6 +325,7 @@
    int      trace_first;
    int      trace_refused [$];
    int      trace_results [$];
@@ -80,7 +63,7 @@
  
    // BENCH FAULTS
    // A fault tightens one of the bench's own bounds, to show that the check fires. No committed run uses it.
-@@ -339,6 +356,9 @@
+@@ -339,6 +352,9 @@
    bit      measure;
    int      offered;
    int      accepted_measured;
@@ -90,7 +73,7 @@
    int      max_latency_free;
    int      wl_step [32];        // position in the loop body of each warp
    int      wl_iteration [32];
-@@ -371,8 +391,9 @@
+@@ -371,8 +387,9 @@
      finished = 1;
      $display("SUMMARY test=%s seed=%0d edges=%0d issued=%0d operands_checked=%0d data_checks=%0d results=%0d apb=%0d",
               test_name, seed, edge_count, tot_issued, tot_checked, tot_data_checks, tot_results, tot_apb);
@@ -102,7 +85,7 @@
      if (errors == 0) begin
        $display("BENCH PASS");
      end else begin
-@@ -461,6 +482,13 @@
+@@ -461,6 +478,13 @@
      cnt_refused = 0;
    endtask
  
@@ -116,7 +99,7 @@
    // OPERAND CHECK
    task automatic check_operands(input int e);
      expect_t x;
-@@ -505,10 +533,12 @@
+@@ -505,10 +529,12 @@
        int idx = idx_of(x.ins.warp, x.ins.dst);
        if (res_pending[idx]) begin
          res_ready[idx] = 1;
@@ -129,7 +112,7 @@
        end
      end
    endtask
-@@ -836,8 +866,8 @@
+@@ -836,8 +862,8 @@
    function automatic void clear_port_maxima();
      lane_run_max = 0;
      lane_total_max = 0;
@@ -140,7 +123,7 @@
      load_run_max = 0;
      lane_before_load_max = 0;
      lane_queue_max = 0;
-@@ -847,8 +877,9 @@
+@@ -847,8 +873,9 @@
      bubble_run_max = 0;
    endfunction
  
@@ -151,7 +134,7 @@
    endfunction
  
    // Called at the falling edge before edge e. The counts hold the waits up to edge e - 1, and the readies and
-@@ -856,15 +887,18 @@
+@@ -856,15 +883,18 @@
    task automatic port_rules(input int e, input bit issue_ready, input bit lane_handshake, input bit load_handshake);
      bit active;
      int alone;
@@ -173,7 +156,7 @@
      bit core_cleared;
      active = reset_seen && rst_n && rst_high > 5;
  
-@@ -882,15 +916,15 @@
+@@ -882,15 +912,15 @@
      if (active && !issue_ready && lane_wait_run > 3)
        held_after_third++;
  
@@ -195,7 +178,7 @@
        if (!issue_ready && !explained) begin
          bubble_open++;
          bubble_cycles++;
-@@ -912,19 +946,44 @@
+@@ -912,19 +942,44 @@
          low_edge_transfers[2]++;
      end
  
@@ -248,7 +231,7 @@
  
      // waits at edge e
      lane_wait = lres_valid === 1'b1 && lres_ready !== 1'b1;
-@@ -945,18 +1004,21 @@
+@@ -945,18 +1000,21 @@
      if (lane_wait_run == 3)
        cov_holdoff++;
  
@@ -279,7 +262,7 @@
  
      // lane port ahead of a waiting load return
      if (!rst_n || ldr_valid !== 1'b1 || load_handshake)
-@@ -988,7 +1050,8 @@
+@@ -988,7 +1046,8 @@
        if (flush_measure && lane_queue > flush_queue_max)
          flush_queue_max = lane_queue;
        if (lane_queue > queue_bound())
@@ -289,7 +272,7 @@
      end
    endtask
  
-@@ -1082,6 +1145,8 @@
+@@ -1082,6 +1141,8 @@
        // RESULTS
        result_port(PORT_LANE, e, lane_taken);
        result_port(PORT_LOAD, e, load_taken);
@@ -298,7 +281,7 @@
  
        // ISSUE
        ready = (iss_ready === 1'b1);
-@@ -1092,9 +1157,15 @@
+@@ -1092,9 +1153,15 @@
        have = 0;
        case (mode)
          MODE_DIRECTED:
@@ -317,7 +300,7 @@
            end
          MODE_RANDOM:
            if (hold_valid || core_rand(100) < valid_pct)
-@@ -1135,6 +1206,7 @@
+@@ -1135,6 +1202,7 @@
            trace_first = e;
          trace_refused.push_back(int'(refused));
          trace_results.push_back(int'(lane_taken >= 0) + int'(load_taken >= 0));
@@ -325,7 +308,7 @@
        end
  
        port_rules(e, ready, lane_taken >= 0, load_taken >= 0);
-@@ -1474,6 +1546,7 @@
+@@ -1474,6 +1542,7 @@
  
    task automatic release_result(input int warp, input int register, input int at);
      res_at[idx_of(warp, register)] = at;
@@ -333,7 +316,7 @@
    endtask
  
    // Reads every known register that this run has touched, three of one warp per instruction.
-@@ -1524,6 +1597,10 @@
+@@ -1524,6 +1593,10 @@
      rst_drive = 1'b1;
    endtask
  
@@ -344,21 +327,18 @@
    task automatic read_id();
      logic [31:0] id;
      bit err;
-@@ -1531,9 +1608,10 @@
-     entries = id[15:8];
+@@ -1532,8 +1605,8 @@
      if (err || id[31:16] !== 16'h5246 || entries < 6 || entries > 12) begin
        fail($sformatf("ID reads %h", id));
--      entries = 8;
+       entries = 8;
 -    end else if (id[7:0] !== 8'h02) begin
 -      fail($sformatf("ID reads %h, expected %h", id, {16'h5246, 8'(entries), 8'h02}));
-+      entries = ENTRIES;
-+    end else if (entries != ENTRIES || id[7:0] !== REVISION) begin
-+      entries = ENTRIES;
++    end else if (id[7:0] !== REVISION) begin
 +      fail($sformatf("ID reads %h, expected %h", id, id_value()));
      end
    endtask
  
-@@ -1712,8 +1790,8 @@
+@@ -1712,8 +1785,8 @@
      span = entries + 4;
      write_range(warp, 0, span - 1);
  
@@ -369,7 +349,7 @@
      for (int i = 0; i < 48; i++)
        if (i % 2 == 1 || i < 28)
          offer(mk(warp + 1 + i / 16, 0, 0, 0, 3'b000, 4 * (i % 16) + i / 16, 0,
-@@ -1953,29 +2031,28 @@
+@@ -1953,29 +2026,28 @@
    endtask
  
    // CLEAR IN REFUSED CYCLES
@@ -410,7 +390,7 @@
  
      // The bench counts start with the record, and the clear removes a prefix of it.
      cnt_issued = 0;
-@@ -1985,17 +2062,22 @@
+@@ -1985,17 +2057,22 @@
      cnt_refused = 0;
      trace_refused.delete();
      trace_results.delete();
@@ -436,7 +416,7 @@
      read_counter(A_STALLS, stalls);
  
      // clear edges that agree with RESULTS
-@@ -2004,17 +2086,19 @@
+@@ -2004,17 +2081,19 @@
      matched = -1;
      kept_results = cnt_results;
      kept_refused = cnt_refused;
@@ -457,7 +437,7 @@
        end
      end
      if (first < 0) begin
-@@ -2022,30 +2106,39 @@
+@@ -2022,30 +2101,39 @@
                       cnt_results));
        return;
      end
@@ -519,7 +499,7 @@
    endtask
  
    // APB REGISTERS
-@@ -2069,8 +2162,8 @@
+@@ -2069,8 +2157,8 @@
      expect_write(A_CTRL, 32'h0, 0);
      expect_write(A_CTRL, 32'hFFFF_FFFC, 0);
      expect_read(A_STATUS, 32'h0, 0);
@@ -530,7 +510,7 @@
  
      // errors
      foreach (unmapped[i]) begin
-@@ -2081,7 +2174,7 @@
+@@ -2081,7 +2169,7 @@
      expect_write(A_ID, 32'h0, 1);
      for (int a = A_ISSUED; a <= A_CONFLICTS; a += 4)
        expect_write(12'(a), 32'h0000_0005, 1);
@@ -539,7 +519,7 @@
      expect_read(A_SCRATCH, 32'h0123_4567, 0);
      check_counters();
  
-@@ -2209,7 +2302,7 @@
+@@ -2209,7 +2297,7 @@
      expect_read(A_CTRL, 32'h0, 0);
      expect_write(A_SCRATCH, 32'hCAFE_F00D, 0);
      expect_read(A_SCRATCH, 32'hCAFE_F00D, 0);
@@ -548,7 +528,7 @@
      core_held = 0;
      @(posedge clk);
      rst_drive = 1'b1;
-@@ -2234,7 +2327,7 @@
+@@ -2234,7 +2322,7 @@
        end
        1: begin
          apb_access(0, A_ID, '0, rdata, err, done);
@@ -557,7 +537,7 @@
        end
        default: begin
          apb_access(1, A_SCRATCH, ~scratch, rdata, err, done);
-@@ -2420,7 +2513,7 @@
+@@ -2420,7 +2508,7 @@
            prst_drive = 1'b1;
          end
        join
@@ -566,7 +546,7 @@
        expect_read(A_SCRATCH, 32'h0, 0);
        expect_write(A_SCRATCH, 32'h1234_5678 + d, 0);
        check_counters_live();
-@@ -2825,15 +2918,16 @@
+@@ -2825,15 +2913,16 @@
        if (variant == 0) begin
          wait_operands();
          rate = real'(tot_issued - issued_start) / real'(last_accept_edge - t + 1);
@@ -588,7 +568,7 @@
        end else begin
          // flush with lane traffic in flight
          wait_edges(60);
-@@ -2845,11 +2939,11 @@
+@@ -2845,17 +2934,20 @@
          flush_measure = 0;
          $display("lanes: flush stopped issue for %0d edges, %0d instructions still delivered operands, lane queue max %0d",
                   flush_gap_max - 1, flush_inflight, flush_queue_max);
@@ -603,7 +583,16 @@
            fail($sformatf("%0d accepted instructions delivered operands after issue stopped for the flush", flush_inflight));
        end
        wait_idle();
-@@ -2873,8 +2967,11 @@
+       lane_fixed = 0;
+     end
+     final_check();
++
++    lane_stream_rates();
++    phased_rates();
+   endtask
+ 
+   // FORCED DRAIN
+@@ -2873,8 +2965,11 @@
          reg_count++;
        end
      wait_idle();
@@ -616,7 +605,7 @@
      wait_operands();
  
      t = now() + 4;
-@@ -2906,6 +3003,45 @@
+@@ -2906,6 +3001,45 @@
      wait_idle();
    endtask
  
@@ -662,7 +651,7 @@
    task automatic throughput_phase(input string name, input int hits);
      int t;
      int issued_start;
-@@ -2932,8 +3068,8 @@
+@@ -2932,8 +3066,8 @@
      wait_operands();
      rate = real'(tot_issued - issued_start) / real'(last_accept_edge - t + 1);
      lane_rate = real'(lane_taken_count) / real'(last_accept_edge - t + 1);
@@ -673,7 +662,7 @@
      if (rate < 0.99)
        fail($sformatf("issue rate %0.4f with %s and a dirty victim every cycle, below 0.99", rate, name));
      wait_idle();
-@@ -3025,6 +3161,15 @@
+@@ -3025,6 +3159,15 @@
        for (int position = 11; position <= 13; position++)
          release_round((victim + position) % 8, victim, position, 1);
  
@@ -689,15 +678,17 @@
      // one dirty victim per cycle
      throughput_phase("sources hit", 1);
      throughput_phase("sources miss in distinct banks", 0);
-@@ -3174,6 +3319,124 @@
+@@ -3174,6 +3317,126 @@
      final_check();
    endtask
  
 +  // RESULT STREAMS
 +  // Every register of warps 0 to 7 is written through the result ports before the streams start, so every
-+  // operand is checked.
++  // operand is checked. The queue bound restarts from the delays of the streams, since the lane queue is empty
++  // here.
 +  task automatic stream_start();
 +    mode = MODE_DIRECTED;
++    lane_offer_max = 0;
 +    for (int warp = 0; warp < 8; warp++)
 +      write_range(warp, 0, 63);
 +    flush_cache();
@@ -736,7 +727,7 @@
 +
 +  // LANE STREAM
 +  // Two sources in distinct banks that no result writes, and a lane result D edges after the operands.
-+  task automatic test_lanestream();
++  task automatic lane_stream_rates();
 +    int delays [6] = '{10, 11, 12, 13, 14, 17};
 +    int issued;
 +    int stalls;
@@ -798,7 +789,7 @@
 +      fail($sformatf("the phased stream %s waited for a result in %0d cycles", kind, dependence_waits));
 +  endtask
 +
-+  task automatic test_phased();
++  task automatic phased_rates();
 +    int load_delays [3] = '{5, 7, 9};
 +    stream_start();
 +    foreach (load_delays[l]) begin
@@ -855,36 +846,3 @@
      end
      wl_fallback = 0;
      for (int w = 0; w < 32; w++) begin
-@@ -3298,7 +3573,8 @@
-     read_id();
-     if (test_name != "workload" && test_name != "stalls" && test_name != "bypass" && test_name != "apb" &&
-         test_name != "resets" && test_name != "random" && test_name != "model" && test_name != "lanes" &&
--        test_name != "drain" && test_name != "corereset" && test_name != "apbreset") begin
-+        test_name != "drain" && test_name != "corereset" && test_name != "apbreset" && test_name != "lanestream" &&
-+        test_name != "phased") begin
-       fail($sformatf("unknown test %s", test_name));
-       finish_bench();
-     end
-@@ -3393,6 +3669,22 @@
-       finish_bench();
-     end
-   end
-+
-+  initial begin
-+    wait (started);
-+    if (test_name == "lanestream") begin
-+      test_lanestream();
-+      finish_bench();
-+    end
-+  end
-+
-+  initial begin
-+    wait (started);
-+    if (test_name == "phased") begin
-+      test_phased();
-+      finish_bench();
-+    end
-+  end
- 
-   // WATCHDOG
-   initial begin

@@ -21,6 +21,15 @@ sdc = ["constraints/rfc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rfc_shift.sdc"]
 
+# CROSSINGS IN SHIFT MODE
+# Shift mode times scan_en, so the paths from the reset pins through the
+# synchronous resets and the scan muxes' data inputs are searched there too.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "with test_mode high the raw reset pins reach every flop past the synchronizers, and the tester holds them steady through a shift and its capture"
+
 # HAND-OFF VIEWS
 # make compact-views copies the views that chip integration reads into handoff/compact/.
 [[rebuilt]]

@@ -21,6 +21,16 @@ sdc = ["constraints/rfc_func.sdc"]
 name = "shift"
 sdc = ["constraints/rfc_shift.sdc"]
 
+# SCAN ENABLE
+# Revision 3 times scan_en against clk in shift mode with the budget of the
+# scan ports (Crailsheim-RFC integration notes, Scan).
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 # CROSSINGS IN SHIFT MODE
 # Shift mode times scan_en, so the paths from the reset pins through the
 # synchronous resets and the scan muxes' data inputs are searched there too.

@@ -16,19 +16,19 @@ rfc,timed_endpoints,54372
 rfc,wire_length_um,1.16407e+06
 rfc-compact,bench_issue_rate,1
 rfc-compact,bench_issue_to_operand_cycles,5
-rfc-compact,cell_area_um2,9250.47
+rfc-compact,cell_area_um2,9495.4
 rfc-compact,core_area_um2,51896.1
 rfc-compact,die_area_um2,52889
-rfc-compact,excepted_endpoints,2261
-rfc-compact,exceptions,18
-rfc-compact,hold_slack_ns,0.005652
+rfc-compact,excepted_endpoints,2255
+rfc-compact,exceptions,17
+rfc-compact,hold_slack_ns,0.012172
 rfc-compact,max_delays_ns,1.25
 rfc-compact,period_ns,1.25
-rfc-compact,power_mw,89.0094
-rfc-compact,setup_slack_ns,0.169021
-rfc-compact,synth_cells,42242
-rfc-compact,timed_endpoints,54372
-rfc-compact,wire_length_um,1.10153e+06
+rfc-compact,power_mw,93.3913
+rfc-compact,setup_slack_ns,0.145656
+rfc-compact,synth_cells,42134
+rfc-compact,timed_endpoints,66495
+rfc-compact,wire_length_um,1.20737e+06
 rfc-eco,bench_issue_rate,1
 rfc-eco,bench_issue_to_operand_cycles,5
 rfc-eco,cell_area_um2,9140.71

@@ -96,8 +96,8 @@ pair shares one 32-bit lane.
      - in
      - west
      - clk
-     - The instruction returns its result on the lane port. The block counts
-       these results to bound the lanes' result queue.
+     - The instruction returns its result on the lane port. The block uses
+       it to bound the lanes' result queue.
    * - ``opnd_valid``
      - 1
      - out
@@ -296,14 +296,20 @@ at which ``apb_penable`` is first sampled high (edge A):
 - An access to ``SCRATCH``, ``STATUS`` or ``ID``, a read of ``CTRL``, a write of
   0 to ``CTRL``, and every error that needs no answer from the core, end at edge
   A + 2 (two wait states).
-- A counter read crosses to the core and back and ends five or six edges after
-  A, depending on the phase of the two clocks.
+- A counter read, or a ``CTRL`` write with ``CLEAR`` set and ``FLUSH`` clear,
+  crosses to the core and back and ends five or six edges after A, depending
+  on the phase of the two clocks.
 - A ``CTRL`` write with ``FLUSH`` set ends when the flush has finished, which
   depends on the dirty entries and the traffic in flight.
 
 After ``apb_pready`` the slave decodes nothing until ``apb_penable`` has been
 seen low, which the APB setup phase guarantees, so back-to-back accesses lose no
 cycle.
+
+``pclk`` may stop between accesses, after the ``apb_pready`` cycle, and the next
+access then keeps the timing given above. While ``clk`` is stopped, the
+accesses that end at A + 2 complete as usual, and a counter read, a ``CLEAR``
+or a ``FLUSH`` ends once ``clk`` runs again.
 
 Issue and operands
 ------------------
@@ -357,8 +363,7 @@ Issue is held off (``iss_ready`` = 0) only for these reasons:
   issue register is full),
 - a write-back buffer that has been full at two consecutive edges (one to
   three cycles of issue are given up so that an entry can drain),
-- 15 or more lane results outstanding, counted from the acceptance of an
-  instruction with ``iss_lane`` at 1 to the handshake of a lane result,
+- the debt of refused lane results (see Results),
 - a lane result that has waited (``lres_valid`` at 1 and ``lres_ready`` at 0)
   at three consecutive edges, or a load return at seven. From the cycle after
   that edge on, every cycle in which the port's ready is still 0 is followed
@@ -404,27 +409,41 @@ Results
 A result writes only the cache, and the backing file is updated later when the
 entry is evicted or flushed. ``lres_ready`` and ``ldr_ready`` are raised for
 the next cycle only when a result arriving there can certainly be served. When
-only one of the two can be served, the turn goes to a lane result that waited
-at the last edge, then to a load return that waited at the last edge, then to
-the port whose valid was 1 at the last edge, the lane port first, and
-otherwise the ports alternate. The lanes go first because they cannot hold
-back their operands, while the load unit can hold its returns. While a load
-return waits, the lane port takes at most eight results before it. Issue is
-held off as given above when either port waits too long, so a waiting result
-is always taken in the end. A flush and a core reset hold both ports off.
+only one of the two can be served, the turn for the readies of cycle c + 1 is
+decided from the pins in cycle c and goes, in this order, to
+
+- a load return offered with ``ldr_ready`` at 0 that has waited (``ldr_valid``
+  at 1 and ``ldr_ready`` at 0) at each of the last seven edges,
+- a lane result offered with ``lres_ready`` at 0,
+- a load return offered with ``ldr_ready`` at 0,
+- the port whose valid is 1, the lane port first,
+- otherwise the two ports in alternation.
+
+A port whose ready is already 1 in cycle c does not count as waiting, since it
+is taken at the coming edge, while the fourth step looks at valid alone. The
+lanes go first because they cannot hold back their operands, while the load
+unit can hold its returns. While a load return waits, the lane port takes at
+most eight results before it. Issue is held off as given above when either
+port waits too long, so a waiting result is always taken in the end. A flush
+and a core reset hold both ports off.
 
 The lanes have no way to stop operands, so they must queue the results that
-the block does not take at once. The block therefore counts the lane results
-outstanding: it adds one at the acceptance of each instruction with
-``iss_lane`` at 1 and takes one away at each lane handshake. While the count is
-15 or more, ``iss_ready`` is 0 from the next cycle. One more instruction can be
-accepted at the edge at which the count reaches 15, so at most 16 lane results
-are ever outstanding, and a lane result queue of 16 entries never overflows,
-whatever the lanes' pipeline depth, the load traffic or a flush. The count is
-cleared by a core reset. The bound rests on the reset rule below: the lanes
-drop every result owed at a core reset, so the count starts from 0 together
-with their queues. A lane result that still arrived after a core reset would
-not take the count below 0, but would not be counted either.
+the block does not take at once. The block therefore keeps a debt of refused
+lane results. It grows by one at each ``clk`` edge at which a lane result is
+offered and not taken, and shrinks by one, but not below 0, at each edge at
+which no instruction with ``iss_lane`` at 1 is accepted. An edge with both
+leaves it unchanged. While the debt is 8 or more, ``iss_ready`` is 0 from the
+next cycle, and the debt never exceeds 9. A core reset clears it.
+
+A lane result is due from the first edge at which the lanes could offer it.
+If every lane result is due at most P edges after the edge that samples its
+instruction's operands, and the lanes offer a result at every edge at which
+one is due and not yet taken, they never hold more than P + 18 results that
+are due and not taken, whatever the load traffic or a flush. A lane result
+that is taken at once adds nothing to the debt, so such traffic never holds
+issue through it, whatever the lanes' delay. The bound rests on the reset rule
+below, by which the lanes drop every result owed at a core reset, so that the
+debt and their queue start from 0 together.
 
 Collision outcomes
 ------------------
@@ -441,8 +460,9 @@ ports show no difference.
      - outcome
    * - Two results in one cycle
      - Both are accepted when both ports are ready and both are written. They
-       always name different registers. The lane result chooses its entry
-       first, and at most one of the two evicts a dirty entry.
+       always name different registers. The result that holds the victim
+       port for that cycle, or else the lane result, chooses its entry first,
+       and at most one of the two evicts a dirty entry.
    * - A result and a fill on one entry
      - Results choose first, and a fill never takes an entry that a result
        hits or may take in that cycle, so the result is kept and the fill goes
@@ -528,7 +548,10 @@ No port therefore accepts a transfer while the logic behind it is in reset:
   decodes again two cycles after it has left reset.
 - In test mode (``test_mode`` = 1) the pins reset the ports and the logic
   directly, without the synchronizers, at the first edge that samples them
-  low, so the ready outputs are 0 from the second edge on.
+  low, so the ready outputs are 0 from the second edge on. ``iss_valid``,
+  ``lres_valid``, ``ldr_valid`` and ``apb_psel`` must then be 0 at the first
+  edge that samples their reset low, because that edge also resets the logic
+  behind the port.
 
 A core reset alone (``rst_n`` low, ``presetn`` high):
 
@@ -536,8 +559,12 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
   and the banks keep what was last written to them.
 - drops accepted instructions whose operands have not left. Their operands never
   appear.
-- holds ``iss_ready``, ``lres_ready``, ``ldr_ready`` and ``opnd_valid`` at 0
-  as given above.
+- holds ``iss_ready``, ``lres_ready`` and ``ldr_ready`` at 0 as given above.
+  ``opnd_valid`` is reset with the core logic at the fourth ``clk`` edge that
+  samples ``rst_n`` low and is 0 from the next edge on. Operands due at the
+  fourth edge still leave, and the lanes drop them with the results owed at
+  the reset. In test mode ``opnd_valid`` is 0 from the second edge, as the
+  readies are.
 - clears every counter.
 - sets ``STATUS.CORE_RESET``. The core holds its reset state for 24 ``clk``
   cycles after its own reset ends, so that the APB side sees even a reset of
@@ -560,9 +587,10 @@ A core reset alone (``rst_n`` low, ``presetn`` high):
 The lanes and the load unit must take ``rst_n`` in the same cycles as the
 block and drop every result still owed at the reset, so that no result for an
 instruction accepted before a core reset is returned after it. The block
-cannot tell such a result from a new one: it would accept and write it like
-any other, and a lane result of that kind would escape the count of lane
-results outstanding, so a lane queue could then hold up to 32 results.
+cannot tell such a result from a new one. It would accept and write it like
+any other, and a lane result of that kind would wait in the lanes' queue
+without being accounted for in the debt, which the reset has cleared, so the
+bound on that queue given under Results would no longer hold.
 
 An APB reset alone (``presetn`` low, ``rst_n`` high):
 
@@ -627,7 +655,7 @@ Offsets are byte offsets on ``apb_paddr``. Every register is 32 bits wide.
      - R
      - 
      - Bits 31:16 read 0x5246, bits 15:8 read ``ENTRIES`` and bits 7:0 read
-       the revision, 0x02 (0x52460C02 at twelve entries).
+       the revision, 0x03 (0x52460C03 at twelve entries).
    * - 0x010
      - ``ISSUED``
      - R
@@ -715,7 +743,9 @@ Revisions
 ---------
 
 ``ID`` bits 7:0 give the revision. Revision 2 differs from revision 1 in
-``STALLS`` alone, and no port or other register changes.
+``STALLS`` alone. Revision 3 counts ``STALLS`` as revision 2 does and differs
+from it in the turn of the result ports and in the issue hold for the lanes.
+The ports and the other registers are the same in every revision.
 
 .. list-table::
    :header-rows: 1
@@ -734,6 +764,21 @@ Revisions
      - 0x52460C02
      - the ``clk`` cycles with ``iss_valid`` at 1 and ``iss_ready`` at 0
      - 1.3
+   * - 3
+     - 0x52460C03
+     - as in revision 2
+     - 1.5
+
+In revisions 1 and 2 the turn of the result ports goes first to a load return
+that has waited (valid 1, ready 0) at seven consecutive edges, then to a lane
+result that waited at the last edge, then to a load return that waited at the
+last edge, then to the port whose valid was 1 at the last edge, the lane port
+first, and otherwise the ports alternate. A port whose ready is already 1 in
+the current cycle does not count as waiting, while the step on valid at the
+last edge looks at valid alone. In place of the debt, issue is held while 15
+or more lane results are outstanding, counted from the acceptance of an
+instruction with ``iss_lane`` at 1 to the handshake of a lane result, so at
+most 16 are ever outstanding.
 
 Errors
 ------

@@ -254,7 +254,9 @@ cancels the fill on a hit as well.
 
 A hit, in TG or by a result, and an allocation make the entry most recently
 used. Within one cycle the updates are applied in the order TG hits by slot,
-lane result, load return, fill.
+lane result, load return, fill. A register named in two or three slots is
+touched at each of them, so it ends as recently used as its highest-numbered
+slot.
 
 Three sources and two results pin at most five entries in one cycle, so with at
 least six entries a result always has a candidate. This is the reason for the
@@ -268,21 +270,36 @@ and the victim read port reads it in the next cycle. A result may take a dirty
 victim only if it holds the victim port token for that cycle, and the fill
 yields the port to a result.
 
-The ready flops for a handshake at edge ``c + 2`` are computed in cycle ``c``
-from registered state only, so that the result's R1 cycle ``c + 2`` is certain
-to find an entry. We count ``clean_floor`` as the clean or invalid entries in
-cycle ``c``, less the results in R1 in that cycle, less the ready flops already
-set. Both ports are made ready if ``clean_floor`` is at least 5, and one port if
-it is at least 4. Otherwise one port is made ready with the victim port token
-for cycle ``c + 2``. The token is given only when at least ``1 + use(c) +
-token(c + 1)`` buffer entries are free or certain to leave at edge ``c + 1``,
-where ``use(c)`` is 1 if a result, a fill or the flush may take a dirty victim
-in cycle ``c``. The token port may take a dirty victim, and any other result
-takes a clean one. The turn goes to a lane result that waited at the last
-edge, then to a waiting load return, then to the port whose valid was 1 at the
-last edge, the lanes first, and otherwise the ports alternate. A port made
-ready in the current cycle counts as served. A flush and a reset hold both
-readies low.
+The ready flops for a handshake at edge ``c + 2`` are computed in cycle ``c``.
+We count ``clean_floor`` from registered state only, as the clean or invalid
+entries in cycle ``c``, less the results in R1 in that cycle, less the ready
+flops already set, so that the result's R1 cycle ``c + 2`` is certain to find
+an entry. The victim port token for cycle ``c + 2`` goes to the port whose
+turn it is whenever at least ``1 + use(c) + token(c + 1)`` buffer entries are
+free or certain to leave at edge ``c + 1``, whatever ``clean_floor`` is. Here
+``use(c)`` is 1 if a result, a fill or the flush may take a dirty victim in
+cycle ``c``. That port is made ready if it holds the token or ``clean_floor``
+is at least 4, and the other port as well if ``clean_floor`` is at least 5. The token port may take a dirty victim, and any
+other result takes a clean one. A lone result whose port holds the token
+therefore takes ``O1``, the least recently used candidate, dirty or not, even
+with five or six clean entries, which shows in ``HITS`` and ``EVICTS``. A flush
+and a reset hold both readies low.
+
+The turn is decided from the valids at the pins in cycle ``c`` and goes, in
+this order, to
+
+- a load return offered with ``ldr_ready`` at 0 that has waited at each of the
+  last seven edges,
+- a lane result offered with ``lres_ready`` at 0,
+- a load return offered with ``ldr_ready`` at 0,
+- the port whose valid is 1, the lanes first,
+- otherwise the two ports in alternation.
+
+A port whose ready is already 1 in cycle ``c`` does not count as waiting, since
+it is taken at the coming edge, while the fourth step looks at valid alone. A
+result offered with its ready at 0 is certain to be offered in the next cycle,
+so the turn never goes to a port that has nothing left when only one of them
+was offered.
 
 The order favours the lanes because they have no way to stop operands, while
 the load unit holds its returns behind ``ldr_ready``. When both ports keep a
@@ -291,9 +308,7 @@ and the plain alternation of the first plan gave each port half of that. The
 lanes, which produce up to one result per instruction, then fell behind by
 half a result per cycle for as long as the loads kept coming, with issue
 running on (R15). The order alone does not bound the lanes' queue, which the
-count below does. Waiting results are preferred over results that were merely
-seen, because a waiting master must hold its valid and so cannot leave the
-slot unused.
+debt below does.
 
 Each result port counts the consecutive edges at which its valid is 1 and its
 ready is 0. The count clears on a handshake or at an edge with valid at 0. Once
@@ -305,18 +320,38 @@ at this edge. Stopping issue frees the pinned entries and the fill, and lets
 the buffer drain into idle banks, so the port is served in a bounded time.
 
 The lanes cannot stop operands, and with every entry dirty the block takes at
-most one result per cycle over both ports, so nothing at the result ports can
-tell whether the lanes' queue is growing: in the sustained workload a lane
-result waits at about a quarter of the edges while the queue stays short, and
-with 64 load returns queued it grows by half a result per cycle. The block
-therefore counts the lane results outstanding, from the acceptance of an
-instruction with ``iss_lane`` set to the lane handshake, in a five-bit counter
-in ``u_tag``, and holds issue while the count is 15 or more. At most 16 lane
-results are then outstanding, which is the lane queue that the interface asks
-for. The sustained workload never comes near the limit and keeps its rate of
-1.000000. Rules based on lane waits alone were tried and dropped: holding issue
-after 15 waits since ``lres_valid`` was last 0 bounded the queue but cost the
-workload 4% (0.962).
+most one result per cycle over both ports, so the lanes must queue what it
+refuses. Their queue grows only at an edge that refuses a lane result, and
+each edge that accepts no lane instruction means one result fewer reaching the
+queue later, so a refusal is paid back by a gap in the lane instructions. The
+block keeps this balance as a debt in a four-bit counter in ``u_tag``
+(``lane_debt_q``), counted as the interface gives it (Crailsheim-RFC
+interface, Results), and holds issue while it is 8 or more. One more lane
+instruction can be accepted at the edge after the debt reaches 8, so it never
+exceeds 9.
+
+The bound on the queue follows. A result joins the queue when it is due, at
+most ``P`` edges after ``o(n)``, and the lanes offer a result at every edge
+while the queue is not empty. Take any edge ``t``, the last edge ``t0`` before
+it after which the queue was empty, and the ``N`` edges after ``t0`` up to
+``t``. A lane result is offered at each of them, so ``N - R`` of them take
+one, where ``R`` counts the refusals. A result joins the queue 6 to ``P + 9``
+edges after its acceptance, because ``o(n)`` lies 5 to 9 edges after it (9
+when the instruction and the one ahead of it both take two extra rounds). The
+results that joined since ``t0`` were therefore accepted in a span of
+``N + P + 3`` edges, and they number at most its length less its lane gaps.
+The span holds all ``G`` lane gaps of the ``N`` edges except those in the last
+six, whose results would join after ``t``. ``R - G`` is at most the debt at
+``t``, so the queue holds at most
+
+``(N + P + 3 - G + 6) - (N - R) = P + 9 + (R - G) <= P + 18``
+
+results, through flushes and load traffic too. A lane result taken at once
+adds nothing to the debt, so such traffic never holds issue, whatever the
+lanes' delay, and issue runs at one instruction per cycle on traffic whose
+misses fall on distinct banks. The sustained workload keeps its rate of
+1.000000, and in the phased stream of the testbench, whose loads and
+multiply-adds meet at the result ports, the debt reaches at most 5.
 
 Write-back buffer
 ~~~~~~~~~~~~~~~~~
@@ -1156,12 +1191,13 @@ block a few picoseconds worse than the block alone.
 Compact derivative
 ------------------
 
-The chip floorplan offers a derivative of revision 2 a slot of 210.0 um by
-252.0 um (52,920 um2), 19.6 % under the die of release 1.2. The derivative,
-level ``rfc-compact``, keeps the function, the ports and their edges, the port
-budgets, clocks, modes, constraints, scan with 17 chains, the SRAM clock gates
-and the technology set-up. Only the floorplan and the flow settings that
-follow from it are its own. The floorplan script and the checks take these as
+The chip floorplan offers a derivative a slot of 210.0 um by 252.0 um (52,920
+um2), 19.6 % under the die of release 1.2. The derivative, level
+``rfc-compact``, holds revision 3 from release 1.5 (revision 2 in release
+1.4). It keeps the ports and their edges, the port budgets, clocks, modes,
+scan with 17 chains, the SRAM clock gates and the technology set-up, and takes
+the function and the shift constraints of revision 3. Only the floorplan and
+the flow settings that follow from it are its own. The floorplan script and the checks take these as
 parameters, and the base's values stay their defaults.
 
 .. list-table::
@@ -1195,6 +1231,9 @@ parameters, and the base's values stay their defaults.
    * - buffers on port nets held through the repairs
      - no
      - yes
+   * - padding of each cell side in global placement
+     - 0
+     - 2 sites
 
 Outline
 ~~~~~~~
@@ -1357,13 +1396,18 @@ Placement and hold
 
 The placement density stays at 0.60. The cells take about 30 % of the free
 area, and the first placement was judged on its congestion before any change.
+With revision 3 the middle of the band was twice as congested as with
+revision 2, and the global routes cost its worst paths 84 ps, so global
+placement pads each cell by two sites on either side (run record Release
+1.5).
 The repairs after placement hold the buffers on port nets, the scan ports
 aside, because sign-off requires a buffer between each port and its logic
 and the setup repair removed one on the first layout. Hold repair should add
 about as many buffers as in the base (3,663 in ``margin-11``), since the SRAM
 inputs, the scan paths and the clock structure are the same. The layouts of
 the derivative took 4,456 and 4,837, most of the difference on short register
-paths and at the input ports (run record Release 1.4).
+paths and at the input ports (run record Release 1.4), and the padded layout
+of revision 3 took 6,181.
 
 Model checking
 --------------
@@ -1432,13 +1476,13 @@ its ready is 1 can be starved when both result ports contend, which is why the
 interface requires held result valid. Reset, APB, the counters and the
 crossing are not modelled.
 
-The model now follows the write-back buffer as built: three buffer entries,
+The model follows the write-back buffer as built: three buffer entries,
 one drain for each of its two banks, drains straight from the victim read
 port, drained and retired entries hidden from lookups, the retire on a result
-miss, the ready rule with the victim port token and the turn order, and the
-lane count. It runs at two sizes, each past the five-minute limit (about 8
-minutes on four threads). Its sizes, results and what its cut leaves out,
-with the assertions and runs that cover that, are in the design review
-(Write-back buffer as built). Hit data read in the last round's BA cycle and
+miss, the ready rule with the victim port token, and the turn order and the
+lane count of revision 2. It runs at two sizes, each past the five-minute
+limit (about 8 minutes on four threads). Its sizes, results and what its cut
+leaves out, with the assertions and runs that cover that, are in the design
+review (Write-back buffer as built). Hit data read in the last round's BA cycle and
 the fill identified by its entry number are not modelled; the RTL's own
 assertions and the testbench cover them.

@@ -325,8 +325,10 @@ its finding, not just any fault.
      - ``r08_snapshot_reset``
      - resets, corereset
    * - R15
-     - ``r15_lane_results_unbounded``
-     - stalls, lanes: issue after 15 lane results outstanding
+     - ``r15_lane_results_unbounded``, and ``revision3_lanes_unbounded`` on
+       revision 3
+     - stalls, lanes: issue after 15 lane results outstanding; on revision 3
+       lanes and others: the lane queue over its bound
    * - R16
      - ``r16_four_buffer_entries``
      - drain: issue rate 0.944 against the bound of 0.99
@@ -339,6 +341,13 @@ its finding, not just any fault.
        enable ``gate_enable_early``, ``gate_closed_for_drains``
      - workload: ``a_no_idle_edge_low`` for the first two, operands unknown and
        ``a_gate_open_for_access`` for the other two
+   * - R38
+     - ``revision3_lanes_counted_from_acceptance``
+     - lanes, in its lane streams: issue rate below 1.0
+   * - R39
+     - ``revision3_turn_from_last_edge``
+     - lanes, in its phased streams: issue rate below 1.0 and a waiting
+       scheduler left idle
 
 The other findings have no fix in the logic to undo. R9 and R14 were fixed in
 the floorplan scripts (the read data register at the channel mouth, the
@@ -850,3 +859,81 @@ fullest channel would be 54 % full. The placed utilization was 61.4 % after hold
 repair, and every port budget had +216 to +330 ps at placement (farthest paths:
 130 um from ``iss_valid``, 230 um for the lane results, 299 um for
 ``opnd_data2[19]``).
+
+Revision 3
+----------
+
+We reviewed the block as built in revision 2 against the throughput rule of
+the requirements ("one instruction per cycle whenever the misses fall on
+distinct banks") with two streams that keep the scheduler contract, and the
+scan constraints against the rule that setup and hold are checked in every
+mode. The streams ran on the RTL of revision 2 in a directed run outside the
+testbench and then as the bench runs named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - test or run
+   * - R38
+     - A lane stream whose sources lie in banks of their own, with each lane
+       result offered at ``o(n) + 10`` and taken at once. Issue stops
+       whenever 15 lane results are outstanding, although none waits: the
+       count runs from acceptance to the handshake, so it holds the block's
+       own five cycles and the lanes' pipeline. The rate is 3,000 in 3,560
+       offered cycles (0.843), and 0.616 with the results at ``o(n) + 17``.
+     - serious
+     - The count is replaced by a debt of refused lane results, which grows
+       at an edge that refuses a lane result and shrinks at an edge without a
+       lane instruction. Issue is held while it is 8 or more. The lanes' queue
+       is then bounded by ``P + 18`` for results due ``P`` edges after their
+       operands (Crailsheim-RFC interface, Results), in place of 16 whatever
+       the delay.
+     - ``test=lanes``: its lane streams (results at ``o(n) + 10`` to
+       ``+ 14`` and ``+ 17``), the bound and the debt
+   * - R39
+     - The sustained workload with its warps in phase: 32 loads, then 32
+       multiply-adds, every entry dirty, so the block takes at most one result
+       per cycle. The turn for cycle ``c + 2`` follows the valids of the last
+       edge and goes to a port that has nothing left when the other port's
+       stream starts, so about one result slot is lost at each change of
+       phase. The backlog is never worked off and the old count stops issue:
+       6,000 instructions in 6,092 offered cycles with the load returns at
+       ``o(n) + 7``. With the warps staggered and a scheduler that waits for
+       its load returns, a return waits up to 29 edges before it is taken,
+       and the scheduler has nothing to offer in 736 of 6,736 cycles.
+     - serious
+     - The turn is decided from the valids at the pins in cycle ``c``. A
+       result offered with its ready at 0 is certain to be offered in the
+       next cycle, so it comes before a port that was merely active
+       (Crailsheim-RFC specification, Result ports). The ready flops take the
+       pins through a few gates, within the input budgets.
+     - ``test=lanes``: its phased streams (load returns at ``o(n) + 5``,
+       ``+ 7`` and ``+ 9``, and the staggered warps with a scheduler that
+       waits for its loads)
+   * - R40
+     - ``scan_en`` is held at 0 in the functional constraints and at 1 in the
+       shift constraints, so no path from it is timed in either mode, although
+       it drives every scan mux, the test enable of every clock gate and the
+       SRAM enable masks. The change from shift to capture is checked nowhere,
+       and the timing views carry no arc for it.
+     - moderate
+     - The shift constraints time ``scan_en`` against ``clk`` with 5 ns and 0
+       ns at the mean register clock, as the scan inputs. The flow repairs
+       both modes and the sign-off times both, and the hand-off adds timing
+       views of shift mode. The layouts of releases 1.2 to 1.4 keep the
+       constraints that they were built with.
+     - sign-off timing of ``rfc-compact`` in shift mode, the shift-mode
+       timing views in ``handoff/compact/``
+
+R38 and R39 are planted on revision 3 as patches that undo each fix
+(Planted faults), with ``revision3_id_revision_2``, which leaves ``ID`` at
+0x02, and ``revision3_lanes_unbounded`` for R15. The debt bounds the lanes'
+queue by the lanes' own delay, where revision 2 bounded it by 16 for any delay
+at the cost of issue. A lane design whose
+results come at most ``P`` edges after their operands needs ``P + 18``
+entries, for example 21 for the three-edge lanes of the testbench.

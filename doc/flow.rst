@@ -502,7 +502,8 @@ Derivative outlines
 
 A derivative keeps the function, ports, constraints, scan and set-up of a
 release and gets an outline of its own. The first is the compact derivative
-of release 1.4, revision 2 in a slot of 210.0 um by 252.0 um
+in a slot of 210.0 um by 252.0 um, revision 2 in release 1.4 and revision 3
+from release 1.5
 (Crailsheim-RFC specification, Compact derivative). It is built by the base's
 scripts with other parameters, and their defaults stay the base's, so that
 ``make gds`` still rebuilds ``margin-11`` bit for bit. ``make compact`` runs
@@ -538,9 +539,11 @@ the whole flow with these settings into ``build/compact``:
        base's growth of 12 points.
    * - ``COMPACT_SETTINGS``
      - the flow's command line
-     - Flow variables of the derivative: ``PLACE_DENSITY``, and
+     - Flow variables of the derivative: ``PLACE_DENSITY``,
        ``KEEP_PORT_BUFFERS``, which holds the buffers on port nets through
-       the repairs after placement.
+       the repairs after placement, the shift constraints of revision 3
+       (``SHIFT_SDC_FILE``), and ``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT=2``,
+       which spreads the band against its congestion.
 
 The pins take the widest pitch on their layer's tracks that fits their span,
 and the grid script derives the strap plan and the mesh pitch again from the
@@ -558,58 +561,75 @@ layout should therefore set ``KEEP_PORT_BUFFERS=1``, which marks every buffer
 on a port net, the scan ports aside, so that no later repair removes or
 resizes it. The base leaves it unset, since its layout is frozen.
 
+The netlist of revision 3 placed without padding left the middle of the band
+twice as congested after the global-route repair as revision 2 had (1,120
+gcell edges over the adjusted capacity against 499), and its worst paths lost
+84 ps from the tree stage to the global routes, so that the placement and tree
+margins missed. Two sites of padding on each side of every cell in global
+placement took that to 167 edges and the routed setup WNS from +44.5 to
++127.1 ps (run record Release 1.5). A derivative whose band is that full
+should be judged on its congestion map after the first global route.
+
 The set-up on the second floorplan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The set-up was not refitted for the derivative. Its records on the two routed
+The set-up was not refitted for the derivative. Its records on the routed
 layouts of the derivative against those of ``margin-11``, from ``make
-compact-rc`` and ``make compact-margins``:
+compact-rc`` and ``make compact-margins`` (``compact-5`` is revision 3):
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 18 18 18
+   :widths: 30 10 15 15 15 15
 
    * - figure
      - limit
      - ``margin-11``
      - ``compact-1``
      - ``compact-2``
+     - ``compact-5``
    * - C of M2 to M7, set-up against extraction (%)
      - within 5
      - +1.4, +3.0, +1.3, +3.6, -0.3, +2.0
      - -2.3, +1.2, **-5.6**, +3.7, -3.7, **+5.0**
      - -1.0, -0.7, **-6.9**, -1.0, -4.9, +4.5
+     - +2.2, +3.2, -4.2, +2.5, -4.9, **+6.1**
    * - setup WNS, global route against routed
      - within 30 ps
      - -26.6 ps
      - -14.3 ps
      - -12.0 ps
+     - **-36.0 ps**
    * - placement, WNS less 72 ps against routed
      - within 25 ps
      - -5.5 ps
      - +5.3 ps
      - -3.2 ps
+     - -9.9 ps
    * - clock tree, WNS less 14 ps against routed
      - within 25 ps
      - +1.0 ps
      - **-29.0 ps**
      - -23.9 ps
+     - -22.8 ps
    * - global route, WNS plus 20 ps against routed
      - within 25 ps
      - -6.6 ps
      - +5.7 ps
      - +8.0 ps
+     - -16.0 ps
 
 R is equal on every layer. ``compact-2`` differs from ``compact-1`` only in
 the port buffers that its repairs hold (run record Release 1.4), and the
 figures moved by up to 5 points of capacitance and 13 ps of tree slack between
 the two.
 
-- M4 capacitance misses on both, and stands in ``signoff/pending``. The band
+- M4 capacitance misses on both layouts of release 1.4. The band
   is 26 % lower and M4 cannot cross the macros, so its occupancy rose from
   0.153 to 0.169 and its extracted capacitance per um by 7 to 9 %. The
   set-up's pattern has one occupancy a layer, fitted to a layout of the base.
-- M7 capacitance lies at the limit (+5.0 % and +4.5 %). 16.6 % and 19.8 % of
+- M7 capacitance lies at the limit on the layouts of release 1.4 (+5.0 % and
+  +4.5 %) and misses on ``compact-5`` (+6.1 %), where it stands in
+  ``signoff/pending`` with the global-route WNS. 16.6 % and 19.8 % of
   the M7 length run over the macro rows (11.0 % in the base), where the
   layers below are nearly empty, and its extracted capacitance per um fell by
   2 to 3 %.
@@ -621,9 +641,15 @@ the two.
   15 ps to the routed result where the margin expects a loss of 14 ps, and
   over the base's layouts it lost 1.4 to 27.3 ps.
 
-The next revision of the set-up would fit over both floorplans. A capacitance
-fit that centres the errors of the base and the derivative leaves M4 within
-4.1 % and M7 within 1.5 % on each. A tree margin of 6 ps, the middle of
+- On ``compact-5`` the global routes put the worst path on a crossbar select
+  net, from ``u_tag.xb_q[63]`` to ``u_xbar.opnd_data[27]``, at 91.4 ps, and
+  it routes at 247.3 ps, so the global-route WNS lies 36.0 ps under the
+  routed one. The padding that took the band's congestion down moved M4
+  within the limit and M7 further out.
+
+The next revision of the set-up would fit over both floorplans. On the
+layouts of release 1.4 a capacitance fit that centres the errors of the base
+and the derivative leaves M4 within 4.1 % and M7 within 1.5 % on each. A tree margin of 6 ps, the middle of
 -15.0 to +27.3 ps, stays within 22 ps on every layout seen so far. The
 placement and global-route margins and the global-route correlation hold on
 both floorplans and need no change. The set-up of every block would change,

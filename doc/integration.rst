@@ -84,12 +84,27 @@ record gives the table of both.
 Compact derivative
 ------------------
 
-Release 1.4 adds a derivative of revision 2 for the smaller slot of the chip
-floorplan (layout ``compact-2``, run record Release 1.4). Its function,
-``ID`` (0x52460C02), ports, port budgets, clocks, modes, constraints and scan
-chains are those of revision 2, and only the outline and the places inside it
-change. The two layouts of revision 2 are interchangeable at the ports, but
-not at the pins, so a copy takes all views of one layout together.
+The smaller slot of the chip floorplan holds the compact derivative, level
+``rfc-compact``. Release 1.4 laid out revision 2 there (``compact-2``), and
+release 1.5 lays out revision 3 (``compact-5``, run record Release 1.5).
+Revision 3 differs from revision 2 in ``ID`` (0x52460C03), in the turn of the
+result ports and the issue hold for the lanes (Crailsheim-RFC interface,
+Revisions), and in its shift constraints, which time ``scan_en`` (Scan). Its
+ports, port budgets, clocks, outline and pins are those of ``compact-2``, and
+the abstract and pin order of the two are equal. Its scan chains keep their
+ports, but revision 3 has three flops fewer (12,058) and the order follows
+the tree of ``compact-5``, so the test set must be generated from the chain
+file and netlist of ``compact-5``. The layouts of the base and the derivative
+are interchangeable at the ports, but not at the pins, so a copy takes all
+views of one layout together.
+
+The lanes must queue lane results that the block refuses. Revision 3 bounds
+that queue by ``P + 18`` results, where ``P`` is the largest number of edges
+between the edge that samples an instruction's operands and the first edge at
+which its lane result can be offered (Crailsheim-RFC interface, Results), so
+lanes with a pipeline of three edges need 21 entries. Revisions 1 and 2 bound
+it by 16 whatever ``P``, but hold issue while 15 lane results are
+outstanding, in the pipeline or not.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +112,7 @@ not at the pins, so a copy takes all views of one layout together.
 
    * - item
      - revision 2 (``eco-1``)
-     - compact derivative (``compact-2``)
+     - compact derivative (``compact-2``, ``compact-5``)
    * - die
      - 234.306 x 280.80 um (65,793 um2)
      - 209.952 x 251.91 um (52,889 um2)
@@ -127,7 +142,7 @@ not at the pins, so a copy takes all views of one layout together.
      - 16 of each, first ``VSS`` at y = 1.593 um and ``VDD`` at 7.377 um
    * - views
      - ``handoff/eco/``, ``make eco-handoff``
-     - ``handoff/compact/``, ``make compact-handoff``
+     - ``handoff/compact/`` (``compact-5``), ``make compact-handoff``
 
 The edges and the order along each edge are those of the base, lanes 0 to 7
 from north to south on the east edge, so the pin order file of the derivative
@@ -170,26 +185,26 @@ The derivative's core holds 925 rows, an odd number, so its outer rails are
 has them the other way round. The 2 um keep-out keeps the chip's rows clear of
 them in every orientation.
 
-Power and current are those of revision 2 within the precision of the
-estimates. The sign-off of ``compact-2`` (``record-6``) gave 89.01 mW for the
-sustained workload, 73.16 mW of it in the macros as sign-off counts them
-(Power), which is 127.2 mA a copy at 0.70 V, and a static drop of 0.79 %
-(5.55 mV) from the M9 pins, against 88.80 mW and 0.85 % for ``eco-1``. The
-chip grid should carry the same 128 mA a copy (168 mA where every bank is
-busy at every edge) and keep its own drop to the block's M9 pins within
-1.5 % (10.5 mV), as for the base. These figures rest on the typical-only
-SRAM view and the assumed macro power, and are estimates.
+Power and current follow the sign-off of ``compact-5`` (``record-7``): 93.39 mW
+for the sustained workload, 76.69 mW of it in the macros as sign-off counts
+them (Power), which is 133.4 mA a copy at 0.70 V, and a static drop of 1.04 %
+(7.30 mV) from the M9 pins. ``compact-2`` gave 89.01 mW and 0.79 %, and the
+difference lies mostly in the 2,300 cells more that the padded placement
+needed (57,211 against 54,894). The chip grid should carry 134 mA a copy (174
+mA where every bank is busy at every edge) and keep its own drop to the
+block's M9 pins within 1.5 % (10.5 mV), as for the base. These figures rest on
+the typical-only SRAM view and the assumed macro power, and are estimates.
 
-Hold at FF is +5.7 ps at sign-off in ``record-6``, against +8.1 ps for
-revision 2, so the derivative leaves the chip less of the few picoseconds by
-which flat timing reads hold inside a block worse than the block alone. The
-chip should time a copy of the derivative flat for hold.
+Hold at FF is +12.2 ps at sign-off in ``record-7`` in both modes, against
++8.1 ps for revision 2 and +5.7 ps for ``compact-2``. The chip should still
+time a copy flat for hold, since flat timing reads hold inside a block a few
+picoseconds worse than the block alone.
 
 The timing views of the derivative carry its own insertion of ``clk``. From
-``make compact-model`` on ``compact-2`` (11,951 sinks, SRAM clock pins
+``make compact-model`` on ``compact-5`` (11,948 sinks, SRAM clock pins
 included):
 
-.. list-table:: Arrival of ``clk`` at its sinks, ``compact-2``
+.. list-table:: Arrival of ``clk`` at its sinks, ``compact-5``
    :header-rows: 1
    :widths: 22 13 13 13 13
 
@@ -199,26 +214,27 @@ included):
      - earliest, nominal (ps)
      - latest, nominal (ps)
    * - SS, 0.63 V, 100 C
-     - 228.6
-     - 311.4
-     - 240.6
-     - 296.6
+     - 239.8
+     - 334.2
+     - 252.4
+     - 318.3
    * - TT, 0.70 V, 25 C
-     - 175.3
-     - 240.1
-     - 184.6
-     - 228.7
+     - 183.4
+     - 256.0
+     - 193.0
+     - 243.8
    * - FF
-     - 145.1
-     - 206.5
-     - 152.7
-     - 196.7
+     - 152.6
+     - 219.3
+     - 160.7
+     - 208.9
 
-The latest arrival is 16.5 ps earlier than that of revision 2 at SS, so the
+The latest arrival is 22.8 ps later than that of ``compact-2`` at SS, so the
 scheduler and the lanes balance to the copy's own views. The model check
-passed on the derivative's views with a largest unlisted difference of
-8.5 ps (``apb_*`` outputs, setup), and its known differences are those of the
-base.
+passed on the derivative's views with a largest unlisted difference of 9.2 ps
+(``apb_*`` outputs, setup), and its known differences are those of the base.
+It compares the views of the functional mode only, so the shift-mode views
+are not checked against flat timing.
 
 The derivative's own figures come from these runs:
 
@@ -228,29 +244,22 @@ The derivative's own figures come from these runs:
 
    * - run
      - what it is
-   * - ``compact-2``
-     - The layout of the derivative, ``make compact`` from the synthesis of
-       the patched copies, with the port buffers held through the repairs.
-       Its final DEF has the SHA-256 ``fd3c489f1454...``. The flow gives
-       setup WNS +147.3 ps at SS and hold WNS +10.6 ps at FF, with 54,894
-       standard cells and 4,837 hold buffers.
-   * - ``record-5``
-     - The whole sign-off of ``rfc-compact`` on ``compact-1``, recorded. It
-       failed sign-off's port buffer check on ``lres_valid``, which
-       ``compact-2`` mends, and passed every other check. Its figures were
-       not kept.
-   * - ``record-6``
-     - The whole sign-off of ``rfc-compact`` on ``compact-2``, recorded, on
-       the build of the release run ``release-5`` from a clean checkout of
-       34f44f2. SIGNOFF PASS with 30 checks passed. Setup +169.0 ps at SS
-       and hold +5.7 ps at FF in both modes, clock latency 269.7 ps, skew
-       43.7 ps and port skew 23.2 ps.
-   * - ``release-6``
-     - The release run of release 1.4, ``make signoff RELEASE=1`` from a
-       clean checkout of 10f67f4: ``compact-2`` rebuilt bit for bit and
-       SIGNOFF PASS under the release bars, every figure equal to
-       ``record-6``. The worst hold endpoint at FF (+5.7 ps) is a write data
-       pin of a bank's SRAM, inside the block; no port is on it.
+   * - ``compact-5``
+     - Revision 3 in the compact outline, ``make compact`` from the synthesis
+       of the copies of revision 3, with two sites of padding in global
+       placement and the port buffers held. Its final DEF has the SHA-256
+       ``85b8cc7b348f...``, and a clean checkout of 40a0093 built it again bit
+       for bit. The flow gives setup WNS +127.1 ps at SS and hold WNS +12.5 ps
+       at FF, with 57,211 standard cells and 6,181 hold buffers.
+   * - ``record-7``
+     - The whole sign-off of ``rfc-compact`` on ``compact-5``, recorded.
+       SIGNOFF PASS with 30 checks passed. Setup +145.7 ps at SS and hold
+       +12.2 ps at FF in both modes (shift setup +428.9 ps), clock latency
+       289.9 ps, skew 51.2 ps and port skew 30.0 ps.
+   * - ``compact-2``, ``record-6``
+     - Revision 2 in the same outline (release 1.4), final DEF
+       ``fd3c489f1454...``, whose sign-off gave setup +169.0 ps and hold
+       +5.7 ps. Its views are those of release 1.4.
 
 Hand-off views
 --------------
@@ -650,9 +659,12 @@ Modes and exceptions
 
 The block's constraints have two modes. ``func`` runs ``clk`` at 1.25 ns and
 ``pclk`` at 10 ns with ``scan_en``, ``test_mode`` and ``scan_in`` held at 0.
-``shift`` runs both clocks at 10 ns with ``scan_en`` and ``test_mode`` at 1,
-and gives the scan ports 5 ns each way. Both modes derate cells and nets by
-5 %, and the SRAM by more (Known limitations).
+``shift`` runs both clocks at 10 ns with ``test_mode`` at 1, and gives the
+scan ports 5 ns each way. In revision 3 ``scan_en`` is timed in ``shift``
+against ``clk`` with the budget of the scan ports (Scan). In revisions 1 and 2
+``shift`` holds ``scan_en`` at 1, so no path from it is timed in either mode.
+Both modes derate cells and nets by 5 %, and the SRAM by more (Known
+limitations).
 
 The exceptions are bounds, never full false paths, so the chip's own
 constraints can keep them when the block is timed flat:
@@ -679,10 +691,11 @@ that must keep register contents.
 
 The chip must apply ``rst_n`` to the lanes and the load unit in the same cycles
 as to the block, and they must drop every result still owed at the reset. The
-block clears its count of lane results outstanding at the reset and cannot tell
-a result from before it from a new one, so a result owed from before a reset
-would escape the count, and a lane queue of 16 could overflow (Crailsheim-RFC
-interface, Results and Resets).
+block clears its debt of refused lane results (revision 3) or its count of
+lane results outstanding (revisions 1 and 2) at the reset and cannot tell a
+result from before it from a new one, so a result owed from before a reset
+would escape the bound on the lanes' queue (Crailsheim-RFC interface, Results
+and Resets).
 
 Power
 -----
@@ -872,6 +885,14 @@ The chip's test joins the chains as follows:
 
 - Shift runs at 10 ns on both clock pins with ``scan_en`` and ``test_mode`` at
   1, and the scan ports have 5 ns each way against the clock of their chain.
+- In revision 3 ``scan_en`` has the same budget against ``clk``: it must
+  settle within 5 ns of the mean register clock after the last shift edge and
+  after the capture edge, and must not change before that clock (0 ns
+  minimum). Capture therefore runs at the shift period. The shift-mode timing
+  views (``rfc_shift_slow.lib``, ``rfc_shift_fast.lib``) carry its arcs to
+  every scan mux, clock gate test enable and SRAM enable mask. In revisions 1
+  and 2 no path from ``scan_en`` is timed, so the change from shift to
+  capture is not checked there.
 - Chains 0 to 15 shift on ``clk`` and chain 16 on ``pclk``. No chain mixes
   clocks inside the block. A chip that concatenates chains of different clocks,
   or of different copies, should put a lockup latch at each join.
@@ -930,4 +951,18 @@ Known limitations
   they are.
 - The pipeline model checks three buffer entries, two drains a cycle and the
   lane count at a reduced size. What its cut leaves out is listed in the
-  design review, with the assertions and runs that cover it.
+  design review, with the assertions and runs that cover it. It follows the
+  turn order and the lane count of revisions 1 and 2, not the debt and turn
+  of revision 3, which the testbench alone checks.
+- Revisions 1 and 2 (the base layouts and ``compact-2``) hold issue while 15
+  lane results are outstanding, in the lanes' pipeline or not, so a lane
+  stream whose results come ten or more edges after the operands runs below
+  one instruction per cycle (0.843 at ten edges), and in those revisions no
+  path from ``scan_en`` is timed. Revision 3 mends both.
+- On ``compact-5`` the set-up's M7 capacitance lies 6.1 % over the extraction
+  and the global-route WNS 36.0 ps under the routed one, against 5 % and
+  30 ps, because the set-up was fitted on the base's layouts. Both stand in
+  ``signoff/pending`` (Crailsheim-RFC flow notes, The set-up on the second
+  floorplan).
+- The shift-mode timing views of revision 3 are not compared with flat
+  timing.

@@ -37,6 +37,11 @@ overflow and DRC are the router's.
    eco-1, ECO of release 1.3 on margin-11 (commit cf97e85), 12, GDS (extracted), "42,201", "53,571", +118.8, 0, +10.9, 0, 0, --
    compact-1, compact derivative (commit 465aa13), 12, GDS (extracted), "42,258", "54,545", +139.1, 0, +10.8, 0, 0, 60.7% placed
    compact-2, port buffers held (commit dfca96b), 12, GDS (extracted), "42,258", "54,894", +147.3, 0, +10.6, 0, 0, 60.7% placed
+   compact-3, revision 3 (commit 6a8debe without padding), 12, GDS (extracted), "42,150", "55,158", +44.5, 0, +10.4, --, --, 60.6% placed
+   trial, revision 3 with the shift constraints of release 1.2, 12, GDS (extracted), "42,150", --, +84.0, 0, --, --, --, --
+   trial, revision 2 with the shift constraints of revision 3, 12, GDS (extracted), "42,258", --, +145.3, 0, --, --, --, --
+   compact-4, one site of global placement padding, 12, GDS (extracted), "42,150", --, +108.6, 0, +10.1, --, --, --
+   compact-5, two sites of padding (commit 6a8debe), 12, GDS (extracted), "42,150", "57,211", +127.1, 0, +12.5, 0, 0, 60.9% placed
 
 Records:
 
@@ -80,6 +85,14 @@ Records:
   floorplan, the base and the ECO rebuilt, the sign-off of ``rfc-compact``,
   the earlier releases rebuilt from their commits, and the release runs
   ``release-5`` and ``release-6``.
+- ``revision3.rst``: release 1.5, revision 3 in the compact outline: the
+  streams that stopped issue on revision 2 and their causes, the timing of
+  ``scan_en``, the layouts ``compact-3`` to ``compact-5`` with the two trials
+  and the padding against the band's congestion, the set-up's records on
+  them, the split correlation step, and the sign-off of ``rfc-compact``.
+- ``layout_revision3.png``: the routed layout of ``compact-5`` (release 1.5),
+  drawn by ``make compact-picture``, and ``layout_revision3_small.png`` at
+  600 pixels.
 - ``layout_compact.png``: the routed layout of ``compact-2`` (release 1.4),
   drawn by ``make compact-picture``, and ``layout_compact_small.png`` at 600
   pixels.

@@ -346,8 +346,8 @@ its finding, not just any fault.
      - lanes, in its lane streams: issue rate below 1.0
    * - R39
      - ``revision3_turn_from_last_edge``
-     - lanes, in its phased streams: issue rate below 1.0 and a waiting
-       scheduler left idle
+     - the runs that check the turn order, and lanes on the rates of its
+       phased streams
 
 The other findings have no fix in the logic to undo. R9 and R14 were fixed in
 the floorplan scripts (the read data register at the channel mouth, the

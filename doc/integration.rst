@@ -255,7 +255,9 @@ The derivative's own figures come from these runs:
      - The whole sign-off of ``rfc-compact`` on ``compact-5``, recorded.
        SIGNOFF PASS with 30 checks passed. Setup +145.7 ps at SS and hold
        +12.2 ps at FF in both modes (shift setup +428.9 ps), clock latency
-       289.9 ps, skew 51.2 ps and port skew 30.0 ps.
+       289.9 ps, skew 51.2 ps, and port skew 29.0 ps in functional mode
+       and 30.0 ps in shift mode, where ``scan_en`` makes every register a
+       port register.
    * - ``compact-2``, ``record-6``
      - Revision 2 in the same outline (release 1.4), final DEF
        ``fd3c489f1454...``, whose sign-off gave setup +169.0 ps and hold

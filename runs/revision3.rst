@@ -185,7 +185,9 @@ reset pins as a crossing of shift mode and gives ``scan_en`` its 0 and 5 ns.
    planted faults caught, all, 18 of 18, 20 of 20
 
 The timed endpoints grow by the paths from ``scan_en``, and the exceptions
-lose the case analysis that held it. Power grows with the 2,300 cells more of
+lose the case analysis that held it. The port skew is that of shift mode,
+where ``scan_en`` makes every register a port register (11,932 of them, at
+most 500 ps); in functional mode it is 29.0 ps against 62.5 ps. Power grows with the 2,300 cells more of
 the padded layout.
 
 The own checks of ``make signoff`` on ``compact-5``: floorplan, scan, outline

@@ -12,7 +12,7 @@ of `ENTRIES` = 12 entries in flops with three operand read ports, two result
 write ports, a fill port and a victim port, and a six-entry write-back buffer.
 An APB register set on its own clock gives counters and a flush.
 
-![routed layout](runs/layout_eco_small.png)
+![routed layout of revision 3 in the compact outline](runs/layout_revision3_small.png)
 
 The specification is in `doc/` (`doc/specification.rst`, `doc/interface.rst`,
 `doc/design_review.rst`, `doc/integration.rst`).
@@ -31,12 +31,20 @@ that `make` applies to copies. Release 1.4 adds the compact derivative
 `rfc-compact`, revision 2 laid out afresh for a smaller slot of the chip
 floorplan, a die of 209.952 x 251.91 um (52,889 um2, 19.6% under the base),
 with the base's constraints, scan and technology set-up (`runs/compact.rst`).
+Release 1.5 is revision 3, laid out afresh in that outline: the result port
+turn is decided from the valids at the pins and the hold for the lanes counts
+refused lane results, so that issue runs at one instruction per cycle on lane
+and load traffic whose misses fall on distinct banks, its shift constraints
+time `scan_en`, and `ID` reads 0x52460C03 (`runs/revision3.rst`). Revision 3
+is again a pair of patches in `eco/`, applied on top of revision 2's. The
+layouts of releases 1.2 to 1.4 keep their RTL, constraints and flow.
 
 Targets and results
 -------------------
 
-Figures come from the layout `eco-1` of release 1.3, the functional ECO on
-`margin-11` of release 1.2, and its recorded sign-off `record-4`
+The base outline holds revision 2. Its figures come from the layout `eco-1`
+of release 1.3, the functional ECO on `margin-11` of release 1.2, and its
+recorded sign-off `record-4`
 (`runs/eco.rst`). `make eco` gives the same final DEF of `eco-1` from commit
 cf97e85 on, and `release-4` rebuilt it bit for bit from the release commit
 8d00437. The ECO redoes no stage of the flow, so the stage margins
@@ -47,7 +55,7 @@ and the correlation are those of `margin-11` and `record-3`
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C, 5% OCV, 38 ps uncertainty | 1.25 ns | setup WNS +143.5 ps at SS, hold WNS +8.1 ps at FF, in both modes and at three corners | record-4 |
 | power of the sustained workload (goal) | at most 100 mW | 88.80 mW (release 1.0: 117.27 mW) | record-4 |
-| issue rate of the sustained workload | 1.0 | 1.000000 | record-4 |
+| issue rate of the sustained workload, `ISSUED / (ISSUED + STALLS)` in the testbench's workload run, which issues in every cycle | 1.0 | 1.000000 | record-4 |
 | issue to operands without a bank conflict | at most 8 cycles | 5 | record-4 |
 | placed instances (standard cells after placement and repair) | about 50,000 | 49,465 (53,571 after the trees, hold repair, routing and the ECO) | margin-11, eco-1 |
 | outline | 48% starting utilization, about 1.2:1, die area at most 65,800 um2 | core 232.146 x 278.64 um, die 234.306 x 280.80 um (65,793 um2), 1.198:1, unchanged | record-4 |
@@ -63,28 +71,33 @@ and the correlation are those of `margin-11` and `record-3`
 | review findings planted as faults | every finding with a fix in the RTL | 18 of 18 caught (12 of release 1.0, 4 on the SRAM clock gates, 2 that drop an ECO patch) | record-4 |
 
 The compact derivative (`rfc-compact`) has the targets of the base, and its
-die must fit the slot of 210.0 x 252.0 um. Its figures come from the layout
-`compact-2` (`runs/compact.rst`) and its recorded sign-off `record-6`, which
-ran on the build of `release-5` from a clean checkout of 34f44f2; the release
-run `release-6` gave every sign-off figure again (Release 1.4).
+die must fit the slot of 210.0 x 252.0 um. From release 1.5 it holds
+revision 3. Its figures come from the layout `compact-5` and its recorded
+sign-off `record-7` at commit bec147d (`runs/revision3.rst`); the figures of
+revision 2 in this outline (`compact-2`, `record-6`) stand in
+`runs/compact.rst`.
 
-| target | limit | compact derivative | run |
+| target | limit | revision 3, compact derivative | run |
 |---|---|---|---|
-| die in the slot | 210.0 x 252.0 um, at most 52,920 um2 | 209.952 x 251.91 um (52,889 um2), core 207.792 x 249.75 um, 1.200:1 | compact-2 |
-| starting utilization | about 60% (the slot's) | 59.8%, placed 60.7% (at most 72%) | compact-2 |
-| setup WNS at SS, hold WNS at FF, both modes, three corners | 0 | +169.0 ps, +5.7 ps (flow: +147.3 ps, +10.6 ps) | record-6 |
-| power of the sustained workload (goal) | at most 100 mW | 89.01 mW | record-6 |
-| static IR drop | 3% per rail | 0.79% (5.55 mV) | record-6 |
-| clock latency, skew, port skew (sign-off) | | 269.7 ps, 43.7 ps, 23.2 ps | record-6 |
-| DRC, router violations | 0 | 0, 0 | record-6 |
-| testbench coverage, mutants caught, planted faults | 90%; 26 of 30, 14 of 20; all | 100% lines, 99.1% branches; 30 of 30, 19 of 20; 18 of 18 | record-6 |
-| placed instances | about 50,000 | 49,563 (54,894 after the trees, hold repair and routing) | compact-2 |
-| SLVT share of cells | at most 25% | 1.6% placed, 3.5% routed | compact-2 |
-| core clock insertion, skew over every sink (own check) | 350 ps, 80 ps | 311.4 ps, 48.7 ps | compact-2 |
-| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C of M4 -6.9% (**fails**, listed in `signoff/pending`), M7 +4.5%, others within 4.9% | compact-2 |
-| setup WNS at global route against extraction | within 30 ps | -12.0 ps (135.3 against 147.3 ps) | compact-2 |
-| stage slack less margin against the routed result | within 25 ps | -3.2 ps placement, -23.9 ps tree, +8.0 ps global route | compact-2 |
-| hand-off views against flat timing | within 10 ps | 8.5 ps | compact-2 |
+| die in the slot | 210.0 x 252.0 um, at most 52,920 um2 | 209.952 x 251.91 um (52,889 um2), core 207.792 x 249.75 um, 1.200:1 | compact-5 |
+| starting utilization | about 60% (the slot's) | 59.8%, placed 60.9% (at most 72%) | compact-5 |
+| setup WNS at SS, hold WNS at FF, both modes, three corners | 0 | +145.7 ps, +12.2 ps (flow: +127.1 ps, +12.5 ps) | record-7 |
+| issue rate, `ISSUED / (ISSUED + STALLS)`, on lane streams whose results come 10 to 17 edges after the operands, and on loads and multiply-adds in phase (load returns 5 to 9 edges after) | 1.0 | 1.000000 in each (revision 2: 0.616 to 0.843, and 0.970 to 0.985) | test `lanes`, record-7 |
+| idle issue cycles of a scheduler that waits for its load returns, warps staggered | | 0 in 6,000 (revision 2: 736 in 6,736) | test `lanes`, record-7 |
+| issue rate of the sustained workload, as above | 1.0 | 1.000000 | record-7 |
+| power of the sustained workload (goal) | at most 100 mW | 93.39 mW | record-7 |
+| static IR drop | 3% per rail | 1.04% (7.30 mV) | record-7 |
+| clock latency, skew, port skew (sign-off) | | 289.9 ps, 51.2 ps, 30.0 ps (shift mode, where `scan_en` makes every register a port register; 29.0 ps functional) | record-7 |
+| `scan_en` in shift mode against `clk`, 5 ns and 0 ns budget | 0 | setup +3,158.9 ps at SS, hold +36.9 ps at FF | compact-5 |
+| DRC, router violations | 0 | 0, 0 | record-7 |
+| testbench coverage, mutants caught, planted faults | 90%; 26 of 30, 14 of 20; all | 100% lines, 99.1% branches; 30 of 30, 19 of 20; 20 of 20 | record-7 |
+| placed instances | about 50,000 | 50,496 (57,211 after the trees, hold repair and routing) | compact-5 |
+| SLVT share of cells | at most 25% | 5.5% placed, 6.1% routed | compact-5 |
+| core clock insertion, skew over every sink (own check) | 350 ps, 80 ps | 334.2 ps, 56.1 ps | compact-5 |
+| pre-route RC against extraction, M2 to M7 | within 5% | R equal, C of M7 +6.1% (**fails**, listed in `signoff/pending`), others within 4.9% | compact-5 |
+| setup WNS at global route against extraction | within 30 ps | -36.0 ps (91.1 against 127.1 ps, **fails**, listed in `signoff/pending`) | compact-5 |
+| stage slack less margin against the routed result | within 25 ps | -9.9 ps placement, -22.8 ps tree, -16.0 ps global route | compact-5 |
+| hand-off views against flat timing | within 10 ps | 9.2 ps (functional mode; the shift-mode views are not checked) | compact-5 |
 
 Status
 ------
@@ -95,14 +108,16 @@ all eleven own checks of `make signoff`, the stage margins among them. The
 ECO of release 1.3 (`rfc-eco`) ended in SIGNOFF PASS in `record-4`, with 31
 checks passed, its frozen table and its targets among them, and under the
 release bars in `release-4`. The clean run of both from the release commit
-is recorded in the Release 1.3 section. The compact derivative of release 1.4
-(`rfc-compact`) ended in SIGNOFF PASS in `record-6` with 30 checks passed,
-and passed every own check but one in `release-5`: the set-up's M4
-capacitance misses the extraction by 6.9% against 5%, which stands in
-`signoff/pending` (`compact-rc-correlation`). The set-up is not refitted in
-this release. The release run of release 1.4 (`release-6`, from a clean
-checkout of 10f67f4) ended in SIGNOFF PASS under the release bars at all
-three levels (Release 1.4).
+is recorded in the Release 1.3 section. The compact derivative
+(`rfc-compact`) holds revision 3 from release 1.5 and ended in SIGNOFF PASS
+in `record-7` with 30 checks passed. Of its own checks, two correlation
+figures of the technology set-up miss: the M7 capacitance (+6.1% against 5%)
+and the global-route WNS (36.0 ps under the routed one, against 30 ps). Each
+stands in `signoff/pending` (`compact-m7-capacitance`,
+`compact-grt-correlation`) with its own step, and the set-up, fitted on the
+base's layouts, is not refitted for the derivative. The derivative is
+therefore signed off by the sign-off command but not by every own check.
+@@RELEASE7@@
 
 Closed:
 
@@ -120,6 +135,14 @@ Closed:
 - revision 2 as patches in `eco/` (`STALLS` counts refused issue cycles, `ID`
   0x52460C02), the patched testbench passing on the patched copies and
   failing on the RTL of release 1.2 (`make eco-bench`)
+- revision 3 as patches on top of revision 2's (the result port turn from the
+  pins, the debt of refused lane results, `ID` 0x52460C03), its bench passing
+  its 12 runs in both simulators and failing on revision 2 in test `lanes`
+  (`make revision3-bench`), four planted faults of revision 3, and the review
+  R38 to R40
+- shift constraints that time `scan_en` against `clk` for revision 3, with
+  timing views of shift mode; the layouts of releases 1.2 to 1.4 keep their
+  shift constraints in `constraints/release_1.2/`
 - constraints for both modes, the technology set-up with stage margins fitted
   over twelve layouts, the floorplan and power grid generators, scan with 17
   chains stitched again after the tree
@@ -140,33 +163,37 @@ Closed:
 - the compact derivative (`make compact`): the floorplan script, the
   floorplan and count checks taking the slot, channel, strip and pin reach as
   parameters with the base's values as defaults; the derivative's layout from
-  the patched copies' synthesis, its own checks, the set-up's records on it,
-  and its views in `handoff/compact/`
+  the synthesis of revision 3 with padding in global placement, its own
+  checks, the set-up's records on it with each listed figure judged in a step
+  of its own, and its views in `handoff/compact/`
 - `make signoff`: the clean rebuild, the own checks, the hand-off and the
   whole sign-off run of the base, then the ECO and the compact derivative,
   each with its checks, hand-off and sign-off run
 - CI: the sign-off checks lock, design, bench, coverage and mutants, those
-  of lock, design and bench on the ECO's patched copies, those of lock and
-  design of the compact derivative and its flow through detailed placement
-  with the floorplan check, the flow through detailed placement with its
+  of lock, design and bench on the ECO's patched copies, those of lock,
+  design and bench of revision 3, the compact derivative's flow through
+  detailed placement with the floorplan check and its early sign-off, the
+  flow through detailed placement with its
   checks, equivalence of the placed netlist with the RTL, the early sign-off
   on the placed DEF, the floorplan, count, scan shift and four-state checks
 
 Open:
 
-- the technology set-up on the compact derivative: its M4 capacitance lies
-  6.9% under the extraction of `compact-2` (5.6% on `compact-1`), against 5%,
-  because the lower band crowds M4, which cannot cross the macros; M7 lies at
-  +4.5% (+5.0% on `compact-1`), and the tree margin held on `compact-2`
-  (-23.9 ps) but not on `compact-1` (-29.0 ps). The set-up is not refitted in
-  release 1.4, and the flow notes (The set-up on the second floorplan) say
-  what its next revision would fit
-- hold of the derivative at FF is +5.7 ps at sign-off (`record-6`,
-  `release-6`), against +10.6 ps in the flow and +8.1 ps for revision 2,
-  which leaves less room for the chip's flat timing; the worst endpoint is a
-  write data pin of bank 6's SRAM, whose clock gate clocks it 49.8 ps after
-  the write-back buffer's register and whose view asks 55 ps of hold
-  (`runs/compact.rst`, Release run (release-6))
+- the technology set-up on the compact derivative: on `compact-5` its M7
+  capacitance lies 6.1% over the extraction and its global-route WNS 36.0 ps
+  under the routed one, against 5% and 30 ps; the global routes put the worst
+  path on a crossbar select net that routes 156 ps faster. On the three
+  layouts of revision 3 the figures moved with the padding (M4 from -8.3% to
+  -4.2%, M7 from +4.1% to +6.6%, the global-route figure from -3.8 to -36.0
+  ps). The set-up is not refitted for the derivative, and the flow notes (The
+  set-up on the second floorplan) say what its next revision would fit
+- the lanes' queue bound of revision 3 depends on the lanes' delay (`P + 18`
+  results, 21 for lanes of three edges), where revisions 1 and 2 bound it by
+  16 at the cost of issue; revisions 1 and 2, and so the base layouts and
+  `compact-2`, keep the old hold and leave `scan_en` untimed
+- the shift-mode timing views are not compared with flat timing, and the
+  Murphi pipeline model follows the turn order and the lane count of
+  revision 2
 - the base's flow can lose a port buffer in the placement repair, as
   `compact-1` did on `lres_valid`; the derivative holds its port buffers
   (`KEEP_PORT_BUFFERS`), while the frozen base keeps its flow, whose layout
@@ -196,6 +223,67 @@ Open:
 - the sign-off configuration adds the 4 mW per macro of the requirements on
   top of the SRAM view's own 0.59 mW, so its power figure counts the macros
   twice (`doc/integration.rst`, Power)
+
+Release 1.5
+-----------
+
+Release 1.5 is revision 3 of the block in the compact outline. Revision 2
+held issue while 15 lane results were outstanding, counted from acceptance,
+so a lane stream whose results came ten or more edges after the operands
+ran at 0.843 to 0.616 although every result was taken at once, and its
+result port turn, decided from the last edge, lost a result slot at each
+change between lane and load traffic (6,000 instructions in 6,092 offered
+cycles in phase, 736 idle cycles for a scheduler waiting for its loads). Its
+constraints timed no path from `scan_en`. The run record is
+`runs/revision3.rst` (the streams and their causes, the timing of `scan_en`,
+the layouts `compact-3` to `compact-5`, the split correlation step,
+`record-7`).
+
+What changed from release 1.4:
+
+- RTL of revision 3 in `eco/revision3_rtl.patch` (applied after revision 2's
+  patches): the turn from the valids at the pins, a debt of refused lane
+  results in place of the count, issue held while it is 8 or more, `ID`
+  0x52460C03; the bench in `eco/revision3_tb.patch`, with the lane streams
+  and phased streams inside test `lanes` and the checks of the new turn, the
+  debt and the queue bound of `P + 18`; `make revision3-src`,
+  `revision3-synth`, `revision3-bench`
+- `constraints/rfc_shift.sdc` times `scan_en` against `clk` (5 ns, 0 ns);
+  the base and the ECO read `constraints/release_1.2/rfc_shift.sdc`, so `make`
+  still rebuilds `margin-11` and `eco-1` bit for bit; `constraints/rfc_flow.sdc`,
+  which nothing read, is removed
+- the compact derivative is built from revision 3 with two sites of padding
+  in global placement, the band's congestion after the global-route repair
+  having doubled with revision 3's netlist (`compact-3`: 1,120 gcell edges
+  over the adjusted capacity, setup +44.5 ps, stage margins missed;
+  `compact-5`: 167 edges, +127.1 ps); its hand-off adds timing views of
+  shift mode
+- `signoff/rfc_compact.toml`: revision 3's copies and synthesis, its shift
+  constraints, a port budget and a shift-mode crossing entry that timing
+  `scan_en` needs, and four planted faults of revision 3 in place of the two
+  that its patches supersede
+- `make check-rc-listed` and `check-grt` and `scripts/techsetup.py --listed`,
+  so that each figure listed in `signoff/pending` is judged in a step of its
+  own and every other figure of the correlation fails as usual
+- documents: the interface and specification for revision 3 (turn, debt,
+  bound, `ID`) and with the reset, turn, token, victim order, test-mode,
+  APB and stopped-clock rules stated as the block does them, the review
+  R38 to R40, the integration notes (Compact derivative, Modes and
+  exceptions, Scan, Known limitations) and the flow notes
+
+| target | limit | release 1.4 (`compact-2`, `record-6`) | release 1.5 (`compact-5`, `record-7`) |
+|---|---|---|---|
+| issue rate on lane streams, results 10 to 17 edges after the operands | 1.0 | 0.843 to 0.616 | 1.000000 |
+| issue rate in phase, load returns 5 to 9 edges after | 1.0 | 0.985 to 0.970 | 1.000000 |
+| `scan_en` timed in shift mode | | no | setup +3,158.9 ps, hold +36.9 ps |
+| setup WNS at SS, hold WNS at FF | 0 | +169.0 ps, +5.7 ps | +145.7 ps, +12.2 ps |
+| power of the sustained workload | at most 100 mW | 89.01 mW | 93.39 mW |
+| static IR drop | 3% | 0.79% | 1.04% |
+| routed cells, hold buffers | | 54,894, 4,837 | 57,211, 6,181 |
+| set-up correlation misses listed | | M4 capacitance -6.9% | M7 capacitance +6.1%, global-route WNS -36.0 ps |
+| planted faults caught | all | 18 of 18 | 20 of 20 |
+
+@@RELEASE7RUN@@
 
 Release 1.4
 -----------
@@ -440,8 +528,11 @@ at the reset.
 | scan chains | `build/handoff/rfc_scan_chains.json` | `make handoff`, the chain list written after the tree |
 | technology set-up | `build/handoff/tech/` | `make handoff`, with the correlation and margin records |
 
-The sign-off run holds the committed views equal to those just built
-(`rebuilt`). The integration notes (`doc/integration.rst`) say how the chip
+The views of revision 2 stand in `handoff/eco/` (`make eco-views`) and those
+of the compact derivative in `handoff/compact/` (`make compact-views`), which
+adds `rfc_shift_slow.lib` and `rfc_shift_fast.lib`, the timing views of shift
+mode that carry the arcs of `scan_en`. The sign-off run holds the committed
+views equal to those just built (`rebuilt`). The integration notes (`doc/integration.rst`) say how the chip
 places, powers, clocks, tests and times the twenty copies, and list the known
 limitations; the flow note (`doc/flow.rst`) gives the set-up that the next
 blocks inherit.
@@ -465,7 +556,7 @@ each step. Everything that names those tools stands in `tools/`.
 | `make synth` | synthesis to `build/synth/rfc.v` |
 | `make place` | floorplan, scan insertion, placement with repair, the flow checks |
 | `make cts`, `make route`, `make gds` | clock trees and hold repair, routing and fill, the final GDS and DEF |
-| `make check-rc`, `make check-margins` | pre-route RC and global-route WNS, and the stage margins, against the extraction of the final layout |
+| `make check-rc`, `make check-margins` | pre-route RC and global-route WNS, and the stage margins, against the extraction of the final layout (`RC_LISTED` and `GRT_LISTED=1` leave listed figures to `check-rc-listed` and `check-grt`) |
 | `make stage-paths` | the worst routed endpoints timed again at every stage, each slack split into its clock and data parts |
 | `make handoff` | GDS, netlist, SPEF, LEF, slow and fast Liberty, both modes' SDC, pin order and the technology set-up in `build/handoff` |
 | `make handoff-views` | the hand-off, and a copy of the views that integration reads in `handoff/` (committed) |
@@ -473,8 +564,10 @@ each step. Everything that names those tools stands in `tools/`.
 | `make eco` | the reference synthesis of the patched RTL and the ECO stage on the routed database of `build/flow`, with the clock check |
 | `make eco-eq`, `eco-scan-sim`, `eco-xprop` | equivalence of the ECO netlist with the patched RTL, scan shift and four-state checks on it |
 | `make eco-handoff`, `eco-views`, `eco-model` | the hand-off views of the ECO layout, their copy in `handoff/eco/`, and the timing model check on them |
-| `make compact` | the compact derivative from the patched copies' synthesis to GDS in `build/compact`, with the clock check (`compact-floorplan`, `compact-place`, `compact-cts`, `compact-route` stop at a stage) |
-| `make compact-checks`, `compact-rc`, `compact-margins` | the floorplan, outline, scan and count targets of the derivative, and the set-up's correlation and margin records on its layout |
+| `make compact` | the compact derivative from the synthesis of revision 3 to GDS in `build/compact`, with the clock check (`compact-floorplan`, `compact-place`, `compact-cts`, `compact-route` stop at a stage) |
+| `make revision3-src`, `revision3-synth`, `revision3-bench` | the patches of revisions 2 and 3 applied to copies in `build/revision3/src`, their synthesis, and the bench of revision 3 in both simulators |
+| `make compact-checks`, `compact-rc`, `compact-margins` | the floorplan, outline, scan and count targets of the derivative, and the set-up's correlation and margin records on its layout, but the figures listed in `signoff/pending` |
+| `make compact-rc-listed`, `compact-grt` | the derivative's listed correlation figures, each alone (M7 capacitance, global-route WNS) |
 | `make compact-eq`, `compact-scan-sim`, `compact-xprop` | equivalence of the derivative's netlist with the patched RTL, scan shift and four-state checks on it |
 | `make compact-handoff`, `compact-views`, `compact-model` | the derivative's hand-off views, their copy in `handoff/compact/`, and the timing model check on them |
 | `make check-model` | the timing views in a wrapper against flat timing of the netlist, per port group, and the clock insertion |

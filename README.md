@@ -117,7 +117,6 @@ stands in `signoff/pending` (`compact-m7-capacitance`,
 `compact-grt-correlation`) with its own step, and the set-up, fitted on the
 base's layouts, is not refitted for the derivative. The derivative is
 therefore signed off by the sign-off command but not by every own check.
-@@RELEASE7@@
 
 Closed:
 
@@ -283,7 +282,12 @@ What changed from release 1.4:
 | set-up correlation misses listed | | M4 capacitance -6.9% | M7 capacitance +6.1%, global-route WNS -36.0 ps |
 | planted faults caught | all | 18 of 18 | 20 of 20 |
 
-@@RELEASE7RUN@@
+`record-7` is the whole sign-off of `rfc-compact` on `compact-5`, recorded
+at bec147d: SIGNOFF PASS with 30 checks passed. A clean checkout of 40a0093
+with an empty build folder gave `compact-5` bit for bit (`make compact`,
+final DEF `85b8cc7b348f...`), and `make gds` gave `margin-11` bit for bit
+with the shift constraints of release 1.2 read from their new place. CI in a
+fresh clone with an empty home folder: `ci: 13 passed, 0 failed` at b95150c.
 
 Release 1.4
 -----------

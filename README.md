@@ -289,6 +289,16 @@ final DEF `85b8cc7b348f...`), and `make gds` gave `margin-11` bit for bit
 with the shift constraints of release 1.2 read from their new place. CI in a
 fresh clone with an empty home folder: `ci: 13 passed, 0 failed` at b95150c.
 
+Release 1.5 is commit bec147d; later commits change only documents and run
+records. `SIGNOFF_JOBS=12 RELEASE=1 make signoff THREADS=8` from a clean
+checkout of it with an empty build folder (`release-7`, about 165 min)
+rebuilt `margin-11`, `eco-1` and `compact-5` bit for bit, passed every own
+check and hand-off step of the three levels but the derivative's two listed
+figures, and ended in SIGNOFF PASS under the release bars at `rfc` (31 checks
+passed, faults 16 of 16), `rfc-eco` (32, faults 18 of 18) and `rfc-compact`
+(31, faults 20 of 20), with `record` equal on every figure of each level: `signoff:
+31 passed, 0 failed, 2 failed and listed in signoff/pending`.
+
 Release 1.4
 -----------
 
